@@ -2,7 +2,7 @@
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: ci ci-pack pins-check loop-check frame-model-selftest mutants crossings-check hold-check
+.PHONY: ci ci-pack pins-check loop-check frame-model-selftest mutants crossings-check hold-check time-bus-sites-check
 
 pins-check:
 	$(PYTHON) flow/pin_plan.py --check
@@ -48,6 +48,24 @@ crossings-check: crossings
 	! $(PYTHON) flow/crossings.py $(CROSSING_CASE_DIR)/netlist-1.json $(CROSSING_CASE_DIR)/registers-1.il \
 	    > $(CROSSING_CASE_DIR)/planted.txt
 	grep "unsynchronized crossing planted_count (clk_a) -> flag_b (clk_b)" $(CROSSING_CASE_DIR)/planted.txt
+
+# Time bus sites: after packing the card's netlist, flow/pre_place.py must
+# fix every link's copy and first synchronizer flop on its sites, and it
+# must stop nextpnr on a netlist without the time bus (the hold case).
+SITES_DIR := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py $(FLOW_LPF) tests/cases/hold_violation.sv,$(SYNTH_HASH) $(PNR_OPTS))
+
+time-bus-sites-check: $(NETLIST)
+	mkdir -p $(SITES_DIR)
+	rm -f $(SITES_DIR)/sites.txt
+	FLOW_PRE_PLACE_REPORT=$(SITES_DIR)/sites.txt FLOW_PRE_PLACE_STOP=1 \
+	    $(NEXTPNR) $(PNR_OPTS) --json $(NETLIST) --lpf $(FLOW_LPF) --pre-place flow/pre_place.py \
+	    -l $(SITES_DIR)/card.log > /dev/null 2>&1
+	grep -c "X[0-9]*/Y[0-9]*/SLICE[A-D].FF[01]  X[0-9]*/Y[0-9]*/SLICE[A-D].FF[01]$$" $(SITES_DIR)/sites.txt | grep -qx 216
+	grep "time bus flip-flops fixed" $(SITES_DIR)/sites.txt
+	$(YOSYS) -q -p "read_verilog -sv tests/cases/hold_violation.sv; synth_ecp5 -top hold_violation -json $(SITES_DIR)/bad.json"
+	! $(NEXTPNR) $(PNR_OPTS) --json $(SITES_DIR)/bad.json --lpf tests/cases/hold_violation.lpf \
+	    --pre-place flow/pre_place.py > $(SITES_DIR)/bad.out 2>&1
+	grep "PrePlaceError: time bus copies not found" $(SITES_DIR)/bad.out
 
 # Hold: nextpnr's analysis must pass the case with one clock and fail the
 # one whose capture clock runs through a LUT at the far corner of the die.

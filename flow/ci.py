@@ -21,6 +21,7 @@ CHECKS = [
     ("planted faults", "mutants",             ["lint", "pins"]),
     ("crossings",     "crossings-check",      ["synthesis"]),
     ("hold",          "hold-check",           []),
+    ("time bus sites", "time-bus-sites-check", ["synthesis"]),
 ]
 
 

@@ -104,22 +104,32 @@ module client_demapper
     // Block RAM keeps its contents through a board reset, and an old entry
     // whose lap tag matches would read as a hit. We write every entry as
     // unwritten, one per cycle, before the write side takes its first record.
+    // The enable and the aggregate state come from across the die, so they
+    // are registered here, with the frame bus, before they reach the sweep
+    // and the record adoption in front of the seq_base carry chain. The unit
+    // therefore sees both a cycle late, as it sees the frame bus.
     logic                    clearing;
     logic [EB_ADDR_BITS-1:0] clear_addr;
+    logic                    enable_in;
+    logic                    agg_up_in;
     logic                    enable_last;
     logic                    enable_rise;
     logic                    cleared;
 
-    assign enable_rise = enable && !enable_last;
+    assign enable_rise = enable_in && !enable_last;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             clearing    <= 1'b1;
             clear_addr  <= '0;
+            enable_in   <= 1'b0;
+            agg_up_in   <= 1'b0;
             enable_last <= 1'b0;
             cleared     <= 1'b0;
         end else begin
-            enable_last <= enable;
+            enable_in   <= enable;
+            agg_up_in   <= agg_up;
+            enable_last <= enable_in;
             if (enable_rise) begin
                 clearing   <= 1'b1;
                 clear_addr <= '0;
@@ -148,7 +158,7 @@ module client_demapper
     logic                 cn_known_now;
     logic                 header_bad;
 
-    assign active       = enable && agg_up;
+    assign active       = enable_in && agg_up_in;
     assign adopt        = in_rec && active && !clearing && !enable_rise;
     assign seq_base     = adopt ? in_record.first_seq : wr_seq;
     assign aligned_now  = aligned || adopt;

@@ -152,10 +152,18 @@ module line_tx
     logic [63:0]           next_word;
     logic                  next_ready;
 
+    // The data window runs a cycle behind the line, so its first bits are
+    // the ones the line took last cycle, and the line skips them by that
+    // cycle's adjustment (line_lag).
+    (* keep *) logic [1:0] line_lag;
+    logic [3:1] window_next;
+
     always_comb begin
+        for (int j = 1; j <= 3; j++)
+            window_next[j] = line_lag[0] ? data_bits[j] : line_lag[1] ? data_bits[j+2] : data_bits[j+1];
         line_ext[AHEAD:OLDEST] = line;
         for (int j = 1; j <= 3; j++)
-            line_ext[AHEAD+j] = (playing & data_bits[j-1]) ^ line[AHEAD+j-39] ^ line[AHEAD+j-58];
+            line_ext[AHEAD+j] = (playing & window_next[j]) ^ line[AHEAD+j-39] ^ line[AHEAD+j-58];
     end
 
     // start time
@@ -169,26 +177,34 @@ module line_tx
     // the command and ready seven cycles later.
     logic [TIME_BITS-1:0] start_time;
     logic [TIME_BITS-1:0] to_start;
+    // start_window is a copy of start_next for the data window and the word
+    // fetch, which sit towards the buffer, so that start_next only reaches
+    // the pacing. Keep stops synthesis from merging the two.
     logic [2:0]           compare_age;
     logic                 start_next;
+    (* keep *) logic      start_window;
     logic                 start_last;
     logic [XW-1:0]        start_debt;
     logic                 allow;
+    logic                 start_due;
 
     assign allow = !start_next && !start_last;
+    assign start_due = pending && !ctl_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
 
+    (* keep *)
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
         if (!rst_tx_n) begin
-            to_start    <= '0;
-            compare_age <= '0;
-            start_next  <= 1'b0;
-            start_last  <= 1'b0;
-            start_debt  <= '0;
+            to_start     <= '0;
+            compare_age  <= '0;
+            start_next   <= 1'b0;
+            start_window <= 1'b0;
+            start_last   <= 1'b0;
+            start_debt   <= '0;
         end else begin
-            to_start   <= sample_time - start_time;
-            start_next <= pending && !ctl_valid && !start_next && compare_age == 3'd7
-                          && $signed(to_start) >= -32'sd70;
-            start_last <= start_next;
+            to_start     <= sample_time - start_time;
+            start_next   <= start_due && !start_next;
+            start_window <= start_due && !start_window;
+            start_last   <= start_next;
             if (ctl_valid || !pending)
                 compare_age <= '0;
             else if (compare_age != 3'd7)
@@ -265,11 +281,17 @@ module line_tx
         end
     end
 
-    // Copies of the first bit's adjustment for the line bits and the data
-    // window. Each state bit would otherwise drive several hundred LUT inputs
-    // spread over the unit. Keep stops synthesis from merging the copies.
+    // The first bit's adjustment, as {3 bits started, 1 bit started}: a copy
+    // for the line bits, a copy that feeds the data window's, and a cycle
+    // later the data window's copy and the line's copy for its data taps.
+    // The data window sits towards the buffer's block RAM, often across the
+    // die from the pacing, so it takes the adjustment a cycle late from a
+    // register of its own rather than from the pacing state. A start counts
+    // as two bits started, which the window's two leading fill bits absorb.
+    // Keep stops synthesis from merging the copies.
     (* keep *) logic [1:0] line_adjust;
     (* keep *) logic [1:0] window_adjust;
+    (* keep *) logic [1:0] window_lag;
     logic [3:1]            window_started;
 
     (* keep *)
@@ -277,13 +299,17 @@ module line_tx
         if (!rst_tx_n) begin
             line_adjust   <= '0;
             window_adjust <= '0;
+            window_lag    <= '0;
+            line_lag      <= '0;
         end else begin
             line_adjust   <= start_next ? 2'b00 : {state_next[R0_SHORT], state_next[R1_LONG]};
             window_adjust <= start_next ? 2'b00 : {state_next[R0_SHORT], state_next[R1_LONG]};
+            window_lag    <= start_window ? 2'b00 : window_adjust;
+            line_lag      <= start_next ? 2'b00 : window_adjust;
         end
     end
 
-    assign window_started = {window_adjust[1], window_adjust == 2'b00, window_adjust[0]};
+    assign window_started = {window_lag[1], window_lag == 2'b00, window_lag[0]};
 
     // pacing state
     logic [XW-1:0]       debt_step;
@@ -333,7 +359,9 @@ module line_tx
     end
 
     // data window
-    // data_bits[0] is the data bit of the next line bit to be scrambled. The
+    // The window shifts by last cycle's adjustment (window_lag), so
+    // data_bits[0] is the data bit of the first line bit scrambled last
+    // cycle, and the line's next bits are read past the ones it took. The
     // window never runs below 12 bits while playing, because a new word is
     // fetched within nine cycles of the last merge and takes over 20 cycles
     // to be needed, so a merge always lands at bit 9, 10 or 11. at_k says
@@ -436,17 +464,19 @@ module line_tx
             if (take) begin
                 next_word  <= rd_hit_q ? rd_data_q : 64'd0;
                 next_ready <= 1'b1;
-            end else if (merge || start_next) begin
+            end else if (merge || start_window) begin
                 next_ready <= 1'b0;
             end
 
             in_flight <= {in_flight[4:0], fetch};
             if (fetch) fetch_seq <= fetch_seq + 1'b1;
 
-            if (start_next) begin
+            // two fill bits lead the word, standing for the two bits that the
+            // line starts in the cycle after the start
+            if (start_window) begin
                 for (int i = 0; i < DATA_W; i++)
-                    data_bits[i] <= i <= 63 - AHEAD && next_word[(63 - AHEAD - i) % 64];
-                data_count <= 7'(64 - AHEAD);
+                    data_bits[i] <= i >= 2 && i <= 65 - AHEAD && next_word[(65 - AHEAD - i) % 64];
+                data_count <= 7'(66 - AHEAD);
                 at_12      <= 1'b0;
                 at_13      <= 1'b0;
                 at_14      <= 1'b0;
@@ -460,7 +490,7 @@ module line_tx
 
             if (playing) position <= position + POS_BITS'(bit_count);
 
-            if (start_next) begin
+            if (start_window) begin
                 pending <= 1'b0;
                 playing <= 1'b1;
             end
