@@ -71,12 +71,34 @@ own (the bank output register), which is what lets it stand a longer route.
 Time bus copies
 ---------------
 
-Each link has its own ``clk_core`` copy of the Gray time bus. The copies are
-kept apart in synthesis (``keep`` on the register and its process), so the
-placer puts each one near the ``line_rx`` that samples it. The post-route
-check compares the routed delay from each copy to its first synchronizer
-flop across the eight links, against the 0.83 ns share of the group skew
-budget.
+Each link has its own ``clk_core`` copy of the Gray time bus, kept apart in
+synthesis (``keep`` on the register and its process). Left to the placer,
+the route from a copy to its first synchronizer flop depended on the seed:
+one bit of link 2 took 1.93 ns on seed 1 of ``runs/20261221-89b08f0``
+against 1.08 to 1.37 ns for the other links' latest bits, which failed the
+0.83 ns line. ``flow/pre_place.py`` therefore fixes the sites before
+placement, the same pattern for every link:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Sites
+   * - copy of link ``i``, 27 flops
+     - column ``92 + 4i``, rows 26 to 29, ``SLICEA.FF0`` to ``SLICED.FF1``
+       in bit order
+   * - first synchronizer flop of link ``i`` (``line_rx.time_sync.meta``)
+     - column ``93 + 4i``, the same rows and slots as the copy bit it samples
+
+Columns 92 to 121 and rows 26 to 29 are where the placer had put the
+receive units when they were free (``unit_sites.txt`` of
+``runs/20261221-963a7b5`` and ``runs/20261221-89b08f0``). Each tile holds
+flops of one clock and one reset only. The script stops nextpnr when a
+copy, a synchronizer flop or a site is not as expected, and ``make ci``
+runs it on the packed card (216 pairs fixed) and on a netlist without the
+time bus (stopped). The post-route check compares the routed delay from each
+copy to its first synchronizer flop across the eight links, against the
+0.83 ns share of the group skew budget.
 
 Placement of the units
 ----------------------
