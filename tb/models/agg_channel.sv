@@ -59,6 +59,19 @@ module agg_channel (
     int             hit_position[LANES];
     int unsigned    hits_by_kind[4];
 
+    // Data block hits, logged by lane, frame number, block and payload bit.
+    // Each waits until the model decodes its frame, which gives the client
+    // and the word as sent, for the output check.
+    int             data_hit_lane[$];
+    bit [15:0]      data_hit_fn[$];
+    int             data_hit_block[$];
+    int             data_hit_bit[$];
+    int             data_hits_waiting[$];
+    int             data_hits_lost = 0;
+    int             resolved_client[$];
+    bit [63:0]      resolved_word[$];
+    int             resolved_bit[$];
+
     // lanes whose bits are replaced by random ones
     bit [LANES-1:0] garble_lanes = '0;
     realtime        garble_ended = -1.0e9;
@@ -244,6 +257,13 @@ module agg_channel (
                 hit_position[lane] = 2 + 63 - payload_bit;
                 hit_armed[lane] = 1'b0;
                 hits_by_kind[kind]++;
+                if (kind == KIND_DATA) begin
+                    data_hits_waiting.push_back(data_hit_lane.size());
+                    data_hit_lane.push_back(lane);
+                    data_hit_fn.push_back(model.lane_fn[lane]);
+                    data_hit_block.push_back(frame_model::LANES * model.position[lane] + lane);
+                    data_hit_bit.push_back(payload_bit);
+                end
             end
         end
         return bit_index == hit_position[lane];
@@ -260,6 +280,36 @@ module agg_channel (
         event_transient.push_back(transient_now());
     endfunction
 
+    // Client and word of each data hit in a decoded frame. The model took
+    // the inverted bit in, so the bit is inverted back. A hit whose frame
+    // was passed over is lost.
+    function automatic void resolve_data_hits(decoded_frame frame);
+        int        hit;
+        int        slot;
+        bit [15:0] behind;
+        for (int i = 0; i < data_hits_waiting.size(); i++) begin
+            hit = data_hits_waiting[i];
+            behind = frame.fn - data_hit_fn[hit];
+            if (behind == 16'd0) begin
+                slot = data_hit_block[hit] - frame_model::OH_BLOCKS;
+                if (frame.blocks[data_hit_block[hit]][65:64] != frame_model::HDR_DATA ||
+                    slot >= frame_model::CLIENT_SLOTS)
+                    tb_error($sformatf("aggregate channel: hit block %0d of frame %0d is not a data block",
+                                       data_hit_block[hit], frame.fn));
+                resolved_client.push_back(slot % frame_model::CLIENTS);
+                resolved_word.push_back(frame.blocks[data_hit_block[hit]][63:0] ^ frame_model::keystream(slot) ^
+                                        (64'd1 << data_hit_bit[hit]));
+                resolved_bit.push_back(data_hit_bit[hit]);
+            end else if (behind < 16'h8000) begin
+                data_hits_lost++;
+            end else begin
+                continue;
+            end
+            data_hits_waiting.delete(i);
+            i--;
+        end
+    endfunction
+
     // outcome of every frame the model completes, and its lock losses
     function automatic void model_results(longint losses_before[LANES]);
         decoded_frame frame;
@@ -271,6 +321,7 @@ module agg_channel (
         while (model.frames.size() != 0) begin
             frame = model.frames.pop_front();
             model_frames++;
+            if (data_hits_waiting.size() != 0) resolve_data_hits(frame);
             if (!frame.crc_ok) begin
                 model_crc_frames++;
                 model_failed_frames++;
