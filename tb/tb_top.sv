@@ -397,6 +397,33 @@ module tb_top;
         endcase
     endfunction
 
+    function automatic void sink_expect_error(int link, logic [63:0] word, int bit_index);
+        case (link)
+            0: radio[0].sink.expect_error(word, bit_index);
+            1: radio[1].sink.expect_error(word, bit_index);
+            2: radio[2].sink.expect_error(word, bit_index);
+            3: radio[3].sink.expect_error(word, bit_index);
+            4: radio[4].sink.expect_error(word, bit_index);
+            5: radio[5].sink.expect_error(word, bit_index);
+            6: radio[6].sink.expect_error(word, bit_index);
+            default: radio[7].sink.expect_error(word, bit_index);
+        endcase
+    endfunction
+
+    // expected wrong bits listed and seen so far
+    function automatic void sink_expected(int link, output longint added, output longint found);
+        case (link)
+            0: begin added = radio[0].sink.expected_added; found = radio[0].sink.expected_found; end
+            1: begin added = radio[1].sink.expected_added; found = radio[1].sink.expected_found; end
+            2: begin added = radio[2].sink.expected_added; found = radio[2].sink.expected_found; end
+            3: begin added = radio[3].sink.expected_added; found = radio[3].sink.expected_found; end
+            4: begin added = radio[4].sink.expected_added; found = radio[4].sink.expected_found; end
+            5: begin added = radio[5].sink.expected_added; found = radio[5].sink.expected_found; end
+            6: begin added = radio[6].sink.expected_added; found = radio[6].sink.expected_found; end
+            default: begin added = radio[7].sink.expected_added; found = radio[7].sink.expected_found; end
+        endcase
+    endfunction
+
     // per-sink hooks, unrolled because generate blocks take constant indices
     bit [LINKS-1:0] sink_break = '0;
     bit [LINKS-1:0] sink_runs = '0;

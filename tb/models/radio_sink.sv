@@ -47,6 +47,14 @@ module radio_sink #(
     longint  long_runs = 0;
     longint  alignments = 0;
 
+    // Wrong bits that the test sequence expects, each a client word as sent
+    // and the bit that was inverted on the aggregate. The list stays empty
+    // in every case but data_errors, and then every wrong bit is an error.
+    logic [63:0] expected_word[$];
+    int      expected_bit[$];
+    longint  expected_added = 0;
+    longint  expected_found = 0;
+
     // start of the latest idle stretch (64 descrambled zeros)
     realtime idle_since = 0.0;
 
@@ -121,6 +129,35 @@ module radio_sink #(
         tb_error($sformatf("sink %0d: alignment lost (%s)", LINK, why));
     endfunction
 
+    function automatic void expect_error(logic [63:0] word, int bit_index);
+        expected_word.push_back(word);
+        expected_bit.push_back(bit_index);
+        expected_added++;
+    endfunction
+
+    // The wrong bit at index is expected when the source log holds the
+    // listed word with its listed bit at index. A 64-bit stretch of the
+    // source's PRBS-31 occurs once, so this names one word and one bit.
+    function automatic bit expected_error(longint index);
+        stream_log log = source_log[LINK];
+        longint first;
+        bit     match;
+        foreach (expected_word[e]) begin
+            first = index - 63 + longint'(expected_bit[e]);
+            if (!log.holds(first) || !log.holds(first + 63)) continue;
+            match = 1'b1;
+            for (int k = 0; k < 64 && match; k++)
+                if (log.value(first + longint'(k)) != expected_word[e][63 - k]) match = 1'b0;
+            if (match) begin
+                expected_word.delete(e);
+                expected_bit.delete(e);
+                expected_found++;
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     function automatic void check_bit(bit d, realtime t_out);
         realtime delay;
         stream_log log = source_log[LINK];
@@ -154,7 +191,7 @@ module radio_sink #(
         if (log.value(source_index) != d) begin
             recent_errors[0] = 1'b1;
             if (expect_break) break_errors++;
-            else begin
+            else if (!expected_error(source_index)) begin
                 bit_errors++;
                 if (bit_errors <= 10)
                     tb_error($sformatf("sink %0d: bit %0d differs from its source", LINK, source_index));
