@@ -31,7 +31,7 @@ EXPECTED_SECONDS = {
     "phase_search": 232, "perf_monitor": 230, "alarms": 229, "time_wrap": 220, "radio_clock": 209,
     "lane_lock": 178, "errors": 170, "farend": 147, "image": 141, "rx_delay": 131, "qspi": 127,
     "image_pointer": 124, "qspi_errors": 21, "monitor_registers": 217,
-    "phase_search_events": 244, "phase_search_board_reset": 218,
+    "phase_search_events": 244, "phase_search_board_reset": 218, "data_errors": 170,
 }
 
 

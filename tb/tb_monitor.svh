@@ -645,7 +645,7 @@
     // Error injection: block errors on chosen lanes, counted against the
     // channel's receiver model, which applies the specification's BIP-8 and
     // CRC rules to what was sent.
-    task automatic errors_case();
+    task automatic errors_case(string name = "errors");
         realtime     length = plus_real("errors_us", 500.0) * 1000.0;
         logic [31:0] crc_register[2];
         logic [31:0] bip_register[2];
@@ -682,46 +682,152 @@
         mon_read(REG_BIP_ERRORS, bip_register[1]);
         foreach (list[k]) mon_read(REG_PM_RECORD + 16'(4 * list[k]), words[1][list[k]]);
 
-        tb_note($sformatf("errors: hits on overhead %0d, data %0d, stuff %0d, idle %0d blocks",
+        tb_note($sformatf("%s: hits on overhead %0d, data %0d, stuff %0d, idle %0d blocks", name,
                           ch.hits_by_kind[0], ch.hits_by_kind[1], ch.hits_by_kind[2], ch.hits_by_kind[3]));
         for (int k = 0; k < 4; k++)
             if (ch.hit_kinds[k])
-                tb_check((ch.hits_by_kind[k] > 0) != flip_expect, $sformatf("errors.hits.kind%0d", k),
+                tb_check((ch.hits_by_kind[k] > 0) != flip_expect, $sformatf("%s.hits.kind%0d", name, k),
                          $sformatf("%0d blocks hit", ch.hits_by_kind[k]));
         for (int l = 0; l < LANES; l++) begin
             expected = ch.model_bip[l] - model_bip[l] + expect_offset;
             bip_total += expected - expect_offset;
             tb_check((longint'(words[1][PM_LANE_BIP + 4 * l]) - longint'(words[0][PM_LANE_BIP + 4 * l])) == expected,
-                     $sformatf("errors.lane%0d.bip", l),
+                     $sformatf("%s.lane%0d.bip", name, l),
                      $sformatf("record counted %0d BIP-8 frames, %0d injected",
                                words[1][PM_LANE_BIP + 4 * l] - words[0][PM_LANE_BIP + 4 * l], expected));
         end
-        tb_check((bip_total > 0) != flip_expect, "errors.injected",
+        tb_check((bip_total > 0) != flip_expect, {name, ".injected"},
                  $sformatf("%0d BIP-8 mismatches, %0d CRC failures in the model", bip_total,
                            ch.model_crc_frames - model_crc));
         tb_check(16'(bip_register[1] - bip_register[0]) == 16'(bip_total + expect_offset) &&
                  bip_register[1] < 32'hFFFF,
-                 "errors.bip_register", $sformatf("BIP_ERRORS %0d to %0d, %0d injected",
+                 {name, ".bip_register"}, $sformatf("BIP_ERRORS %0d to %0d, %0d injected",
                                                   bip_register[0], bip_register[1], bip_total));
         expected = ch.model_crc_frames - model_crc + expect_offset;
         tb_check(16'(crc_register[1] - crc_register[0]) == 16'(expected) && crc_register[1] < 32'hFFFF,
-                 "errors.crc_register", $sformatf("CRC_ERRORS %0d to %0d, %0d injected",
+                 {name, ".crc_register"}, $sformatf("CRC_ERRORS %0d to %0d, %0d injected",
                                                   crc_register[0], crc_register[1], expected));
-        tb_check((longint'(words[1][PM_CRC]) - longint'(words[0][PM_CRC])) == expected, "errors.record.crc",
+        tb_check((longint'(words[1][PM_CRC]) - longint'(words[0][PM_CRC])) == expected, {name, ".record.crc"},
                  $sformatf("record counted %0d, %0d injected", words[1][PM_CRC] - words[0][PM_CRC], expected));
         expected = ch.model_failed_frames - model_failed + expect_offset;
-        tb_check((longint'(words[1][PM_FAILED]) - longint'(words[0][PM_FAILED])) == expected, "errors.record.failed",
+        tb_check((longint'(words[1][PM_FAILED]) - longint'(words[0][PM_FAILED])) == expected, {name, ".record.failed"},
                  $sformatf("record counted %0d, %0d injected", words[1][PM_FAILED] - words[0][PM_FAILED], expected));
 
-        // headers and client words were left alone, so the links count nothing
+        // no slot header or record was hit, so the links count nothing
         for (int i = 0; i < LINKS; i++) if (link_on(i)) begin
             mon_read(link_reg(i, LINK_HEADER_ERRORS), value);
-            tb_check(value == 32'(expect_offset), $sformatf("errors.link%0d.header_errors", i),
+            tb_check(value == 32'(expect_offset), $sformatf("%s.link%0d.header_errors", name, i),
                      $sformatf("HEADER_ERRORS %0d", value));
             mon_read(link_reg(i, LINK_SEQ_SLIPS), value);
-            tb_check(value == 32'(expect_offset), $sformatf("errors.link%0d.seq_slips", i),
+            tb_check(value == 32'(expect_offset), $sformatf("%s.link%0d.seq_slips", name, i),
                      $sformatf("SEQ_SLIPS %0d", value));
         end
+    endtask
+
+    // Payload bit errors in data blocks only, with the windows open. Every
+    // hit must reach the output of the link that owns the slot as exactly one
+    // wrong bit, in the word and bit it hit, and no other output bit may be
+    // wrong. The frames stay good, and BIP-8 follows the rule of the
+    // specification, worked out here from the hits themselves.
+    bit forward_data_hits = 1'b0;
+
+    // +monitor_skip=expect drops the list and +monitor_expect_offset=<n>
+    // moves every expected bit by n, for the output check to be seen failing
+    function automatic void forward_hits();
+        int bit_index;
+        while (ch.resolved_client.size() != 0) begin
+            bit_index = int'(((longint'(ch.resolved_bit[0]) + expect_offset) % 64 + 64) % 64);
+            if (!skip_step("expect")) sink_expect_error(ch.resolved_client[0], ch.resolved_word[0], bit_index);
+            void'(ch.resolved_client.pop_front());
+            void'(ch.resolved_word.pop_front());
+            void'(ch.resolved_bit.pop_front());
+        end
+    endfunction
+
+    always begin
+        #(1000.0);
+        if (forward_data_hits) forward_hits();
+    end
+
+    // A lane's frame mismatches unless its hits cancel in every bit
+    // position of the byte. Frames where they cancel are counted apart.
+    function automatic void bip_by_rule(int first, output longint mismatches[LANES], output longint cancelled);
+        bit [7:0] parity[int];
+        int       hits[int];
+        int       key;
+        foreach (mismatches[l]) mismatches[l] = 0;
+        cancelled = 0;
+        for (int h = first; h < ch.data_hit_lane.size(); h++) begin
+            key = ch.data_hit_lane[h] * 65536 + int'(ch.data_hit_fn[h]);
+            if (!parity.exists(key)) begin
+                parity[key] = 8'd0;
+                hits[key] = 0;
+            end
+            parity[key][ch.data_hit_bit[h] % 8] ^= 1'b1;
+            hits[key]++;
+        end
+        foreach (parity[k]) begin
+            if (parity[k] != 8'd0) mismatches[k / 65536]++;
+            else if (hits[k] > 1) cancelled++;
+        end
+    endfunction
+
+    task automatic data_errors_case();
+        realtime drain = plus_real("data_errors_drain_us", 60.0) * 1000.0;
+        int      first_hit = ch.data_hit_lane.size();
+        longint  model_crc = ch.model_crc_frames;
+        longint  model_failed = ch.model_failed_frames;
+        longint  model_bip[LANES];
+        longint  rule_bip[LANES];
+        longint  cancelled;
+        longint  added[LINKS];
+        longint  found[LINKS];
+        longint  total = 0;
+
+        if (ch.hit_kinds != 4'b0010) tb_error("data_errors: the hit plan must name data blocks only");
+        foreach (model_bip[l]) model_bip[l] = ch.model_bip[l];
+        for (int i = 0; i < LINKS; i++) sink_expected(i, added[i], found[i]);
+
+        open_windows();
+        forward_data_hits = 1'b1;
+        errors_case("data_errors");
+
+        // the last hit word leaves after D and the transit
+        #(drain);
+        forward_hits();
+        close_windows();
+        forward_data_hits = 1'b0;
+
+        // frames
+        tb_check(ch.model_crc_frames == model_crc && ch.model_failed_frames == model_failed,
+                 "data_errors.frames_good", $sformatf("%0d CRC failures and %0d failed frames in the model",
+                                                      ch.model_crc_frames - model_crc,
+                                                      ch.model_failed_frames - model_failed));
+        bip_by_rule(first_hit, rule_bip, cancelled);
+        for (int l = 0; l < LANES; l++)
+            tb_check(ch.model_bip[l] - model_bip[l] == rule_bip[l], $sformatf("data_errors.lane%0d.bip_rule", l),
+                     $sformatf("model %0d BIP-8 mismatches, %0d by the rule", ch.model_bip[l] - model_bip[l],
+                               rule_bip[l]));
+        tb_note($sformatf("data_errors: %0d lane frames whose hits cancelled in BIP-8", cancelled));
+        tb_check(cancelled > 0, "data_errors.bip_cancelled", $sformatf("%0d lane frames", cancelled));
+
+        // output
+        tb_check(ch.data_hits_lost == 0 && ch.data_hits_waiting.size() == 0, "data_errors.hits_decoded",
+                 $sformatf("%0d data hits, %0d lost, %0d waiting", ch.data_hit_lane.size() - first_hit,
+                           ch.data_hits_lost, ch.data_hits_waiting.size()));
+        for (int i = 0; i < LINKS; i++) if (link_on(i)) begin
+            longint now_added;
+            longint now_found;
+            sink_expected(i, now_added, now_found);
+            now_added -= added[i];
+            now_found -= found[i];
+            total += now_added;
+            tb_check(now_added > 0 && now_found == now_added, $sformatf("data_errors.link%0d.output", i),
+                     $sformatf("%0d hits on the link's slots, %0d seen as one wrong bit in place", now_added,
+                               now_found));
+        end
+        tb_check(total == longint'(ch.data_hit_lane.size()) - longint'(first_hit), "data_errors.hits_listed",
+                 $sformatf("%0d of %0d data hits listed at the outputs", total, ch.data_hit_lane.size() - first_hit));
     endtask
 
     // Record words of age 0, for counts taken as differences
@@ -1734,6 +1840,7 @@
         handled = 1'b1;
         case (name)
             "errors":            errors_case();
+            "data_errors":       data_errors_case();
             "lane_lock":         lane_lock_case(number);
             "radio_clock":       radio_clock_case(number);
             "qspi_errors":       qspi_errors_case();
