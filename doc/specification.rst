@@ -294,12 +294,13 @@ aligned counts as a failed frame.
 
 The CRC covers only the overhead, so a bit error in the payload of a data
 block leaves its frame good. The block is written to the elastic buffer as
-received and reaches the client output as exactly one bit error, in the
-data bit it hit. The aggregate keystream is added, so descrambling does not
-spread the error, and the client line scrambler and the radio's descrambler
-cancel an error made ahead of the scrambler. The lane's BIP-8 in the next
-frame counts the frame as a mismatch, unless an even number of errors hit
-the same bit position of the lane's bytes in one frame.
+received, and once its word is played it reaches the client output as
+exactly one bit error, in the data bit it hit. The aggregate keystream is
+added, so descrambling does not spread the error, and the client line
+scrambler and the radio's descrambler cancel an error made ahead of the
+scrambler. The lane's BIP-8 in the next frame counts the frame as a
+mismatch, unless every bit position of the lane's bytes was hit an even
+number of times in that frame.
 
 The aggregate is up when all five lanes have frame lock and deskew is
 aligned. It is lost after 8 frames in a row (22 µs) with a failed CRC or a
