@@ -962,6 +962,171 @@ task automatic phase_centre_fault_event(string label, int start);
                  want_pairs);
 endtask
 
+// Links whose sink matches its source bit for bit
+function automatic bit [LINKS-1:0] outputs_valid();
+    bit [LINKS-1:0] valid = '0;
+    for (int i = 0; i < LINKS; i++) valid[i] = sink_d_valid(i);
+    return valid & links;
+endfunction
+
+// Aggregate up with every lane in block and frame lock, no failed frame,
+// no loss and no step over 50 us (18 frames), and every output playing
+task automatic aggregate_steady(string label);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] crc_before;
+    logic [31:0] crc_after;
+    logic [31:0] bip_before;
+    logic [31:0] bip_after;
+    logic [31:0] alarms;
+    logic [31:0] phase;
+    int          steps = pll_steps();
+
+    write_reg(REG_AGG_ALARMS, 32'h21);
+    read_reg(REG_CRC_ERRORS, crc_before);
+    read_reg(REG_BIP_ERRORS, bip_before);
+    read_reg(REG_STATUS, status_before);
+    #(50000.0);
+    read_reg(REG_STATUS, status_after);
+    read_reg(REG_CRC_ERRORS, crc_after);
+    read_reg(REG_BIP_ERRORS, bip_after);
+    read_reg(REG_AGG_ALARMS, alarms);
+    read_reg(REG_PHASE_STATUS, phase);
+    tb_check(status_before[13:3] == '1 && status_after[13:3] == '1 && crc_after == crc_before &&
+             bip_after == bip_before && !alarms[0] && !alarms[5] && !phase[5] && pll_steps() == steps &&
+             outputs_valid() == links, {label, ".steady"},
+             {$sformatf("STATUS 0x%08h then 0x%08h, %0d CRC and %0d BIP errors, ", status_before, status_after,
+                        crc_after - crc_before, bip_after - bip_before),
+              $sformatf("AGG_ALARMS 0x%08h, PHASE_STATUS 0x%08h, %0d steps, outputs playing 0x%02h of 0x%02h", alarms,
+                        phase, pll_steps() - steps, outputs_valid(), links)});
+endtask
+
+// A search started with the aggregate up, by the host or by a commanded
+// clk_arx reset. Its own hold drops the aggregate, and that loss must not
+// start a second search once it ends. PHASE_STATUS is read back to back from
+// the trigger, so a second search shows as a second rise of bit 5 or, when
+// it starts at once, as a search twice as long, and as steps after the end.
+task automatic phase_single_event(string label, bit by_reset);
+    logic [31:0]    value;
+    int             dwell = phase_dwell();
+    realtime        pair = pair_ns(dwell);
+    int             start;
+    search_result_t expected;
+    int             want_positions[$];
+    int             want_pairs[$];
+    int             pairs = 0;
+    int             rises = 0;
+    int             falls = 0;
+    bit             running = 1'b0;
+    int             first_step;
+    int             end_steps = 0;
+    realtime        trigger_at;
+    realtime        ended_at = -1.0;
+    realtime        up_at = -1.0;
+    realtime        back_at = -1.0;
+    realtime        deadline;
+    realtime        length;
+    bit [LINKS-1:0] idle_in_search = '0;
+    string          idle_text = "";
+
+    // a search left running by an earlier event ends first
+    sink_break = links;
+    read_reg(REG_PHASE_STATUS, value);
+    if (value[5]) begin
+        tb_note($sformatf("%s: waits for the running search to end", label));
+        deadline = $realtime + 2.0 * 15.0 * pair + 1.0e6;
+        while (value[5] && $realtime < deadline) begin
+            #(5000.0);
+            read_reg(REG_PHASE_STATUS, value);
+        end
+        wait_aggregate_up({label, ".before"}, 300000.0);
+        deadline = $realtime + 7.0 * pair;
+        while (outputs_valid() != links && $realtime < deadline) #(5000.0);
+    end
+
+    start = pll_position();
+    expected = expected_search(start);
+    tb_note($sformatf("event: search from %0d started by %s with the aggregate up", start,
+                      string'(by_reset ? "DOMAIN_RESET" : "the host")));
+    aggregate_steady(label);
+    void'(expected_pass(start, expected.pass_map, want_positions, want_pairs));
+    foreach (want_pairs[i]) pairs += want_pairs[i];
+
+    // trigger
+    first_step = pll_steps();
+    trigger_at = $realtime;
+    if (by_reset) begin
+        commanded_reset("arx", 0);
+        trigger_at = reset_asserted_at;
+    end else begin
+        write_reg(REG_PHASE_CONTROL, 32'h4);
+    end
+
+    // watch until two pairs after the end, with the aggregate and the outputs back
+    deadline = trigger_at + 2.0 * real'(pairs) * pair + 1.0e6;
+    forever begin
+        read_reg(REG_PHASE_STATUS, value);
+        if (value[5] && !running) rises++;
+        if (!value[5] && running) begin
+            falls++;
+            if (ended_at < 0.0) begin
+                ended_at = $realtime;
+                end_steps = pll_steps();
+                for (int i = 0; i < LINKS; i++)
+                    if (link_on(i) && !sink_d_valid(i) && sink_idle_since(i) > trigger_at &&
+                        sink_idle_since(i) < trigger_at + 1.0e6)
+                        idle_in_search[i] = 1'b1;
+            end
+        end
+        running = value[5];
+        if (ended_at >= 0.0) begin
+            logic [31:0] status;
+            if (up_at < 0.0) begin
+                read_reg(REG_STATUS, status);
+                if (status[3]) up_at = $realtime;
+            end
+            if (back_at < 0.0 && outputs_valid() == links) back_at = $realtime;
+            if ($realtime >= ended_at + 2.0 * pair && up_at >= 0.0 && back_at >= 0.0) break;
+            if ($realtime >= ended_at + 7.0 * pair) break;
+        end
+        if ($realtime > deadline) break;
+    end
+
+    // one search, and nothing after it
+    tb_check(rises == 1 && falls == 1 && !running && ended_at >= 0.0 && pll_steps() == end_steps,
+             {label, ".one_search"},
+             $sformatf("PHASE_STATUS bit 5 rose %0d and fell %0d times, %s at the last read, %0d steps in the %.1f us after the end",
+                       rises, falls, string'(running ? "high" : "low"), pll_steps() - end_steps,
+                       ended_at >= 0.0 ? ($realtime - ended_at) / 1000.0 : 0.0));
+    check_result(label, start, expected.pass_map);
+    check_visits(label, first_step, trigger_at, ended_at >= 0.0 ? ended_at : $realtime, start, dwell, want_positions,
+                 want_pairs);
+    read_reg(REG_AGG_ALARMS, value);
+    tb_check(value[5] == 1'b0, {label, ".no_alarm"}, $sformatf("AGG_ALARMS 0x%08h", value));
+
+    // One search is 15 pairs of 150 x dwell clk_core cycles, two are 30, and
+    // the steps, the write and the polls add less than 40 us.
+    length = (ended_at >= 0.0 ? ended_at : $realtime) - trigger_at;
+    tb_check(ended_at >= 0.0 && length >= real'(2 * pairs * dwell) * 1000.0 - 5000.0 &&
+             length <= real'(2 * pairs * dwell) * 1000.0 + 40000.0, {label, ".length"},
+             $sformatf("%.1f us from the trigger to the end, one search of %0d pairs at %0d us takes %0d us and two %0d us",
+                       length / 1000.0, pairs, dwell, 2 * pairs * dwell, 4 * pairs * dwell));
+
+    // outputs idle through the search and playing again within half a search
+    for (int i = 0; i < LINKS; i++)
+        if (link_on(i)) idle_text = {idle_text, $sformatf(" link %0d idle %.1f us after the trigger;", i,
+                                                           (sink_idle_since(i) - trigger_at) / 1000.0)};
+    tb_check(idle_in_search == links, {label, ".outputs_idle"},
+             $sformatf("links 0x%02h idle and not playing at the end of the search, expected 0x%02h;%s",
+                       idle_in_search, links, idle_text));
+    tb_check(up_at >= 0.0, {label, ".aggregate_up"},
+             up_at >= 0.0 ? $sformatf("%.1f us after the end", (up_at - ended_at) / 1000.0) : "not up");
+    tb_check(back_at >= 0.0 && back_at - ended_at <= 7.0 * pair, {label, ".outputs_back"},
+             back_at >= 0.0 ? $sformatf("%.1f us after the end, limit %.1f us", (back_at - ended_at) / 1000.0,
+                                        7.0 * pair / 1000.0)
+                            : $sformatf("outputs playing 0x%02h of 0x%02h", outputs_valid(), links));
+endtask
+
 // Every step on CLKOS with the port timing of the specification, and the
 // position register on the PLL
 task automatic phase_port_final();
@@ -1345,6 +1510,8 @@ task automatic resets_event(string name, string argument, inout bit handled);
         "phase_lane_lost":    phase_lane_lost_event("phase.lane_lost", argument.atoi(), 5, 11);
         "phase_lane_blip":    phase_lane_lost_event("phase.lane_blip", argument.atoi(), 5, 6);
         "phase_centre_fault": phase_centre_fault_event("phase.centre_fault", argument.atoi());
+        "phase_host_up":      phase_single_event("phase.host_up", 1'b0);
+        "phase_reset_up":     phase_single_event("phase.reset_up", 1'b1);
         default:              handled = 1'b0;
     endcase
 endtask
