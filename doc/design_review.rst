@@ -210,7 +210,11 @@ test or run has been run.
      - testbench ``phase_search_host`` (search started by the host with the
        aggregate up, and by a commanded ``clk_arx`` reset, exactly one
        search each)
-     - not yet run
+     - fails at 1e82893: in ``phase_search_host`` the search after the
+       commanded ``clk_arx`` reset ran exactly once (1,932 µs from the reset
+       to its end at the 64 µs dwell), but the host search found no window,
+       because lane 4 dropped block lock while the centre was watched, and
+       its retry ran a second search
    * - 15
      - Events that meet a running search. The receive PLL loses lock at the
        fifth position, so ``clk_arx`` is held in reset for the gear restart
