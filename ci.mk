@@ -51,8 +51,13 @@ crossings-check: crossings
 
 # Time bus sites: after packing the card's netlist, flow/pre_place.py must
 # fix every link's copy and first synchronizer flop on its sites, and it
-# must stop nextpnr on a netlist without the time bus (the hold case).
-SITES_DIR := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py $(FLOW_LPF) tests/cases/hold_violation.sv,$(SYNTH_HASH) $(PNR_OPTS))
+# must stop nextpnr on a netlist without the time bus (the hold case). The
+# time bus in miniature is then placed and routed with the fixed routes of
+# flow/pre_route.py, which must give every link the same routes, and which
+# must stop nextpnr when the flops were left to the placer.
+SITES_CASE := tests/cases/time_bus_sites.sv
+SITES_OOC  := --85k --package CABGA554 --speed 7 --placer static --out-of-context
+SITES_DIR  := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py flow/pre_route.py flow/time_bus_routes.py $(FLOW_LPF) tests/cases/hold_violation.sv $(SITES_CASE),$(SYNTH_HASH) $(PNR_OPTS))
 
 time-bus-sites-check: $(NETLIST)
 	mkdir -p $(SITES_DIR)
@@ -66,6 +71,14 @@ time-bus-sites-check: $(NETLIST)
 	! $(NEXTPNR) $(PNR_OPTS) --json $(SITES_DIR)/bad.json --lpf tests/cases/hold_violation.lpf \
 	    --pre-place flow/pre_place.py > $(SITES_DIR)/bad.out 2>&1
 	grep "PrePlaceError: time bus copies not found" $(SITES_DIR)/bad.out
+	$(YOSYS) -q -p "read_slang rtl/lib/sync_bit.sv $(SITES_CASE) --top time_bus_sites; \
+	    synth_ecp5 -nowidelut -top time_bus_sites -json $(SITES_DIR)/case.json"
+	rm -f $(SITES_DIR)/routes.txt
+	FLOW_PRE_ROUTE_REPORT=$(SITES_DIR)/routes.txt $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json \
+	    --pre-place flow/pre_place.py --pre-route flow/pre_route.py > $(SITES_DIR)/case.out 2>&1
+	$(PYTHON) flow/time_bus_routes.py $(SITES_DIR)/routes.txt
+	! $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json --pre-route flow/pre_route.py > $(SITES_DIR)/unplaced.out 2>&1
+	grep "PreRouteError: .* is not beside its copy" $(SITES_DIR)/unplaced.out
 
 # Hold: nextpnr's analysis must pass the case with one clock and fail the
 # one whose capture clock runs through a LUT at the far corner of the die.

@@ -68,18 +68,20 @@ SEED       ?= $(COMMITTED_SEED)
 FULL_SEEDS := $(COMMITTED_SEED) 2 3 4
 PNR_SPEED  := 7
 PNR_OPTS   := --85k --package CABGA554 --speed $(PNR_SPEED) --placer static
-PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/post_route.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
+PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
 PNR_DIR    := $(FLOW_DIR)/pnr-$(PNR_HASH)
 
 # Flip-flop timing for post_route.py, from the database nextpnr's is built from
 TRELLIS_DB ?= $(abspath $(dir $(shell command -v $(ECPPACK)))/../share/trellis/database)
 
-$(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.py flow/post_route.py
+$(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	FLOW_POST_ROUTE_DIR=$(@D) FLOW_CROSSINGS=$(abspath $(CROSSINGS)) FLOW_TRELLIS_DB=$(TRELLIS_DB) FLOW_SPEED=$(PNR_SPEED) \
+	FLOW_PRE_ROUTE_REPORT=$(@D)/time_bus_routes.txt \
 	$(NEXTPNR) $(PNR_OPTS) --seed $* --json $(NETLIST) --lpf $(FLOW_LPF) \
-	    --report $(@D)/report.json --detailed-timing-report --pre-place flow/pre_place.py --post-route flow/post_route.py \
+	    --report $(@D)/report.json --detailed-timing-report --pre-place flow/pre_place.py --pre-route flow/pre_route.py \
+	    --post-route flow/post_route.py \
 	    --textcfg $(@D)/fh_top.config -l $(@D)/pnr.log > /dev/null 2>&1; \
 	echo $$? > $@.partial; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
