@@ -427,6 +427,25 @@ test or run has been run.
        listed as assumed in the I/O budget and open in the README.
      - post-route time bus check of the full-size run
      - open, tree skew not measured
+   * - 27
+     - A lane keeps block lock one bit off. When a phase step or the move
+       to a search's centre crosses a bit boundary, a lane's headers are
+       read one bit late, and whether such a header looks valid depends on
+       the payload's first bit. The keystream restarts every frame, so on a
+       lightly loaded aggregate the stuff and idle slots repeat frame after
+       frame, and a lane was seen holding lock at the slipped position with
+       about 12 bad headers in 64 blocks, below the loss limit of 16, for
+       over 100 µs. The search then judges the position by a lock that is
+       wrong, and the lane drops it during a later watch. The
+       specification's 27 µs to regain lock after a step does not hold.
+     - high
+     - None yet. Dropping block lock when the lane's overhead checks fail
+       in deskew, or hunting afresh after every phase step, would end a
+       slipped lock within a frame or two.
+     - testbench ``phase_search_host`` (the host search, one link carrying
+       traffic)
+     - open, fails at 1e82893; with all eight links carrying traffic the
+       same searches pass
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
