@@ -344,6 +344,11 @@ its protocol needs from the routed delays. ``T`` is the destination period.
      - ``async_fifo`` per lane in ``lane_deskew``, ``sync_bit``
      - pointer bits within 8.33 ns
    * - ``clk_core``
+     - ``clk_arx``
+     - new hunt of a lane without frame lock
+     - level into ``sync_bit`` in ``agg_rx_lane``
+     - none
+   * - ``clk_core``
      - ``clk_ctx``
      - elastic buffer
      - dual-port block RAM, read by sequence number with lap tag and parity

@@ -210,11 +210,9 @@ test or run has been run.
      - testbench ``phase_search_host`` (search started by the host with the
        aggregate up, and by a commanded ``clk_arx`` reset, exactly one
        search each)
-     - fails at 1e82893: in ``phase_search_host`` the search after the
-       commanded ``clk_arx`` reset ran exactly once (1,932 µs from the reset
-       to its end at the 64 µs dwell), but the host search found no window,
-       because lane 4 dropped block lock while the centre was watched, and
-       its retry ran a second search
+     - failed at 1e82893, because the host search lost lane 4 while it
+       watched the centre (row 27) and its retry ran a second search;
+       passes with the fix of row 27 (48 checks, each trigger one search)
    * - 15
      - Events that meet a running search. The receive PLL loses lock at the
        fifth position, so ``clk_arx`` is held in reset for the gear restart
@@ -439,13 +437,15 @@ test or run has been run.
        wrong, and the lane drops it during a later watch. The
        specification's 27 µs to regain lock after a step does not hold.
      - high
-     - None yet. Dropping block lock when the lane's overhead checks fail
-       in deskew, or hunting afresh after every phase step, would end a
-       slipped lock within a frame or two.
+     - Deskew asks a lane to hunt again when it has held block lock for
+       2,048 ``clk_core`` cycles (27 µs) without frame lock, and the lane
+       drops its lock and slips on. A slipped lock then ends within 27 µs
+       and the lane relocks within about 55 µs, inside the 64 µs shortest
+       dwell.
      - testbench ``phase_search_host`` (the host search, one link carrying
        traffic)
-     - open, fails at 1e82893; with all eight links carrying traffic the
-       same searches pass
+     - failed at 1e82893; passes with the new hunt request (48 checks),
+       and every CI case passes with it
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries

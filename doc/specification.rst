@@ -268,7 +268,14 @@ Each lane gains block lock on its sync headers (01 or 10) by trying one of the
 66 bit positions at a time. A position is locked after 64 good headers in a
 row, and lock is lost after 16 bad headers within any 64 consecutive blocks,
 when the search moves to the next position. A locked lane writes its blocks into a 512-block
-dual-clock FIFO toward ``clk_core``.
+dual-clock FIFO toward ``clk_core``. The loss rule alone cannot be relied on
+after a slip of one bit. The first payload bit of a stuff or idle slot is
+the same in every frame, because the keystream restarts with the frame, so
+a lane cut one bit off can see fewer than 16 bad headers in 64 blocks and
+keep its lock. A lane that holds block lock for 2,048 ``clk_core`` cycles
+(27 µs, about ten frames) without frame lock therefore drops block lock and
+hunts on, which frees such a lane within 27 µs and relocks it within about
+55 µs of the slip.
 
 Lane deskew in ``clk_core`` finds each lane's overhead blocks (header 10,
 marker 0xB5, lane number matching the lane). A lane has frame lock after two
@@ -697,8 +704,8 @@ asserts, as ``domain_in_reset`` shows it.
 
 The search's steps shift ``clk_arx`` by 0.174 ns at a time, which the lanes'
 FIFOs absorb. A search takes 15 settle and watch pairs, 7.7 ms at the reset
-dwell of 256 µs. The dwell is kept between 64 µs, because a lane needs about
-27 µs to regain block lock, and 1,024 µs, where a search and its one repeat
+dwell of 256 µs. The dwell is kept between 64 µs, because a lane needs up
+to about 55 µs to regain block lock after a slip, and 1,024 µs, where a search and its one repeat
 take 61 ms, so a restore still relocks within 100 ms. The dwell is taken
 when a search starts and kept through its repeat, so a write during a search
 applies to the next one. The retry wait is read while it runs.

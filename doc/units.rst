@@ -245,6 +245,11 @@ One per lane, parameter ``LANE``.
      - 4
      - ``clk_arx``
      - IDDRX2F outputs, bit 3 is Q0 (arrived first)
+   * - ``rehunt_core``
+     - in
+     - 1
+     - ``clk_core``
+     - from ``lane_deskew``, synchronized inside; drops block lock
    * - ``blk_valid``
      - out
      - 1
@@ -321,6 +326,12 @@ the per-lane frame lock.
      - 5
      - ``clk_core``
      - ``lane_block_lock`` synchronized
+   * - ``lane_rehunt``
+     - out
+     - 5
+     - ``clk_core``
+     - block lock without frame lock for 2,048 cycles, held until the
+       lane drops block lock
 
 agg_deframer
 ------------

@@ -704,6 +704,7 @@ module fh_top #(
     logic                    deskew_aligned;
     logic [LANES-1:0]        lane_frame_lock;
     logic [LANES-1:0]        lane_block_lock_core;
+    logic [LANES-1:0]        lane_rehunt;
 
     for (genvar l = 0; l < LANES; l++) begin : arx_lane
         logic       rx_delayed;
@@ -721,7 +722,7 @@ module fh_top #(
 
         agg_rx_lane #(.LANE(l)) rx_lane (
             .clk_arx(clk_arx), .rst_arx_n(rst_arx_n),
-            .rx_bits(rx_bits),
+            .rx_bits(rx_bits), .rehunt_core(lane_rehunt[l]),
             .blk_valid(lane_blk_valid[l]), .blk(lane_blk[l]), .block_lock(lane_block_lock[l])
         );
     end
@@ -732,7 +733,8 @@ module fh_top #(
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .blk_valid(deskew_blk_valid), .blk(deskew_blk), .blk_index(deskew_blk_index),
         .aligned(deskew_aligned),
-        .lane_frame_lock(lane_frame_lock), .lane_block_lock_core(lane_block_lock_core)
+        .lane_frame_lock(lane_frame_lock), .lane_block_lock_core(lane_block_lock_core),
+        .lane_rehunt(lane_rehunt)
     );
 
     // Receive phase search. While it runs the deframer sees deskew as not

@@ -10,6 +10,7 @@ module agg_rx_lane #(
     input  logic        clk_arx,
     input  logic        rst_arx_n,
     input  logic [3:0]  rx_bits,
+    input  logic        rehunt_core,
     output logic        blk_valid,
     output logic [65:0] blk,
     output logic        block_lock
@@ -77,8 +78,14 @@ module agg_rx_lane #(
     logic [LOSE_WINDOW-1:0] history;
     logic [4:0]  bad_count;
     logic        header_bad;
+    logic        rehunt;
 
     assign header_bad = !header_ok;
+
+    // Deskew asks for a new hunt when the lane holds block lock without
+    // frame lock. Stuff and idle slots repeat every frame, so a lane cut one
+    // bit off can see fewer bad headers than the loss limit and keep lock.
+    sync_bit rehunt_sync (.clk(clk_arx), .rst_n(rst_arx_n), .d(rehunt_core), .q(rehunt));
 
     always_ff @(posedge clk_arx or negedge rst_arx_n) begin
         if (!rst_arx_n) begin
@@ -104,7 +111,7 @@ module agg_rx_lane #(
                     good_count <= good_count + 7'd1;
                 end
             end else if (strobe) begin
-                if (header_bad && !history[LOSE_WINDOW-1] && bad_count == 5'(LOSE_BAD - 1)) begin
+                if (rehunt || (header_bad && !history[LOSE_WINDOW-1] && bad_count == 5'(LOSE_BAD - 1))) begin
                     block_lock <= 1'b0;
                     slip       <= 1'b1;
                 end else begin

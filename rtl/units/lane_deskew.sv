@@ -18,12 +18,14 @@ module lane_deskew (
     output logic [6:0]              blk_index,
     output logic                    aligned,
     output logic [4:0]              lane_frame_lock,
-    output logic [4:0]              lane_block_lock_core
+    output logic [4:0]              lane_block_lock_core,
+    output logic [4:0]              lane_rehunt
 );
 
     localparam int LANES       = fh_pkg::LANES;
     localparam int LANE_BLOCKS = fh_pkg::FRAME_BLOCKS / LANES;
     localparam int LOSE_MISSES = 4;
+    localparam int REHUNT_CYCLES = 2048;
 
     typedef enum logic [1:0] {
         DESKEW_SEARCH,
@@ -147,6 +149,32 @@ module lane_deskew (
                     next_fn[l]   <= head_fn[l] + 16'd1;
                 end else if (candidate[l] && pos[l] == 5'd0) begin
                     candidate[l] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // false block lock
+    // A lane with block lock and no frame lock for 2,048 cycles (27 us, ten
+    // frames) is told to hunt again, and the request stays up until the
+    // lane has dropped its lock.
+    logic [LANES-1:0][10:0] unframed;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            unframed    <= '0;
+            lane_rehunt <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                if (!lane_block_lock_core[l]) begin
+                    unframed[l]    <= '0;
+                    lane_rehunt[l] <= 1'b0;
+                end else if (lane_frame_lock[l]) begin
+                    unframed[l] <= '0;
+                end else if (unframed[l] == 11'(REHUNT_CYCLES - 1)) begin
+                    lane_rehunt[l] <= 1'b1;
+                end else begin
+                    unframed[l] <= unframed[l] + 11'd1;
                 end
             end
         end

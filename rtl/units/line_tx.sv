@@ -75,6 +75,22 @@ module line_tx
 
     reset_sync tx_reset (.clk(clk_ctx), .arst_n(rst_ctx_n), .rst_n(rst_tx_n));
 
+    // line command
+    // The handshake that brings the command sits in clock_recovery, which
+    // can be placed across the die from this unit, so the command is
+    // registered here once before it fans out.
+    logic    command_valid;
+    tx_ctl_t command;
+
+    always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
+        if (!rst_tx_n) command_valid <= 1'b0;
+        else           command_valid <= ctl_valid;
+    end
+
+    always_ff @(posedge clk_ctx) begin
+        if (ctl_valid) command <= ctl;
+    end
+
     logic pending;
     logic playing;
 
@@ -101,10 +117,10 @@ module line_tx
                 bound_long[q]  <= '0;
             end
         end else begin
-            if (ctl_valid) begin
-                freq        <= ctl.freq;
-                freq_times4 <= XW'(ctl.freq) << 2;
-                for (int n = 1; n <= 3; n++) step_whole[n] <= IW'(ctl.freq[31:30]) - IW'(n);
+            if (command_valid) begin
+                freq        <= command.freq;
+                freq_times4 <= XW'(command.freq) << 2;
+                for (int n = 1; n <= 3; n++) step_whole[n] <= IW'(command.freq[31:30]) - IW'(n);
             end
             freq_top[0] <= top((XW'(freq) << 3) + (XW'(freq) << 1));
             freq_top[1] <= top((XW'(freq) << 3) + (XW'(freq) << 1) + XW'(freq));
@@ -189,7 +205,7 @@ module line_tx
     logic                 start_due;
 
     assign allow = !start_next && !start_last;
-    assign start_due = pending && !ctl_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
+    assign start_due = pending && !command_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
 
     (* keep *)
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
@@ -205,7 +221,7 @@ module line_tx
             start_next   <= start_due && !start_next;
             start_window <= start_due && !start_window;
             start_last   <= start_next;
-            if (ctl_valid || !pending)
+            if (command_valid || !pending)
                 compare_age <= '0;
             else if (compare_age != 3'd7)
                 compare_age <= compare_age + 1'b1;
@@ -439,7 +455,7 @@ module line_tx
 
     assign take        = rd_valid_q && in_flight[5];
     assign ready_after = !merge && (take || next_ready);
-    assign fetch       = (pending || playing) && !ctl_valid && !next_ready && in_flight == '0;
+    assign fetch       = (pending || playing) && !command_valid && !next_ready && in_flight == '0;
     assign data_starts = playing ? starts : 4'b0000;
 
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
@@ -496,7 +512,7 @@ module line_tx
             end
 
             // a command drops the words in flight
-            if (ctl_valid && ctl.cmd != TX_FREQ) begin
+            if (command_valid && command.cmd != TX_FREQ) begin
                 in_flight  <= '0;
                 next_ready <= 1'b0;
                 at_12      <= 1'b0;
@@ -505,11 +521,11 @@ module line_tx
                 data_bits  <= '0;
                 data_count <= '0;
                 playing    <= 1'b0;
-                pending    <= ctl.cmd == TX_START;
-                if (ctl.cmd == TX_START) begin
-                    start_time <= ctl.start_time;
-                    fetch_seq  <= ctl.start_seq;
-                    position   <= {ctl.start_seq, 6'd0};
+                pending    <= command.cmd == TX_START;
+                if (command.cmd == TX_START) begin
+                    start_time <= command.start_time;
+                    fetch_seq  <= command.start_seq;
+                    position   <= {command.start_seq, 6'd0};
                 end
             end
         end
