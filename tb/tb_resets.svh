@@ -435,7 +435,7 @@ endfunction
 // +phase_expect_dwell_us replaces the expected dwell, for a check to be
 // seen failing
 function automatic int phase_dwell();
-    return int'(plus_int("phase_expect_dwell_us", dwell_acting(int'(plus_int("phase_dwell_us", 256)))));
+    return int'(plus_int("phase_expect_dwell_us", longint'(dwell_acting(int'(plus_int("phase_dwell_us", 256))))));
 endfunction
 
 // one settle and one watch
