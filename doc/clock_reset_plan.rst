@@ -443,7 +443,9 @@ Each link's ``line_rx`` samples its own copy of ``time_gray``, a 27-bit
 register in ``clk_core`` kept apart from the other links' copies with
 ``(* keep *)``. Each copy and its first synchronizer flops sit on fixed
 sites in two neighbouring columns (``flow/pre_place.py``, see the
-floorplan), the same pattern for every link. The specification's group budget allows 0.2 UI (0.83 ns) for
+floorplan), the same pattern for every link, and each bit's route to its
+synchronizer is laid and locked before routing (``flow/pre_route.py``). The
+specification's group budget allows 0.2 UI (0.83 ns) for
 the spread of the routed delay from copy to first synchronizer flop between
 links. ``flow/post_route.py`` measures that delay for every bit and link in
 the routed design, adds the clock insertion of the copy register and of the

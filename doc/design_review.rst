@@ -186,15 +186,20 @@ test or run has been run.
        several nanoseconds between links, and 1 ns alone is 0.24 UI of group
        skew against a 2 UI limit.
      - medium
-     - Each link has its own ``clk_core`` copy register of the Gray bus,
-       placed next to its ``line_rx``. A post-route check compares the spread
-       of the copy-to-sampling delays and the clock insertion with the
-       0.2 UI (0.83 ns) line of the group skew budget.
-     - post-route delay check of the full-size run
-     - with clock insertion as nextpnr models it, 0.55 to 0.70 ns on all
-       four seeds of ``runs/20261221-963a7b5``; 0.852 ns, which fails, on
-       seed 3 of ``runs/20261221-daebfcb``; the skew between the receive
-       clock trees is open (row 26)
+     - Each link has its own ``clk_core`` copy register of the Gray bus.
+       The copy and the first synchronizer flops sit on fixed sites in two
+       neighbouring columns, the same pattern for every link, and each bit's
+       route is laid on the fastest free path and locked before routing. A
+       post-route check compares the spread of the copy-to-sampling delays
+       and the clock insertion with the 0.2 UI (0.83 ns) line of the group
+       skew budget.
+     - post-route delay check of the full-size run; ``make
+       time-bus-sites-check``
+     - with clock insertion as nextpnr models it, 0 ns on the three routed
+       seeds of ``runs/20261222-2b1bd00``; before the routes were locked it
+       depended on the router, 0.64 and 1.04 ns (fails) at ab80610 and
+       0.854 ns (fails) at 89b08f0; the skew between the receive clock trees
+       is open (row 26)
    * - 14
      - Search started with the aggregate up. Holding the deframer's
        ``aligned`` low drops ``agg_up`` in the next cycle, which is an

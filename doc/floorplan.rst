@@ -96,9 +96,14 @@ receive units when they were free (``unit_sites.txt`` of
 flops of one clock and one reset only. The script stops nextpnr when a
 copy, a synchronizer flop or a site is not as expected, and ``make ci``
 runs it on the packed card (216 pairs fixed) and on a netlist without the
-time bus (stopped). The post-route check compares the routed delay from each
-copy to its first synchronizer flop across the eight links, against the
-0.83 ns share of the group skew budget.
+time bus (stopped). The router sees the crossing as untimed and detoured
+some bits by up to 2.2 ns even between neighbouring tiles (seed 3 of
+``runs/20261222-ab80610``), so ``flow/pre_route.py`` lays every bit's route
+on the fastest free path and locks it before routing, link by link in the
+same bit order. All eight links then get the same 27 routes, 0.437 to
+0.900 ns (``runs/20261222-2b1bd00``). The post-route check compares the
+routed delay from each copy to its first synchronizer flop across the eight
+links, against the 0.83 ns share of the group skew budget.
 
 Placement of the units
 ----------------------
