@@ -79,12 +79,24 @@ module line_tx
     // The handshake that brings the command sits in clock_recovery, which
     // can be placed across the die from this unit, so the command is
     // registered here once before it fans out.
-    logic    command_valid;
-    tx_ctl_t command;
+    // The drop of the words in flight fans out to about 70 registers, so it
+    // is decided here from the handshake's own output and registered apart
+    // from command_valid. Keep stops synthesis from merging the two.
+    logic      command_valid;
+    (* keep *) logic command_drop;
+    logic      command_start;
+    tx_ctl_t   command;
 
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
-        if (!rst_tx_n) command_valid <= 1'b0;
-        else           command_valid <= ctl_valid;
+        if (!rst_tx_n) begin
+            command_valid <= 1'b0;
+            command_drop  <= 1'b0;
+            command_start <= 1'b0;
+        end else begin
+            command_valid <= ctl_valid;
+            command_drop  <= ctl_valid && ctl.cmd != TX_FREQ;
+            command_start <= ctl_valid && ctl.cmd == TX_START;
+        end
     end
 
     always_ff @(posedge clk_ctx) begin
@@ -512,7 +524,7 @@ module line_tx
             end
 
             // a command drops the words in flight
-            if (command_valid && command.cmd != TX_FREQ) begin
+            if (command_drop) begin
                 in_flight  <= '0;
                 next_ready <= 1'b0;
                 at_12      <= 1'b0;
@@ -521,8 +533,8 @@ module line_tx
                 data_bits  <= '0;
                 data_count <= '0;
                 playing    <= 1'b0;
-                pending    <= command.cmd == TX_START;
-                if (command.cmd == TX_START) begin
+                pending    <= command_start;
+                if (command_start) begin
                     start_time <= command.start_time;
                     fetch_seq  <= command.start_seq;
                     position   <= {command.start_seq, 6'd0};
