@@ -68,7 +68,13 @@ SEED       ?= $(COMMITTED_SEED)
 FULL_SEEDS := $(COMMITTED_SEED) 2 3 4
 PNR_SPEED  := 7
 PNR_OPTS   := --85k --package CABGA554 --speed $(PNR_SPEED) --placer static
-PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
+# nextpnr aims at clk_core_in 79 MHz instead of 75, which raises the clk_ctx
+# and clk_atx it derives through the PLLs by the same 5 %. Fmax is judged
+# against the real clocks by report.py. At c9609b6 the misses were route
+# delay on paths a few percent short (clk_ctx 116.14, clk_core 74.86 MHz),
+# and the placer and router stop pressing a path once it meets its target.
+PNR_CORE_MHZ := 79
+PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(PNR_CORE_MHZ) $(shell $(NEXTPNR) --version 2>&1))
 PNR_DIR    := $(FLOW_DIR)/pnr-$(PNR_HASH)
 
 # Flip-flop timing for post_route.py, from the database nextpnr's is built from
@@ -76,10 +82,12 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v $(ECPPACK)))/../share/trellis/d
 
 $(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py
 	mkdir -p $(@D)
+	sed 's/^FREQUENCY PORT "clk_core_in" 75 MHZ;$$/FREQUENCY PORT "clk_core_in" $(PNR_CORE_MHZ) MHZ;/' $(FLOW_LPF) > $(@D)/fh_top.lpf
+	grep -q '^FREQUENCY PORT "clk_core_in" $(PNR_CORE_MHZ) MHZ;$$' $(@D)/fh_top.lpf
 	start=$$(date +%s); \
 	FLOW_POST_ROUTE_DIR=$(@D) FLOW_CROSSINGS=$(abspath $(CROSSINGS)) FLOW_TRELLIS_DB=$(TRELLIS_DB) FLOW_SPEED=$(PNR_SPEED) \
 	FLOW_PRE_ROUTE_REPORT=$(@D)/time_bus_routes.txt \
-	$(NEXTPNR) $(PNR_OPTS) --seed $* --json $(NETLIST) --lpf $(FLOW_LPF) \
+	$(NEXTPNR) $(PNR_OPTS) --seed $* --json $(NETLIST) --lpf $(@D)/fh_top.lpf \
 	    --report $(@D)/report.json --detailed-timing-report --pre-place flow/pre_place.py --pre-route flow/pre_route.py \
 	    --post-route flow/post_route.py \
 	    --textcfg $(@D)/fh_top.config -l $(@D)/pnr.log > /dev/null 2>&1; \
@@ -87,9 +95,10 @@ $(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.p
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	mv $@.partial $@
 
+# nextpnr's own exit status also counts the raised clk_core_in target, so
+# the verdict is report.py's.
 pnr: $(PNR_DIR)/seed-$(SEED)/status
 	$(PYTHON) flow/report.py --nextpnr $(NEXTPNR) $(PNR_DIR)/seed-$(SEED)
-	test "$$(cat $<)" = 0
 
 # Pack the committed seed. Timing is judged by make pnr and make full.
 BITSTREAM := $(PNR_DIR)/seed-$(COMMITTED_SEED)/fh_top.bit

@@ -200,7 +200,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="nextpnr run folders, each with report.json, pnr.log and the post_route.py tables")
     parser.add_argument("--out", help="also write the summary here")
     parser.add_argument("--release", action="store_true",
-                        help="the first run is the committed seed; pass when it and at least one other pass")
+                        help="the first run is the committed seed; pass when it and at least two others pass")
     parser.add_argument("--nextpnr", default="nextpnr-ecp5", help="binary that routed the runs")
     args = parser.parse_args()
 
@@ -225,7 +225,7 @@ def main():
         with open(args.out, "w") as handle:
             handle.write("\n".join(text))
     if args.release:
-        passed = results[0] and len(results) > 1 and any(results[1:])
+        passed = results[0] and sum(results[1:]) >= 2
         print(f"release timing: {'PASS' if passed else 'FAIL'} (committed seed "
               f"{'passes' if results[0] else 'fails'}, {sum(results[1:])} of {len(results) - 1} others pass)")
         return 0 if passed else 1
