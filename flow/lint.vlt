@@ -7,3 +7,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/fh_pkg.sv"
 
 // The loops take rst_ctx_n into clk_core through sync_bit on purpose
 lint_off -rule SYNCASYNCNET -file "*rtl/fh_top.sv" -match "*rst_ctx_n*"
+
+// line_tx decodes the command code into registers of its own on arrival
+lint_off -rule UNUSEDSIGNAL -file "*rtl/units/line_tx.sv" -match "*'command'*"
