@@ -276,6 +276,35 @@
             end
         endfunction
 
+        // Expected record of consecutive seconds that end at the given
+        // cycles, the first starting at first. No boundary moves, and an
+        // event counts only where every cycle it may have lies inside.
+        function void expect_seconds(longint first, longint ends[$], output longint value[PM_WORDS]);
+            longint second[PM_WORDS];
+            longint second_first = first;
+            longint last = ends[ends.size() - 1];
+
+            expect_record(first, last, 1'b0, value, last - first + 1);
+            value[PM_SECONDS] = 0;
+            value[PM_ES] = 0;
+            value[PM_SES] = 0;
+            for (int i = 0; i < LINKS; i++) begin
+                value[16 * i + PM_HOLDOVER_SECONDS] = 0;
+                value[16 * i + PM_LOS_SECONDS] = 0;
+            end
+            foreach (ends[k]) begin
+                expect_record(second_first, ends[k], 1'b0, second, ends[k] - second_first + 1);
+                value[PM_SECONDS] += second[PM_SECONDS];
+                value[PM_ES] += second[PM_ES];
+                value[PM_SES] += second[PM_SES];
+                for (int i = 0; i < LINKS; i++) begin
+                    value[16 * i + PM_HOLDOVER_SECONDS] += second[16 * i + PM_HOLDOVER_SECONDS];
+                    value[16 * i + PM_LOS_SECONDS] += second[16 * i + PM_LOS_SECONDS];
+                end
+                second_first = ends[k] + 1;
+            end
+        endfunction
+
         // An injected event must not straddle a second, or its count is the
         // schedule's fault rather than the card's.
         function void check_margins(longint first, longint last);
@@ -482,6 +511,55 @@
         return signed_value;
     endfunction
 
+    // Frames sent with Cn 10 and 11 come from the transmit checker's view of
+    // the lanes. The card's frame start and frame number give only the
+    // cycle in which each frame's Cn reaches host_regs. A frame start that
+    // never reached the lanes, or came before the checker found the frames,
+    // counts as either.
+    longint    pm_start_cycle[$];
+    bit [15:0] pm_start_fn[$];
+    int        pm_sent_taken = 0;
+    longint    pm_frames_paired = 0;
+    longint    pm_frames_unsent = 0;
+    longint    pm_frames_early = 0;
+    bit        pm_cn_swap;
+
+    // +pm_cn_swap exchanges Cn 10 and 11 in the reference, to see the
+    // record checks fail
+    initial pm_cn_swap = plus_flag("pm_cn_swap");
+
+    function automatic void pm_take_line_frames();
+        shortint ahead;
+        longint  cycle;
+        bit      good;
+        bit [3:0] cn;
+        while (pm_start_cycle.size() != 0 && pm_sent_taken < chk.sent_fn.size()) begin
+            ahead = shortint'(chk.sent_fn[pm_sent_taken] - pm_start_fn[0]);
+            if (ahead < 0) begin
+                pm_sent_taken++;
+                continue;
+            end
+            cycle = pm_start_cycle[0];
+            good = ahead == 0 && chk.sent_good[pm_sent_taken];
+            for (int i = 0; i < LINKS; i++) begin
+                cn = chk.sent_cn[pm_sent_taken][4 * i +: 4];
+                if (pm_cn_swap && (cn == 4'd10 || cn == 4'd11)) cn = cn ^ 4'd1;
+                if (!good || cn == 4'd10) pm.add_event(16 * i + PM_CN10, cycle, cycle, !good);
+                if (!good || cn == 4'd11) pm.add_event(16 * i + PM_CN11, cycle, cycle, !good);
+            end
+            if (ahead == 0) begin
+                pm_frames_paired++;
+                pm_sent_taken++;
+            end else if (pm_frames_paired == 0) begin
+                pm_frames_early++;
+            end else begin
+                pm_frames_unsent++;
+            end
+            void'(pm_start_cycle.pop_front());
+            void'(pm_start_fn.pop_front());
+        end
+    endfunction
+
     // Design events are taken from the top level's event wires, block lock
     // from the lanes' lock seen in clk_core. A lane's lock dropped by a
     // clk_arx reset is not a loss by the specification's rule but may be
@@ -513,8 +591,10 @@
             if (dut.link_events[i].seq_slip)      pm.add_event(16 * i + PM_SEQ_SLIPS, cycle, cycle, 1'b0);
             if (dut.link_events[i].header_error)  pm.add_event(16 * i + PM_HEADER_ERRORS, cycle, cycle, 1'b0);
             if (dut.link_events[i].recenter)      pm.add_event(16 * i + PM_RECENTERS, cycle, cycle, 1'b0);
-            if (dut.frame_start && dut.plan_cn[i] == 4'd10) pm.add_event(16 * i + PM_CN10, cycle, cycle, 1'b0);
-            if (dut.frame_start && dut.plan_cn[i] == 4'd11) pm.add_event(16 * i + PM_CN11, cycle, cycle, 1'b0);
+        end
+        if (dut.frame_start) begin
+            pm_start_cycle.push_back(cycle);
+            pm_start_fn.push_back(dut.agg_framer.frame_number);
         end
         pm.add_cycle(flags, fill, error, dut.agg_rx_enable && !dut.agg_up);
 
@@ -534,6 +614,8 @@
             if (pm_cycle != 0) begin
                 pm = new(pm_tick, pm_seconds, pm_ses_threshold);
                 pm_channel_taken = ch.event_time.size();
+                pm_start_cycle.delete();
+                pm_start_fn.delete();
             end
             pm_cycle = 0;
         end else begin
@@ -563,6 +645,7 @@
         longint first;
         longint last;
         bit     open;
+        pm_take_line_frames();
         for (int i = pm_channel_taken; i < ch.event_time.size(); i++) begin
             first = pm_cycle_at(ch.event_time[i] - PM_EARLY_NS);
             last = pm_cycle_at(ch.event_time[i] + PM_LATE_NS);
@@ -616,6 +699,9 @@
         pm_read_last = pm_cycle;
         mon_read(REG_PM_STATUS, later);
         moved = earlier[15:0] != later[15:0];
+
+        // every frame begun by then has been decoded from the lanes
+        wait_until(pm_edge_time(pm_read_last + 8) + 6000.0);
     endtask
 
     function automatic void pm_compare(string label, int list[$], longint first, longint last, bit closed);
@@ -629,6 +715,7 @@
     // new value must land before the count reaches it.
     task automatic monitor_start();
         logic [31:0] value;
+        if (pm_check && !chk.enabled) tb_error("pm: the Cn counts need the transmit checker, which is off");
         if (pm_tick != 75000000) begin
             mon_write(REG_PM_TICK, 32'(pm_tick));
             if (pm_cycle + 100 >= pm_tick)
@@ -1853,4 +1940,9 @@
     endtask
 
     task automatic monitor_final();
+        pm_take_line_frames();
+        if (pm_check)
+            tb_check((pm_frames_paired > 0 && pm_frames_unsent == 0) != flip_expect, "pm.cn_from_lanes",
+                     $sformatf("%0d frame starts paired with a frame on the lanes, %0d never sent, %0d before the checker found the frames",
+                               pm_frames_paired, pm_frames_unsent, pm_frames_early));
     endtask

@@ -216,6 +216,7 @@
     longint      line_added[2][LINKS];
     longint      line_found[2][LINKS];
     int          line_words_read[$];
+    int          line_link_words[$] = '{PM_UNDERRUNS, PM_SEQ_SLIPS, PM_HEADER_ERRORS};
 
     initial begin
         for (int l = 0; l < LANES; l++) begin
@@ -259,6 +260,9 @@
             mon_read(link_reg(i, LINK_HEADER_ERRORS), line_header_errors[index][i]);
             mon_read(link_reg(i, LINK_SEQ_SLIPS), line_seq_slips[index][i]);
             mon_read(link_reg(i, LINK_UNDERRUNS), line_underruns[index][i]);
+            foreach (line_link_words[k])
+                mon_read(REG_PM_RECORD + 16'(4 * (16 * i + line_link_words[k])),
+                         line_words[index][16 * i + line_link_words[k]]);
         end
         foreach (line_words_read[k])
             mon_read(REG_PM_RECORD + 16'(4 * line_words_read[k]), line_words[index][line_words_read[k]]);
@@ -426,6 +430,8 @@
                          $sformatf("%s.link%0d.header_errors", label, i),
                          $sformatf("HEADER_ERRORS moved by %0d, %0d expected",
                                    register_moved(line_header_errors[0][i], line_header_errors[1][i]), expected));
+                tb_check(word_moved(16 * i + PM_HEADER_ERRORS) == expected, $sformatf("%s.link%0d.record.header_errors", label, i),
+                         $sformatf("record counted %0d, %0d expected", word_moved(16 * i + PM_HEADER_ERRORS), expected));
                 continue;
             end
             expected = line_expect_header[i] + line_offset;
@@ -433,12 +439,18 @@
                      $sformatf("%s.link%0d.header_errors", label, i),
                      $sformatf("HEADER_ERRORS moved by %0d, %0d expected",
                                register_moved(line_header_errors[0][i], line_header_errors[1][i]), expected));
+            tb_check(word_moved(16 * i + PM_HEADER_ERRORS) == expected, $sformatf("%s.link%0d.record.header_errors", label, i),
+                     $sformatf("record counted %0d, %0d expected", word_moved(16 * i + PM_HEADER_ERRORS), expected));
             expected = line_expect_slips[i] + line_offset;
+            tb_check(word_moved(16 * i + PM_SEQ_SLIPS) == expected, $sformatf("%s.link%0d.record.seq_slips", label, i),
+                     $sformatf("record counted %0d, %0d expected", word_moved(16 * i + PM_SEQ_SLIPS), expected));
             tb_check(register_moved(line_seq_slips[0][i], line_seq_slips[1][i]) == expected,
                      $sformatf("%s.link%0d.seq_slips", label, i),
                      $sformatf("SEQ_SLIPS moved by %0d, %0d expected",
                                register_moved(line_seq_slips[0][i], line_seq_slips[1][i]), expected));
             expected = line_expect_lost[i] + line_offset;
+            tb_check(word_moved(16 * i + PM_UNDERRUNS) == expected, $sformatf("%s.link%0d.record.underruns", label, i),
+                     $sformatf("record counted %0d, %0d words lost expected", word_moved(16 * i + PM_UNDERRUNS), expected));
             tb_check(register_moved(line_underruns[0][i], line_underruns[1][i]) == expected,
                      $sformatf("%s.link%0d.underruns", label, i),
                      $sformatf("UNDERRUNS moved by %0d, %0d words lost expected",

@@ -783,6 +783,7 @@ module tb_top;
             default: begin
                 bit handled = 1'b0;
                 monitor_event(name, argument, handled);
+                if (!handled) monitor_rules_event(name, argument, handled);
                 if (!handled) resets_event(name, argument, handled);
                 if (!handled) outcomes_event(name, argument, handled);
                 if (!handled) rules_event(name, argument, handled);
@@ -1020,8 +1021,10 @@ module tb_top;
     endtask
 
 `ifndef NO_INCLUDES
-    // Performance monitor, error and host port cases
+    // Performance monitor, error and host port cases, and the monitor's
+    // rules cycle by cycle
     `include "tb_monitor.svh"
+    `include "tb_monitor_rules.svh"
 `else
     // The synthesized netlist keeps no internal names, so the cases that
     // look inside the card are left out of the netlist run.
@@ -1032,6 +1035,9 @@ module tb_top;
     endtask
 
     task automatic monitor_final();
+    endtask
+
+    task automatic monitor_rules_event(string name, string argument, inout bit handled);
     endtask
 `endif
 

@@ -71,6 +71,11 @@ module agg_tx_checker (
     real       stamp_max[LINKS];
     bit [31:0] offsets_seen[LINKS];
 
+    // frames as sent, for the performance monitor's Cn counts
+    bit [15:0] sent_fn[$];
+    bit [31:0] sent_cn[$];
+    bit        sent_good[$];
+
     // error printing, throttled per kind
     int        kind_count[string];
     longint    suppressed = 0;
@@ -356,6 +361,10 @@ module agg_tx_checker (
         longint realignments_before;
 
         frames_checked++;
+        sent_fn.push_back(frame.fn);
+        sent_good.push_back(frame.crc_ok && frame.overhead_ok);
+        sent_cn.push_back('0);
+        for (int c = 0; c < LINKS; c++) sent_cn[sent_cn.size() - 1][4 * c +: 4] = frame.cn[c];
 
         // lanes leave aligned
         for (int l = 1; l < LANES; l++)
