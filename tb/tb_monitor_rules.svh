@@ -672,6 +672,7 @@
             end
             #(ramp_ns + 150000.0);
             ch.set_slew_ppm(plus_real("agg_slew_ppm", 10.0));
+            for (int i = 0; i < LINKS; i++) if (link_on(i) && expected[i] != 0) latency_exempt = 1'b1;
             read_age0(list, later);
             for (int i = 0; i < LINKS; i++) if (link_on(i))
                 tb_check(longint'(later[16 * i + PM_RECENTERS]) - longint'(earlier[16 * i + PM_RECENTERS]) ==

@@ -198,8 +198,12 @@ module tb_top;
         return real'(setpoint) * 640.0 * TU_NS;
     endfunction
 
+    // A case that moves the aggregate delay and re-centers sets
+    // latency_exempt, since the window's latency then holds the new D.
+    bit latency_exempt = 1'b0;
+
     function automatic bit latency_checked();
-        return d_value < 0;
+        return d_value < 0 && !latency_exempt;
     endfunction
 
     // +name=070C0A0E, read as hex like the register map
