@@ -46,6 +46,23 @@ router time (``runs/20261222-c9609b6``), where one seed in two had not
 converged before. HeAP with its maximum density lowered to 0.7 spread the
 cells but routed no better, so the static placer stays.
 
+Placement target
+----------------
+
+At c9609b6 the committed seed missed ``clk_ctx`` by 3.2 % and seed 3 missed
+``clk_core`` by 0.3 %, both on route delay. nextpnr's placer and router stop
+pressing a path once it meets its constraint, so the flow now gives nextpnr
+a ``clk_core_in`` of 79 MHz instead of 75 (``PNR_CORE_MHZ`` in
+``flow/flow.mk``). The two PLLs fed from ``clk_core`` raise ``clk_ctx`` and
+``clk_atx`` to 126.4 MHz in the same step, while ``flow/report.py`` judges
+every clock against its real target. With that target and the registered
+line command decision, all four seeds of 8d0e53b meet every clock
+(``runs/20261222-8d0e53b``). The ``clk_core`` path is then the group master
+search in ``fh_top`` on every seed, 2 to 6 % inside the period, and
+``clk_ctx`` has 2 to 12 % left in ``line_tx``. The seeds took 53 to 77
+minutes of router time on a machine that routed seed 1 of c9609b6 in 67
+minutes, so the raised target did not visibly slow routing.
+
 Clocking resources
 ------------------
 

@@ -653,8 +653,8 @@ an uncompressed one with every block RAM initialized. Its 13,294 frames of
 bytes in all. The header and commands add 99 bytes with the options below,
 and each of the 208 block RAMs adds 2,318 bytes, so that bitstream is
 2,409,873 bytes, 58 % of the golden slot (4,128,768 bytes). The card's own bitstream is compressed and much
-smaller. For the committed seed of the run at 46f97d2 the golden bitstream
-is 1,434,038 bytes and the update bitstream 1,434,037 bytes.
+smaller. For the committed seed of the release run at 8d0e53b, ``make
+flash`` gives a golden and an update bitstream of 1,436,659 bytes each.
 
 .. list-table:: Slot sizes
    :header-rows: 1
@@ -667,10 +667,10 @@ is 1,434,038 bytes and the update bitstream 1,434,037 bytes.
      - 2,409,873
      - 58.4 %
      - 57.5 %
-   * - committed seed at 46f97d2, compressed
-     - 1,434,038
-     - 34.7 %
-     - 34.2 %
+   * - committed seed at 8d0e53b, compressed
+     - 1,436,659
+     - 34.8 %
+     - 34.3 %
 
 Booting
 ~~~~~~~
