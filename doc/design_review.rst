@@ -218,7 +218,8 @@ test or run has been run.
      - failed at 1e82893, because the host search lost lane 4 while it
        watched the centre (row 27) and its retry ran a second search;
        passes at 46f97d2 with the fix of row 27 (48 checks, each trigger
-       one search, ``runs/20261222-46f97d2-phase-full``)
+       one search, ``runs/20261222-46f97d2-phase-full``) and again at
+       8d0e53b (49 checks, ``runs/20261222-8d0e53b-full-cases``)
    * - 15
      - Events that meet a running search. The receive PLL loses lock at the
        fifth position, so ``clk_arx`` is held in reset for the gear restart
@@ -453,8 +454,8 @@ test or run has been run.
      - testbench ``phase_search_host`` (the host search, one link carrying
        traffic)
      - failed at 1e82893; passes at 46f97d2 with the hunt request (48
-       checks), and every CI case passes with it; no CI case raises the
-       request
+       checks) and at 8d0e53b (49 checks), and every CI case passes with
+       it; no CI case raises the request
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
