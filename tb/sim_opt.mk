@@ -2,10 +2,11 @@
 # Verilator generates (make -f Vtb_top.mk -f tb/sim_opt.mk).
 #
 # Every file is compiled at -O2, except the files over 4 MB. Verilator
-# inlines every task of the test sequence into the one coroutine of its
-# initial block (tasks that use module variables cannot stay functions), and
-# that coroutine is a single C++ function of about 120,000 lines. gcc 12
-# takes about 18 minutes to optimise it at -O2 and 100 s at -O0. The
+# inlines every task into the coroutine of the initial block that calls it
+# (tasks that use module variables cannot stay functions), so the test
+# sequence and each family of event cases in tb_top.sv become C++ functions
+# of several MB. gcc 12 took 18 minutes to optimise the sequence at -O2
+# when it was one function, and about ten at -O0 on a slower machine. The
 # sequence mostly waits on events, so the simulation speed is set by the
 # RTL and the models, which stay at -O2. Those files are also compiled
 # without the precompiled header, which is built for -O2 and refused by

@@ -760,6 +760,54 @@ module tb_top;
         endcase
     endfunction
 
+    // case families
+    // Each family of event cases runs from an initial block of its own, so
+    // that Verilator makes it a coroutine of its own. Inlined into the test
+    // sequence, they made one C++ function that gcc took about ten minutes
+    // to compile even at -O0.
+    localparam int FAMILIES = 6;
+
+    string family_name;
+    string family_argument;
+    bit    family_handled;
+    bit    family_go [FAMILIES];
+
+    initial forever begin
+        wait (family_go[0]);
+        monitor_event(family_name, family_argument, family_handled);
+        family_go[0] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[1]);
+        monitor_rules_event(family_name, family_argument, family_handled);
+        family_go[1] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[2]);
+        resets_event(family_name, family_argument, family_handled);
+        family_go[2] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[3]);
+        outcomes_event(family_name, family_argument, family_handled);
+        family_go[3] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[4]);
+        rules_event(family_name, family_argument, family_handled);
+        family_go[4] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[5]);
+        group_event(family_name, family_argument, family_handled);
+        family_go[5] = 1'b0;
+    end
+
     task automatic run_event(string name, string argument);
         int link = argument.len() > 0 ? argument.atoi() : 0;
         close_windows();
@@ -785,14 +833,14 @@ module tb_top;
             end
             "wait": ;
             default: begin
-                bit handled = 1'b0;
-                monitor_event(name, argument, handled);
-                if (!handled) monitor_rules_event(name, argument, handled);
-                if (!handled) resets_event(name, argument, handled);
-                if (!handled) outcomes_event(name, argument, handled);
-                if (!handled) rules_event(name, argument, handled);
-                if (!handled) group_event(name, argument, handled);
-                if (!handled) tb_error({"unknown event ", name});
+                family_name     = name;
+                family_argument = argument;
+                family_handled  = 1'b0;
+                for (int family = 0; family < FAMILIES && !family_handled; family++) begin
+                    family_go[family] = 1'b1;
+                    wait (!family_go[family]);
+                end
+                if (!family_handled) tb_error({"unknown event ", name});
             end
         endcase
         #(recover_ns);
