@@ -209,7 +209,10 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--ids", nargs="*")
     run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
-    run_parser.add_argument("--timeout", type=int, default=1500)
+    # The changed copies run at a lower priority, so they finish only once
+    # the landing's own cases leave cores idle: 1,486 s on a machine where
+    # those took 1,334 s. The limit only catches a copy that hangs.
+    run_parser.add_argument("--timeout", type=int, default=2700)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
