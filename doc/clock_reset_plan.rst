@@ -301,7 +301,7 @@ Clock crossings
 ---------------
 
 Every register that takes data from another clock does so through
-``rtl/lib`` or through one of two buses that their source holds still while a
+``rtl/lib`` or through one of three buses that their source holds still while a
 toggle crosses. The table gives each crossing, its synchronizer and the bound
 its protocol needs from the routed delays. ``T`` is the destination period.
 
@@ -330,15 +330,14 @@ its protocol needs from the routed delays. ``T`` is the destination period.
      - none
    * - ``clk_rx[i]``
      - ``clk_core``
-     - pattern checker counts
-     - 3-bit Gray counters ``check_first``, ``check_second`` and
-       ``check_cycles`` into
-       ``sync_bit`` in ``pattern_count``
-     - bits within 8.33 ns
+     - pattern checker block report
+     - held by ``line_rx``, ``check_toggle`` into ``toggle_sync`` in
+       ``pattern_count``
+     - settled 2 ``T`` (26.7 ns) after the toggle
    * - ``clk_rx[i]``
      - ``clk_core``
-     - pattern checker lock, loss and release from reset
-     - level or toggle into ``sync_bit`` in ``pattern_count``
+     - pattern checker lock
+     - level into ``sync_bit`` in ``pattern_count``
      - none
    * - ``clk_core``
      - ``clk_rx[i]``
@@ -454,7 +453,7 @@ whatever drives it. A connection from another clock must end in the first
 flop of a ``sync_bit`` with no logic ahead of it, in the reset of a
 ``reset_sync``, in a bus register loaded by the synchronized toggle of its
 own source (``req_toggle`` of the same ``cdc_handshake``, or ``stamp_toggle``
-of the same ``line_rx``), in the read register of a dual-clock RAM or in a
+or ``check_toggle`` of the same ``line_rx``), in the read register of a dual-clock RAM or in a
 gearing reset. A multi-bit synchronizer must sample a Gray register
 (``time_gray_copy``, ``wr_ptr_gray``, ``rd_ptr_gray`` or ``rd_next_gray``).
 Anything else fails with both registers named, and ``make crossings-check``

@@ -533,18 +533,20 @@ Loop modes in ``LINK_STATUS`` are 0 disabled, 1 centering, 2 start,
      - ``PATTERN_STATUS``
      - RO
      - 0
-     - 0 checker in lock, 1 loss of pattern in the snapshot interval
+     - 0 checker in lock, 1 a block of 32 or more errors (loss of lock)
+       in the snapshot interval
    * - 0x8
      - ``PATTERN_ERRORS``
      - RO
      - 0
-     - 15:0 bit errors in the snapshot interval, saturating at 0xFFFF
+     - 15:0 bit errors of the blocks in the snapshot interval, saturating
+       at 0xFFFF
    * - 0xC
      - ``PATTERN_BITS``
      - RO
      - 0
-     - bits checked in lock in the snapshot interval, saturating at
-       0xFFFF_FFFF
+     - bits checked in lock in the snapshot interval, 128 per block,
+       saturating at 0xFFFF_FFFF
 
 The pattern registers answer as the link registers do, in ``clk_core``.
 ``PATTERN_STATUS`` bit 0 is the checker's lock state two to three

@@ -1018,14 +1018,16 @@ so a radio sees one unbroken sequence across every mode change. When the
 generator is switched off, client bits resume at the word and bit where they
 would have been without the pattern.
 
-The generator holds the next 31 bits of the undelivered sequence, before
-inversion, in a register that is all zeros while it is off. On the clock
-edge at which it is switched on, the register is loaded with 30 zeros
-followed by a one, so the bits sent are 30 zeros, a one, and then the
-recurrence, inverted for PRBS-31. For PRBS-31 this is the sequence from its
-first bit on. For PRBS-7, the sequence begins after the first 24 zeros, from
-the state 0000001. A radio that locks to PRBS-7 therefore sees it after at most
-24 bits more than for PRBS-31.
+The sequence is held as a window of 31 bits, before inversion, that steps
+four bits at a time, and the line takes one to three bits a cycle from a
+three-bit output register behind it. On the clock edge at which the
+generator is switched on, the window is loaded with 30 zeros followed by a
+one, so the bits sent are 30 zeros, a one, and then the recurrence, inverted
+for PRBS-31. For PRBS-31 this is the sequence from its first bit on. For
+PRBS-7, the sequence begins after the first 24 zeros, from the state
+0000001. A radio that locks to PRBS-7 therefore sees it after at most 24
+bits more than for PRBS-31. While the generator is off its output register
+holds zeros, so it adds nothing to the client bits.
 
 The switch takes effect at a ``clk_ctx`` cycle boundary, for the bits that
 are scrambled from that cycle on. Up to 7 bits scrambled earlier are already
@@ -1072,51 +1074,71 @@ from them by the recurrence. It is in one of two states:
      - Leaves when
    * - hunt
      - the received bits
-     - 32 cycles in a row (64 bits) match their predictions, then lock
+     - 32 cycles in a row (64 bits) match their predictions and hold at
+       least one zero and one one, then lock
    * - lock
      - the predicted bits
-     - 32 bits of one block of 64 cycles (128 bits) miss their
-       predictions, then hunt
+     - a block of 64 cycles (128 bits) ends with 32 or more errors, then
+       hunt
 
 In lock the reference runs on from its own predictions, so one wrong bit on
 the line counts as one error. The blocks start in the cycle after lock is
-declared. Loss is declared in the cycle that brings the 32nd error of a block,
-and that cycle's errors and bits are still counted. A stream that is not
-the selected sequence, or the right sequence sampled on its transitions, has
-an error rate near one half and loses lock within one block. A line that
-never changes is the exception. Constant zeros for PRBS-7 and constant ones
-for PRBS-31 follow the recurrence, so the checker locks to them and counts
-no errors, and the bring-up sweep trusts a window only when it has also
-seen failing taps. A rate below one in four keeps lock and is counted. After reset the checker hunts with a
+declared and follow each other without a gap. Loss is decided only at the
+end of a block, so lock always lasts a whole number of blocks, and the block
+that ends it is still counted. A stream that is not the selected sequence,
+or the right sequence sampled on its transitions, has an error rate near one
+half and loses lock at the end of the first block it fills. A rate below
+one in four keeps lock and is counted. After reset the checker hunts with a
 reference of zeros.
+
+A line that never changes follows both recurrences. Constant zeros for
+PRBS-7 and constant ones for PRBS-31 match every prediction, which is why
+the 64 bits that declare lock must hold both values. A line that stops in
+lock (a stuck data pair, say) gives errors on about half its bits against
+the running reference, so lock ends with the block in which it stopped or
+the next one, and the checker then hunts without locking. For example, a
+PRBS-31 line that goes to constant zeros 10 cycles into a block has about
+54 errors by the end of that block and loses lock there.
 
 Counters
 ~~~~~~~~
 
-The checker passes three counts to ``clk_core`` as 3-bit Gray counters:
-errors of the first bit of each cycle, errors of the second bit, and cycles
-checked in lock. Each advances by at most one per ``clk_rx`` cycle, which is
-at most two steps per ``clk_core`` cycle where a 3-bit counter resolves
-seven, and ``clk_core`` takes the difference of each from its last value. A loss toggles a flag, and the lock state crosses
-as a level. All five cross through two-flop synchronizers.
+At the end of every block in lock the checker loads the block's error count
+(0 to 128) into an 8-bit report register and toggles a flag. The report is
+held for the 64 cycles of the next block at least, and only the flag crosses
+to ``clk_core``, through a two-flop synchronizer. The lock state crosses as a
+level through its own synchronizer.
 
-In ``clk_core`` the differences go into the link's live counts: errors in a
-16-bit counter that saturates at 0xFFFF, bits checked (two per cycle in
-lock) in a 32-bit counter that saturates at 0xFFFF_FFFF (17.9 s of
-checking), and a flag set by any loss. A snapshot, asked for by a write of
-``PATTERN_CTRL`` bit 9, copies the three live values to ``PATTERN_ERRORS``,
-``PATTERN_BITS`` and ``PATTERN_STATUS`` bit 1 and starts the live counts
-again from the differences seen in that same ``clk_core`` cycle. A count that
-arrives with a snapshot is therefore kept for the next one, so no error or
-bit is lost or counted twice between snapshots. Reads return the last
-snapshot and do not change the counts. The first snapshot after a
-``clk_core`` reset covers the time since that reset.
+In ``clk_core`` one count engine serves all eight links. It visits one link
+per cycle, in the order 0 to 7, and a snapshot request for a link makes that
+link the next one visited, the turn of the others waiting a cycle. At a
+visit in which the link's flag differs from the value it had at the link's
+last visit, the engine takes the block: it adds the report to the link's
+errors, 16 bits that saturate at 0xFFFF, adds one to its count of blocks, 25
+bits that saturate at all ones, and sets the link's loss flag if the report
+is 32 or more. ``PATTERN_BITS`` reads the count of blocks times 128, the
+number of bits checked, and reads 0xFFFF_FFFF once the count of blocks has
+saturated (after 17.9 s of checking). A block reaches the live counts at
+most 14 ``clk_core`` cycles after the ``clk_rx`` edge that ends it, which
+is well inside the 64 ``clk_rx`` cycles for which its report is held.
 
-While the checker's reset is held, or until ``clk_core`` has seen it
-released, the differences are not taken and the last values follow the
-counters, which then read zero. Counts that reach ``clk_core`` within the
-synchronizer delay of a hold are therefore dropped. Since the checker hunts
-for 32 cycles after its reset, no count is lost at the release.
+The live counts and the snapshots are kept in distributed RAM. A snapshot,
+asked for by a write of ``PATTERN_CTRL`` bit 9, copies the link's live
+values to ``PATTERN_ERRORS``, ``PATTERN_BITS`` and ``PATTERN_STATUS`` bit 1
+and starts the live counts again from the block taken in that same visit,
+if any. A block that arrives with a snapshot is therefore kept for the next
+one, so no error or checked bit is lost or counted twice between snapshots.
+Reads return the last snapshot and do not change the counts. The first
+snapshot after a ``clk_core`` reset covers the time since that reset.
+
+After a ``clk_core`` reset the live counts and snapshots read zero. The
+engine's first visit of each link only takes the flag's value, because the
+checker's flag need not be at zero then. While ``clk_core`` holds the
+checker's reset, the engine takes no block and follows the flag, which
+returns to zero when the checker's reset asserts. A block that ends in the
+last 14 ``clk_core`` cycles before a hold can therefore be dropped. The live
+counts are kept through the hold, and since the checker hunts for at least
+32 cycles after its reset, no block is lost at the release.
 
 Performance monitoring
 ----------------------

@@ -21,7 +21,7 @@ import sys
 
 # Registers whose value is a Gray code. A multi-bit synchronizer may only
 # sample these, bit for bit.
-GRAY_REGISTERS = ("time_gray_copy", "wr_ptr_gray", "rd_ptr_gray", "rd_next_gray", "check_first", "check_second", "check_cycles")
+GRAY_REGISTERS = ("time_gray_copy", "wr_ptr_gray", "rd_ptr_gray", "rd_next_gray")
 
 # Buses held stable by their source from a request toggle until the
 # destination has taken them. The destination loads the bus when the toggle,
@@ -31,6 +31,7 @@ GRAY_REGISTERS = ("time_gray_copy", "wr_ptr_gray", "rd_ptr_gray", "rd_next_gray"
 HELD_BUSES = [
     {"name": "cdc_handshake", "source": "cdc_handshake.sv", "destination": "cdc_handshake.sv", "toggle": "req_toggle"},
     {"name": "stamp", "source": "line_rx.sv", "destination": "client_mapper.sv", "toggle": "stamp_toggle"},
+    {"name": "pattern report", "source": "line_rx.sv", "destination": "pattern_count.sv", "toggle": "check_toggle"},
 ]
 
 # RAMs written in one clock and read in another under a pointer or sequence

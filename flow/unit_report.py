@@ -22,16 +22,20 @@ ROWS = [
      [("agg_framer", 1), ("agg_deframer", 1), ("lane_deskew", 1), ("agg_rx_lane", 5), ("phase_search", 1)]),
     ("performance monitors and alarms", 1, 1800, 12, [("perf_monitor", 1)]),
     ("host registers, QSPI port, image control", 1, 1400, 2,
-     [("host_regs", 1), ("host_port", 1), ("image_ctrl", 1), ("pattern_count", 8)]),
+     [("host_regs", 1), ("host_port", 1), ("image_ctrl", 1), ("pattern_count", 1)]),
 ]
 
 # Release 1.0 (8d0e53b, runs/20261222-8d0e53b-units) had no test pattern
-# logic. The pattern generator and checker may add a tenth of that release's
-# line interface, and the host side's growth is shown beside it.
+# logic. Per link, the generator and checker with their counts may add a
+# tenth of that release's line interface: the growth of line_rx and line_tx
+# plus an eighth of the count engine that serves all links. The register
+# file's growth is shown beside it.
 LINE_ROW = "client line interface"
-HOST_ROW = "host registers, QSPI port, image control"
+COUNT_MODULE = "pattern_count"
+HOST_MODULES = ("host_regs", "host_port", "image_ctrl")
 RELEASE_LINE = {"LUT": 1681, "FF": 1339}
 RELEASE_HOST = {"LUT": 3419, "FF": 2392, "RAM": 1}
+LINKS = 8
 
 # host_regs contains perf_monitor, which has its own row
 NESTED = {"host_regs": "perf_monitor"}
@@ -112,20 +116,24 @@ def main():
 
     # test pattern growth over release 1.0
     line = sizes[LINE_ROW]
-    host = sizes[HOST_ROW]
-    ok = True
+    count = {"LUT": results[COUNT_MODULE]["TRELLIS_COMB"], "FF": results[COUNT_MODULE]["TRELLIS_FF"],
+             "RAM": results[COUNT_MODULE]["DP16KD"]}
+    host = {kind: sum(results[m][cell] for m in HOST_MODULES)
+            for kind, cell in (("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("RAM", "DP16KD"))}
+    growth = {kind: line[kind] - RELEASE_LINE[kind] + count[kind] / LINKS for kind in ("LUT", "FF")}
+    limit = {kind: RELEASE_LINE[kind] // 10 for kind in ("LUT", "FF")}
+    ok = all(growth[kind] <= limit[kind] for kind in ("LUT", "FF")) and line["RAM"] == 0 and count["RAM"] == 0
     print()
-    print(f"{'test pattern growth':42} {'LUT':>6} {'limit':>6} {'FF':>6} {'limit':>6} {'RAM':>4}")
-    for kind in ("LUT", "FF"):
-        if line[kind] - RELEASE_LINE[kind] > RELEASE_LINE[kind] // 10:
-            ok = False
-    if line["RAM"] != 0:
-        ok = False
-    print(f"{'line interface, per link':42} {line['LUT'] - RELEASE_LINE['LUT']:>6} {RELEASE_LINE['LUT'] // 10:>6}"
-          f" {line['FF'] - RELEASE_LINE['FF']:>6} {RELEASE_LINE['FF'] // 10:>6} {line['RAM']:>4}")
-    print(f"{'host side, all links':42} {host['LUT'] - RELEASE_HOST['LUT']:>6} {'':>6}"
-          f" {host['FF'] - RELEASE_HOST['FF']:>6} {'':>6} {host['RAM'] - RELEASE_HOST['RAM']:>4}")
-    print("line interface growth: " + ("PASS" if ok else "FAIL, over a tenth of release 1.0 or uses block RAM"))
+    print(f"{'test pattern growth, per link':42} {'LUT':>7} {'limit':>6} {'FF':>7} {'limit':>6} {'RAM':>4}")
+    print(f"{'line_rx and line_tx over release 1.0':42} {line['LUT'] - RELEASE_LINE['LUT']:>7} {'':>6}"
+          f" {line['FF'] - RELEASE_LINE['FF']:>7} {'':>6} {line['RAM']:>4}")
+    print(f"{'count engine, an eighth of ' + str(count['LUT']) + ' LUT, ' + str(count['FF']) + ' FF':42}"
+          f" {count['LUT'] / LINKS:>7.1f} {'':>6} {count['FF'] / LINKS:>7.1f} {'':>6} {count['RAM']:>4}")
+    print(f"{'whole checker and generator':42} {growth['LUT']:>7.1f} {limit['LUT']:>6}"
+          f" {growth['FF']:>7.1f} {limit['FF']:>6} {line['RAM'] + count['RAM']:>4}")
+    print(f"{'register file, all links (beside the bar)':42} {host['LUT'] - RELEASE_HOST['LUT']:>7} {'':>6}"
+          f" {host['FF'] - RELEASE_HOST['FF']:>7} {'':>6} {host['RAM'] - RELEASE_HOST['RAM']:>4}")
+    print("test pattern growth: " + ("PASS" if ok else "FAIL, over a tenth of release 1.0's line interface or uses block RAM"))
     return 0 if ok else 1
 
 

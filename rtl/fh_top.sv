@@ -527,9 +527,15 @@ module fh_top #(
     logic [LINKS-1:0]       check_seven;
     logic [LINKS-1:0]       pattern_snapshot;
     logic [LINKS-1:0]       check_locked;
-    logic [LINKS-1:0]       check_lost;
-    logic [LINKS-1:0][15:0] check_errors;
-    logic [LINKS-1:0][31:0] check_bits;
+    logic [LINKS-1:0]       check_toggle;
+    logic [LINKS-1:0][7:0]  check_report;
+    logic [LINKS-1:0]       check_lock;
+    logic [2:0]             pattern_read_link;
+    logic                   pattern_snapshot_done;
+    logic                   pattern_read_valid;
+    logic                   pattern_read_lost;
+    logic [15:0]            pattern_read_errors;
+    logic [31:0]            pattern_read_bits;
 
     // Client links
     for (genvar i = 0; i < LINKS; i++) begin : link
@@ -540,12 +546,6 @@ module fh_top #(
         logic [SEQ_BITS-1:0]  word_seq;
         logic                 stamp_toggle;
         stamp_t               stamp;
-        logic                 check_up;
-        logic                 check_lock;
-        logic                 check_loss;
-        logic [2:0]           check_first_gray;
-        logic [2:0]           check_second_gray;
-        logic [2:0]           check_cycle_gray;
 
         // Kept apart from the other links' copies so that each sits next to
         // its own line_rx and the spread of the routed delays stays small.
@@ -604,18 +604,7 @@ module fh_top #(
             .word_valid(word_valid), .word_data(word_data), .word_seq(word_seq),
             .stamp_toggle(stamp_toggle), .stamp(stamp),
             .check_arst_n(board_rst_n & check_run[i]), .check_seven(check_seven[i]),
-            .check_up(check_up), .check_locked(check_lock), .check_loss(check_loss),
-            .check_first(check_first_gray), .check_second(check_second_gray), .check_cycles(check_cycle_gray)
-        );
-
-        pattern_count pattern_count (
-            .clk_core(clk_core), .rst_core_n(rst_core_n),
-            .check_run(check_run[i]), .check_up(check_up), .check_locked(check_lock),
-            .check_loss(check_loss), .check_first(check_first_gray), .check_second(check_second_gray),
-            .check_cycles(check_cycle_gray),
-            .snapshot(pattern_snapshot[i]),
-            .locked(check_locked[i]), .snap_lost(check_lost[i]),
-            .snap_errors(check_errors[i]), .snap_bits(check_bits[i])
+            .check_locked(check_lock[i]), .check_toggle(check_toggle[i]), .check_report(check_report[i])
         );
 
         client_mapper #(.LINK(i)) client_mapper (
@@ -931,8 +920,20 @@ module fh_top #(
         .domain_reset_hold(domain_reset_hold), .domain_in_reset(domain_in_reset),
         .pattern_on(pattern_on), .pattern_seven(pattern_seven), .pattern_insert(pattern_insert),
         .check_seven(check_seven), .pattern_snapshot(pattern_snapshot),
-        .check_locked(check_locked), .check_lost(check_lost),
-        .check_errors(check_errors), .check_bits(check_bits)
+        .check_locked(check_locked), .pattern_read_link(pattern_read_link),
+        .pattern_snapshot_done(pattern_snapshot_done), .pattern_read_valid(pattern_read_valid),
+        .pattern_read_lost(pattern_read_lost),
+        .pattern_read_errors(pattern_read_errors), .pattern_read_bits(pattern_read_bits)
+    );
+
+    // Pattern checker counts of all links
+    pattern_count #(.LINKS(LINKS)) pattern_count (
+        .clk_core(clk_core), .rst_core_n(rst_core_n),
+        .check_run(check_run), .check_locked(check_lock),
+        .check_toggle(check_toggle), .check_report(check_report),
+        .snapshot(pattern_snapshot), .read_link(pattern_read_link),
+        .locked(check_locked), .snapshot_done(pattern_snapshot_done), .read_valid(pattern_read_valid),
+        .read_lost(pattern_read_lost), .read_errors(pattern_read_errors), .read_bits(pattern_read_bits)
     );
 
     // Image control and configuration flash

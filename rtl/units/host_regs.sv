@@ -75,9 +75,12 @@ module host_regs
     output logic [LINKS-1:0]         check_seven,
     output logic [LINKS-1:0]         pattern_snapshot,
     input  logic [LINKS-1:0]         check_locked,
-    input  logic [LINKS-1:0]         check_lost,
-    input  logic [LINKS-1:0][15:0]   check_errors,
-    input  logic [LINKS-1:0][31:0]   check_bits
+    output logic [2:0]               pattern_read_link,
+    input  logic                     pattern_snapshot_done,
+    input  logic                     pattern_read_valid,
+    input  logic                     pattern_read_lost,
+    input  logic [15:0]              pattern_read_errors,
+    input  logic [31:0]              pattern_read_bits
 );
 
     localparam logic [1:0] STATUS_DONE     = 2'd0;
@@ -419,6 +422,9 @@ module host_regs
     assign a_is_link    = a_word >= WORD_LINK_FIRST && a_word <= WORD_LINK_LAST;
     assign a_is_record  = a_word >= WORD_RECORD_FIRST && a_word <= WORD_RECORD_LAST;
     assign a_is_pattern = a_word >= WORD_PATTERN_FIRST && a_word <= WORD_PATTERN_LAST;
+
+    // The snapshots sit in one RAM, read at the requested link
+    assign pattern_read_link = a_word[4:2];
     assign a_link       = 3'(a_word[7:4] - 4'd4);
     assign a_offset     = a_word[3:0];
     assign a_is_counter = (a_is_link && a_offset >= COUNTER_FIRST && a_offset <= COUNTER_LAST) ||
@@ -525,9 +531,9 @@ module host_regs
         end
 
         assign pattern_word[link][PATTERN_CTRL]   = {27'd0, check_seven[link], 2'd0, pattern_seven[link], pattern_on[link]};
-        assign pattern_word[link][PATTERN_STATUS] = {30'd0, check_lost[link], check_locked[link]};
-        assign pattern_word[link][PATTERN_ERRORS] = {16'd0, check_errors[link]};
-        assign pattern_word[link][PATTERN_BITS]   = check_bits[link];
+        assign pattern_word[link][PATTERN_STATUS] = {30'd0, pattern_read_valid && pattern_read_lost, check_locked[link]};
+        assign pattern_word[link][PATTERN_ERRORS] = pattern_read_valid ? {16'd0, pattern_read_errors} : 32'd0;
+        assign pattern_word[link][PATTERN_BITS]   = pattern_read_valid ? pattern_read_bits : 32'd0;
     end
 
     // Each link's word is picked and registered on its own before the links
@@ -548,6 +554,7 @@ module host_regs
     logic        b_write;
     logic        b_known;
     logic        b_from_monitor;
+    logic        b_snapshot;
     logic        b_is_link;
     logic [31:0] b_global_word;
     logic [31:0] b_link_word [LINKS];
@@ -602,6 +609,7 @@ module host_regs
             b_write            <= 1'b0;
             b_known            <= 1'b0;
             b_from_monitor     <= 1'b0;
+            b_snapshot         <= 1'b0;
             b_is_link          <= 1'b0;
             b_global_word      <= '0;
             b_link_hot         <= '0;
@@ -693,6 +701,7 @@ module host_regs
 
             // reads served from the monitor's block RAM
             b_from_monitor <= a_is_counter || a_is_record;
+            b_snapshot     <= a_write && a_is_pattern && a_pattern_hot[PATTERN_CTRL] && a_wdata[9];
             if (a_valid && !a_write && (a_is_counter || a_is_record)) begin
                 pm_read         <= 1'b1;
                 pm_read_counter <= a_is_counter;
@@ -738,6 +747,7 @@ module host_regs
     // stage C: response held until the crossing takes it; a monitor read
     // answers a few cycles later
     logic c_waiting;
+    logic c_snapshot;
     logic irq_any;
 
     always_comb begin
@@ -751,11 +761,15 @@ module host_regs
             core_response_valid <= 1'b0;
             core_response       <= '0;
             c_waiting           <= 1'b0;
+            c_snapshot          <= 1'b0;
             irq_any             <= 1'b0;
             irq_core            <= 1'b0;
         end else begin
+            // a snapshot write answers once the copy is made
             if (b_valid && !b_write && b_from_monitor) begin
                 c_waiting <= 1'b1;
+            end else if (b_valid && b_snapshot) begin
+                c_snapshot <= 1'b1;
             end else if (b_valid) begin
                 core_response_valid <= 1'b1;
                 core_response       <= {b_known ? STATUS_DONE : STATUS_NO_REG,
@@ -764,6 +778,10 @@ module host_regs
                 c_waiting           <= 1'b0;
                 core_response_valid <= 1'b1;
                 core_response       <= {STATUS_DONE, pm_read_data};
+            end else if (c_snapshot && pattern_snapshot_done) begin
+                c_snapshot          <= 1'b0;
+                core_response_valid <= 1'b1;
+                core_response       <= {STATUS_DONE, 32'd0};
             end else if (core_response_ready) begin
                 core_response_valid <= 1'b0;
             end

@@ -24,12 +24,9 @@ module line_rx
 
     input  logic                 check_arst_n,
     input  logic                 check_seven,
-    output logic                 check_up,
     output logic                 check_locked,
-    output logic                 check_loss,
-    output logic [2:0]           check_first,
-    output logic [2:0]           check_second,
-    output logic [2:0]           check_cycles
+    output logic                 check_toggle,
+    output logic [7:0]           check_report
 );
 
     // core time in this domain, Gray coded
@@ -136,70 +133,74 @@ module line_rx
     // pattern checker
     // In hunt the reference loads the received bits, so it is in step after
     // 31 good bits. In lock it runs on from its own predictions, so that one
-    // wrong bit on the line counts once rather than at each tap. The counts
-    // leave as 3-bit Gray counters, each stepping at most once a cycle. The
-    // checker takes its bits from the word shift register, a cycle after the
-    // input register, because the I/O cell can sit far across the die.
+    // wrong bit on the line counts once rather than at each tap. Lock needs
+    // both values among the 64 good bits, because a constant line is a fixed
+    // point of both recurrences. The checker takes its bits from the word
+    // shift register, a cycle after the input register, because the I/O
+    // cell can sit far across the die.
     logic        check_rst_n;
     logic        seven;
     logic [30:0] reference;
     logic [1:0]  expected;
     logic [1:0]  wrong;
     logic [5:0]  run;
-    logic [5:0]  block_sum;
-    logic [4:0]  block_errors;
+    logic        seen_one;
+    logic        seen_zero;
+    logic        block_end;
+    logic [7:0]  block_sum;
+    logic [7:0]  block_errors;
 
     reset_sync check_reset (.clk(clk_rx), .arst_n(check_arst_n), .rst_n(check_rst_n));
 
     sync_bit seven_sync (.clk(clk_rx), .rst_n(check_rst_n), .d(check_seven), .q(seven));
 
-    function automatic logic [2:0] gray_step(input logic [2:0] gray);
-        logic [2:0] count;
-        count = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]} + 3'd1;
-        return count ^ (count >> 1);
-    endfunction
-
     assign expected[1] = seven ? reference[5] ^ reference[6] : !(reference[27] ^ reference[30]);
     assign expected[0] = seven ? reference[4] ^ reference[5] : !(reference[26] ^ reference[29]);
     assign wrong       = shift[1:0] ^ expected;
-    assign block_sum   = {1'b0, block_errors} + 6'(wrong[1]) + 6'(wrong[0]);
+    assign block_end   = run == 6'd63;
+    assign block_sum   = block_errors + 8'(wrong[1]) + 8'(wrong[0]);
 
     always_ff @(posedge clk_rx or negedge check_rst_n) begin
         if (!check_rst_n) begin
             reference    <= '0;
             run          <= '0;
+            seen_one     <= 1'b0;
+            seen_zero    <= 1'b0;
             block_errors <= '0;
-            check_up     <= 1'b0;
             check_locked <= 1'b0;
-            check_loss   <= 1'b0;
-            check_first  <= '0;
-            check_second <= '0;
-            check_cycles <= '0;
+            check_toggle <= 1'b0;
+            check_report <= '0;
         end else begin
-            check_up  <= 1'b1;
             reference <= {reference[28:0], check_locked ? expected : shift[1:0]};
 
             if (!check_locked) begin
+                seen_one  <= 1'b0;
+                seen_zero <= 1'b0;
                 if (wrong != 2'b00) begin
                     run <= '0;
                 end else if (run == 6'd31) begin
                     run          <= '0;
                     block_errors <= '0;
-                    check_locked <= 1'b1;
+                    check_locked <= (seen_one || shift[1:0] != 2'b00) && (seen_zero || shift[1:0] != 2'b11);
                 end else begin
-                    run <= run + 1'b1;
+                    run       <= run + 1'b1;
+                    seen_one  <= seen_one || shift[1:0] != 2'b00;
+                    seen_zero <= seen_zero || shift[1:0] != 2'b11;
                 end
             end else begin
+                seen_one     <= 1'b0;
+                seen_zero    <= 1'b0;
                 run          <= run + 1'b1;
-                block_errors <= run == 6'd63 ? 5'd0 : block_sum[4:0];
-                check_cycles <= gray_step(check_cycles);
-                if (wrong[1]) check_first <= gray_step(check_first);
-                if (wrong[0]) check_second <= gray_step(check_second);
+                block_errors <= block_end ? 8'd0 : block_sum;
 
-                if (block_sum[5]) begin
-                    run          <= '0;
-                    check_locked <= 1'b0;
-                    check_loss   <= ~check_loss;
+                // block report, held until the next block ends
+                if (block_end) begin
+                    check_report <= block_sum;
+                    check_toggle <= ~check_toggle;
+                    if (block_sum >= 8'd32) begin
+                        run          <= '0;
+                        check_locked <= 1'b0;
+                    end
                 end
             end
         end

@@ -175,10 +175,12 @@ module line_tx
     end
 
     // test pattern
-    // The pattern register holds the next 31 sequence bits, pattern[0] first,
-    // and shifts by the bits the line takes each cycle. The scrambler taps
-    // are registered a cycle ahead with the PRBS-31 inversion and an inserted
-    // error folded in, so a line bit still comes from four signals.
+    // The window holds 31 sequence bits, window[0] oldest, and steps four
+    // bits at a time. pattern holds the next three bits for the line, which
+    // takes one to three a cycle, and lag is how far the line's next bit is
+    // past window[0]. The scrambler taps are registered a cycle ahead with
+    // the PRBS-31 inversion and an inserted error folded in, so a line bit
+    // still comes from four signals.
     logic        pattern_wanted;
     logic        seven_wanted;
     logic        insert_seen;
@@ -189,8 +191,9 @@ module line_tx
     logic        insert_last;
     logic        insert_pending;
     logic        data_on;
-    logic [30:0] pattern;
-    logic [33:0] pattern_ext;
+    logic [30:0] pattern_window;
+    logic [2:0]  pattern;
+    logic [1:0]  pattern_lag;
     logic [3:1]  line_taps;
     (* keep *) logic [1:0] pattern_adjust;
 
@@ -457,20 +460,34 @@ module line_tx
     end
 
     // pattern register
+    logic [2:0]  pattern_take;
+    logic [2:0]  pattern_ahead;
+    logic [34:4] window_ext;
+
+    assign pattern_take  = pattern_adjust[0] ? 3'd1 : pattern_adjust[1] ? 3'd3 : 3'd2;
+    assign pattern_ahead = {1'b0, pattern_lag} + pattern_take;
+
     always_comb begin
-        pattern_ext[30:0] = pattern;
-        for (int q = 0; q < 3; q++)
-            pattern_ext[31+q] = pattern_seven_on ? pattern[24+q] ^ pattern[25+q] : pattern[q] ^ pattern[q+3];
+        window_ext[30:4] = pattern_window[30:4];
+        for (int q = 0; q < 4; q++)
+            window_ext[31+q] = pattern_seven_on ? pattern_window[24+q] ^ pattern_window[25+q]
+                                                : pattern_window[q] ^ pattern_window[q+3];
     end
 
     always_ff @(posedge clk_ctx) begin
-        if (!pattern_on)
+        if (!pattern_on || !pattern_active) begin
             pattern <= '0;
-        else if (!pattern_active)
-            pattern <= 31'h4000_0000;
-        else
-            for (int i = 0; i < 31; i++)
-                pattern[i] <= pattern_adjust[0] ? pattern_ext[i+1] : pattern_adjust[1] ? pattern_ext[i+3] : pattern_ext[i+2];
+        end else begin
+            for (int j = 0; j < 3; j++) pattern[j] <= pattern_window[5'(pattern_ahead) + 5'(j)];
+        end
+
+        if (!pattern_active) begin
+            pattern_window <= 31'h4000_0000;
+            pattern_lag    <= '0;
+        end else begin
+            pattern_lag <= pattern_ahead[1:0];
+            if (pattern_ahead[2]) pattern_window <= window_ext[34:4];
+        end
     end
 
     // data window
