@@ -9,7 +9,8 @@ review of the architecture, rows 10 to 13 from reading the plan
 afterwards, rows 14 to 23 from the review of the performance monitor,
 the receive phase search, the receive delay and the commanded resets, and
 row 24 from a full-length run, rows 28 to 33 from the review of the test
-pattern generator and checker. A status stays "not yet run" until the named
+pattern generator and checker, and rows 34 to 37 from the review of its
+first release. A status stays "not yet run" until the named
 test or run has been run.
 
 .. list-table::
@@ -504,30 +505,70 @@ test or run has been run.
      - not tested with a ``clk_ctx`` reset
      - open, untested
    * - 32
-     - Counts jump at a receive reset. The Gray counters restart at zero
-       when the checker's reset asserts, so ``clk_core`` would take the
-       step back from its last value as up to seven new errors.
+     - Counts jump at a receive reset. A flag or counter that restarts at
+       zero when the checker's reset asserts looks like a new report to
+       ``clk_core`` if it stood at one.
      - medium
-     - ``clk_core`` takes no difference while it holds the checker's reset
-       or has not yet seen its release, and follows the counters meanwhile.
-       The checker hunts for 32 cycles after its reset, so nothing is
-       counted before ``clk_core`` resumes.
+     - The count engine takes no block while ``clk_core`` holds the
+       checker's reset and follows the flag meanwhile. The hold lasts 64
+       cycles, longer than the synchronizer and the visit interval, and the
+       checker hunts for 32 cycles after its reset, so nothing is taken at
+       either end of the hold.
      - testbench ``pattern_checker`` (receive hold after a burst, with the
-       loss flag at one)
-     - passes at b122f6a on the 20ab2f1 RTL, no loss or error counted across the hold
+       loss flag at one), formal proof ``make formal``
+     - not yet run
    * - 33
      - Multi-bit count across the crossing. A binary error count that steps
-       by two in one ``clk_rx`` cycle, as it does when both bits are wrong,
-       changes several bits at once, and a sample taken during the change
-       can read far off.
+       by two in one ``clk_rx`` cycle changes several bits at once, and a
+       sample taken during the change can read far off.
      - high
-     - Each bit position has its own 3-bit Gray counter that steps at most
-       once a cycle, and ``make crossings`` accepts a multi-bit synchronizer
-       only on a Gray register.
-     - ``make crossings``, post-route Gray bound of the full-size run
-     - failed before ab4f86e (the packed register lost its name and 48
-       connections were not recognized); passes at 20ab2f1, and every
-       routed seed keeps the new Gray groups within 8.33 ns
+     - The checker hands over one block at a time as an 8-bit report held
+       for at least 64 cycles and a toggle, and ``clk_core`` reads the
+       report only after the toggle has passed its synchronizer.
+       ``make crossings`` accepts the report only into a register loaded by
+       that synchronized toggle.
+     - ``make crossings``, post-route held-bus bound of the full-size run
+     - not yet run
+   * - 34
+     - The size bar leaves out the counts. The tenth of the line interface
+       was checked against the growth of ``line_rx`` and ``line_tx`` only,
+       while each link's counts, synchronizers and snapshot added 141 LUT4s
+       and 130 flip-flops more in ``clk_core``, about 301 LUT4s and 240
+       flip-flops per link against 168 and 133 at 20ab2f1.
+     - high
+     - The counts of all links sit in one engine in distributed RAM, the
+       checker reports whole blocks, and the generator steps four bits at a
+       time. ``make unit-report`` checks the whole bar, an eighth of the
+       engine included.
+     - ``make unit-report``
+     - not yet run
+   * - 35
+     - A dead line reads as a good one. Constant zeros follow the PRBS-7
+       recurrence and constant ones the inverted PRBS-31 one, so a checker
+       on a stuck pair locks and counts no errors at every tap, and a
+       bring-up sweep finds a window on a broken board pair.
+     - high
+     - Lock needs both values among the 64 bits that declare it.
+     - testbench cases on constant lines for both sequences, a line that
+       stops in lock, and the bring-up sweep on a dead pair
+     - not yet run
+   * - 36
+     - Saturation and snapshot rules untested. The 32-bit bit count
+       saturates only after 17.9 s of checking, too long to simulate, and a
+       block that arrives with a snapshot must land in exactly one interval.
+     - medium
+     - Proved by induction on the count engine with ``sby``, and checked in
+       simulation against the checker's own record of blocks.
+     - ``make formal``, testbench ``pattern_checker``
+     - not yet run
+   * - 37
+     - One seed in four does not route. At 20ab2f1 seed 2 kept about 224,000
+       overused wires after 3,700 s of routing while the others had about
+       13,000.
+     - medium
+     - See the floorplan.
+     - four-seed run of the release
+     - not yet run
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
