@@ -71,6 +71,9 @@ module pattern_count #(
     // visit: compare the flag and take the report
     // The report has been held since the flag toggled, and the flag reaches
     // this compare only through its synchronizer, so the report is settled.
+    // Visits in the two cycles after reset leave the link unprimed, because
+    // the synchronizers still show their reset value then.
+    logic [1:0]            settle;
     logic [LINKS-1:0]      last;
     logic [LINKS-1:0]      primed;
     logic                  taken;
@@ -81,6 +84,7 @@ module pattern_count #(
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            settle          <= '0;
             last            <= '0;
             primed          <= '0;
             taken           <= 1'b0;
@@ -89,8 +93,9 @@ module pattern_count #(
             update_snapshot <= 1'b0;
             update_primed   <= 1'b0;
         end else begin
+            settle          <= {settle[0], 1'b1};
             last[visit]     <= toggle[visit];
-            primed[visit]   <= 1'b1;
+            primed[visit]   <= primed[visit] || settle[1];
             update          <= visit;
             update_snapshot <= visit_snapshot;
             update_primed   <= primed[visit];
