@@ -12,3 +12,4 @@ include ci.mk
 include tb/xcheck.mk
 include tb/netlist.mk
 include tb/unit.mk
+include tb/formal/formal.mk
