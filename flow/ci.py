@@ -23,6 +23,7 @@ CHECKS = [
     ("hold",          "hold-check",           []),
     ("time bus sites", "time-bus-sites-check", ["synthesis"]),
     ("flash layout",  "flash-layout-check",   []),
+    ("formal",        "formal",               []),
 ]
 
 

@@ -5,4 +5,4 @@ FORMAL_TIMEOUT ?= 150
 
 .PHONY: formal
 formal:
-	python3 tb/formal/run_formal.py --build $(FORMAL_DIR) --timeout $(FORMAL_TIMEOUT)
+	$(PYTHON) tb/formal/run_formal.py --build $(FORMAL_DIR) --timeout $(FORMAL_TIMEOUT)

@@ -104,7 +104,8 @@ module pattern_count_props #(
     // A request made in one cycle is the visit of the next. A toggle at the
     // inputs in cycle t is seen by a visit from cycle t + 2, and counts only
     // if the link had its first visit by cycle t + 1, since a later first
-    // visit takes the new value as its starting point.
+    // visit takes the new value as its starting point. A first visit comes
+    // two cycles or more after the reset.
     logic                  requested;
     logic [INDEX_BITS-1:0] requested_link;
     logic [2:0]            request_age;
@@ -147,7 +148,9 @@ module pattern_count_props #(
     for (genvar link = 0; link < LINKS; link++) begin : reference
         logic here;
 
-        assign here = visit == INDEX_BITS'(link);
+        // Visits in the two cycles after reset see the synchronizer's reset
+        // value and are not first visits
+        assign here = visit == INDEX_BITS'(link) && settled >= 2;
 
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
@@ -206,7 +209,7 @@ module pattern_count_props #(
             update_report   <= take_report;
             update_link     <= visit;
             update_snapshot <= requested;
-            update_first    <= !visited[visit];
+            update_first    <= !visited[visit] || settled < 2;
             update_run_low  <= !check_run[visit];
         end
     end

@@ -27,11 +27,10 @@ RUNS = [
     ("requests two cycles apart", "short_spacing", None, "FAIL", ["visit_bound"]),
     ("report held four cycles",   "short_settle",  None, "FAIL", ["take_errors"]),
 
-    # The first visits of link 0 come before its synchronizer carries the
-    # flag. A flag that is already set at the release of the reset is taken
-    # as a block at the next visit. The card cannot show it, because its
-    # clk_core reset also holds every checker in reset.
-    ("known failure, flag set at reset", "reset_flag", None, "KNOWN", ["take_matches"]),
+    # A flag that is already set at the release of the reset is taken only
+    # as the link's first value, even where the first visits come before its
+    # synchronizer carries it.
+    ("flag set at reset", "reset_flag", None, "PASS", []),
 
     ("planted, snapshot restarts at zero", "planted",
      ("restarted.blocks = BLOCK_BITS'(taken);", "restarted.blocks = BLOCK_BITS'(1'b0);"),
