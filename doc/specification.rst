@@ -1111,7 +1111,10 @@ level through its own synchronizer.
 
 In ``clk_core`` one count engine serves all eight links. It visits one link
 per cycle, in the order 0 to 7, and a snapshot request for a link makes that
-link the next one visited, the turn of the others waiting a cycle. At a
+link the next one visited, the turn of the others waiting a cycle. A
+snapshot write is answered only after its copy, and the host's next access
+takes far longer than nine ``clk_core`` cycles to arrive, so every link is
+visited at least once in every nine cycles. At a
 visit in which the link's flag differs from the value it had at the link's
 last visit, the engine takes the block: it adds the report to the link's
 errors, 16 bits that saturate at 0xFFFF, adds one to its count of blocks, 25
@@ -1133,7 +1136,9 @@ snapshot after a ``clk_core`` reset covers the time since that reset.
 
 After a ``clk_core`` reset the live counts and snapshots read zero. The
 engine's first visit of each link only takes the flag's value, because the
-checker's flag need not be at zero then. While ``clk_core`` holds the
+checker's flag need not be at zero then. Visits in the first two cycles
+after the reset do not count as first visits, because the synchronizers
+still show their reset value in those cycles. While ``clk_core`` holds the
 checker's reset, the engine takes no block and follows the flag, which
 returns to zero when the checker's reset asserts. A block that ends in the
 last 14 ``clk_core`` cycles before a hold can therefore be dropped. The live
