@@ -46,6 +46,61 @@ router time (``runs/20261222-c9609b6``), where one seed in two had not
 converged before. HeAP with its maximum density lowered to 0.7 spread the
 cells but routed no better, so the static placer stays.
 
+Routing of the core reset
+-------------------------
+
+The ``clk_core`` reset leaves ``core_reset`` through one LUT and reaches
+15,214 flip-flop LSR pins over the whole die at 20ab2f1 (14,082 at
+8d0e53b). nextpnr puts only clocks on primary networks, so router1 routes
+the reset as one data net. Router1 starts every search at the net's source
+and favours wires already on the net, so each search of the reset runs
+through much of its tree, and a connection that another net pushes off a
+wire goes back on the queue. On seed 2 of 20ab2f1 the router slowed from
+about 1 s to between 20 and 345 s per 1,000 connections after connection
+42,000, while about 232,000 connections stayed queued. The 224,000
+"overused wires" of that run's record are this queue, because router1
+never shares a wire and keeps no overuse count.
+
+We routed that seed again with the router's debug output, on the same
+netlist, command line and seed, and its log matched the release run's up
+to where it was stopped. Between connections 44,000 and 58,000, 99.5 % of
+the nodes searched belonged to the reset, about 5,200 per connection
+against 290 before. The costliest searches ended at the upper left (the
+loops of links 5 and 7) and around the aggregate units and the block RAM
+rows at the lower right, the far ends from the reset's LUT at X62/Y40.
+Seeds 1 and 4 of 20ab2f1 spent 2,514 and 2,564 s in batches slower than
+20 s and seed 3 none, which fits the same cause, but their nets were not
+traced.
+
+With the reset's LUT copied once per unit (43 copies) in a copy of the
+netlist, seeds 1 and 2 routed without a stall, and both runs were stopped
+before they finished. The copies lengthened the legalised placement by 17
+to 27 %, probably because a logic tile takes only two LSR signals and
+flops on different copies can then no longer share a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - HPWL after legalisation
+     - Stopped at
+     - Batches over 20 s
+   * - 20ab2f1, seed 2
+     - 525,487
+     - 224,177 connections left after 4,186 s
+     - 46
+   * - reset copied, seed 2
+     - 614,774
+     - 18,723 connections left after 2,236 s
+     - 4
+   * - reset copied, seed 1
+     - 653,385
+     - 34,567 connections left after 1,544 s
+     - 2
+
+Fewer copies grouped by die region, each behind a register of its own, or
+the reset on a primary network, are the next steps. Neither was tried.
+
 Placement target
 ----------------
 
