@@ -40,6 +40,7 @@ module radio_sink #(
     bit      check_runs = 1'b0;
     bit      measuring = 1'b0;
     bit      was_aligned = 1'b0;
+    bit      held_high_ones = 1'b0;
 
     // counts
     longint  bits_checked = 0;
@@ -570,6 +571,14 @@ module radio_sink #(
                     tb_error($sformatf("sink %0d: run of %0d samples", LINK, samples));
             end
             restart_decoder();
+
+            // A line held high through a transmit reset leaves ones in the
+            // descrambler, which is also the scrambler's state after the
+            // reset, so the bits that follow are decoded from the first.
+            if (value && held_high_ones) begin
+                line_history = '1;
+                history_count = 58;
+            end
         end
     endfunction
 

@@ -92,6 +92,11 @@ module radio_source #(
         burst_left = bits;
     endfunction
 
+    // from the next bit on, as a data pair that sticks
+    function automatic void set_pattern(string name);
+        pattern = name;
+    endfunction
+
     function automatic bit error_due();
         bit due = 1'b0;
         if (burst_left > 0) begin
