@@ -36,7 +36,8 @@ EXPECTED_SECONDS = {
     "line_overhead": 204, "line_slots": 173, "line_ber": 140, "line_data_header": 116, "line_loss": 85,
     "phase_rules_retry": 153, "phase_rules_restore": 29, "group_restart": 199, "image_fallback": 171,
     "pm_rules_tick": 190, "pm_rules_rollover": 110, "los_timing": 30, "recenter": 236,
-    "pattern_generator": 539, "pattern_checker": 297, "pattern_bringup": 199,
+    "pattern_generator": 563, "pattern_checker": 259, "pattern_bringup": 221,
+    "pattern_constant": 111, "pattern_bringup_dead": 153, "pattern_restart": 43,
 }
 
 
