@@ -491,8 +491,12 @@ test or run has been run.
      - medium
      - The sequence is taken only while the generator is off, and switching
        on loads a state with a one in it.
-     - testbench ``pattern_generator`` (PRBS-7 links)
-     - passes at b122f6a on the 20ab2f1 RTL on four PRBS-7 links
+     - testbench ``pattern_generator`` (PRBS-7 links), ``pattern_restart``
+       (the other sequence written while the generator runs)
+     - passes at b122f6a on the 20ab2f1 RTL on four PRBS-7 links.
+       ``pattern_restart`` passes on the 10bf5ac RTL: the radio keeps the
+       old sequence for 20 µs after the write and sees the new one from its
+       first bit after the next switch-on
    * - 31
      - A spurious error after a ``clk_ctx`` reset. The error request crosses
        as a toggle, and ``line_tx``'s synchronizer restarts at zero after a
@@ -501,8 +505,11 @@ test or run has been run.
      - low
      - Requests count only while the pattern has run for a cycle, which is
        after the synchronizer has taken the toggle's value.
-     - not tested with a ``clk_ctx`` reset
-     - open, untested
+     - testbench ``pattern_restart`` (``clk_ctx`` reset with every insert
+       toggle at one)
+     - passes on the 10bf5ac RTL: each radio sees its sequence from its
+       first bit after the release with no error, and one error for the
+       next insert
    * - 32
      - Counts jump at a receive reset. The Gray counters restart at zero
        when the checker's reset asserts, so ``clk_core`` would take the
