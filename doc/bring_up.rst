@@ -213,14 +213,18 @@ from the preset and wraps where the line does not. Tap ``t`` is written as
 
 A step passes when ``PATTERN_STATUS`` reads 0x1 (in lock, no loss in the
 interval), ``PATTERN_ERRORS`` is zero and ``PATTERN_BITS`` holds the dwell's
-worth of bits (240 per µs). Note that every write of ``PATTERN_CTRL`` also
+worth of bits (240 per µs) in whole blocks of 128, less one block for the
+block that straddles each snapshot. Note that every write of ``PATTERN_CTRL`` also
 writes bits 0, 1 and 4, so the snapshot writes carry the sequence bit as
 well (0x0000_0210 for PRBS-7).
 
-A sweep in which every step passes shows nothing, because the checker
-also locks to a data pair that never changes (the specification's test
-pattern section). The host trusts a window only when the same sweep found
-failing taps.
+A data pair that never changes fails every step, because the checker
+does not lock to a constant line (the specification's test pattern section).
+A sweep with no passing step therefore means a dead pair or a radio that
+sends another sequence, and the host then leaves ``RX_DELAY`` at its value
+from before the sweep, sets no centre and reports the link. The sample
+position also needs failing taps beside the passing run, so a sweep in which
+every step passes sets no centre either.
 
 The sample then goes in the middle of the longest passing run. When that
 run reaches an end of the line, the eye goes on past the end and the run's
