@@ -9,7 +9,7 @@ review of the architecture, rows 10 to 13 from reading the plan
 afterwards, rows 14 to 23 from the review of the performance monitor,
 the receive phase search, the receive delay and the commanded resets, and
 row 24 from a full-length run, rows 28 to 33 from the review of the test
-pattern generator and checker, and rows 34 to 37 from the review of its
+pattern generator and checker, and rows 34 to 39 from the review of its
 first release. A status stays "not yet run" until the named
 test or run has been run.
 
@@ -523,7 +523,8 @@ test or run has been run.
        either end of the hold.
      - testbench ``pattern_checker`` (receive hold after a burst, with the
        loss flag at one), formal proof ``make formal``
-     - not yet run
+     - passes on the 8e6cc16 RTL in ``make formal`` (no block taken while
+       ``check_run`` is low) and in ``pattern_checker`` on the 10bf5ac RTL
    * - 33
      - Multi-bit count across the crossing. A binary error count that steps
        by two in one ``clk_rx`` cycle changes several bits at once, and a
@@ -535,7 +536,9 @@ test or run has been run.
        ``make crossings`` accepts the report only into a register loaded by
        that synchronized toggle.
      - ``make crossings``, post-route held-bus bound of the full-size run
-     - not yet run
+     - ``make crossings`` passes at 8e6cc16 (3,451 connections, the reports
+       of all eight links held into ``taken_errors``), post-route bound not
+       yet run on a seed with all clocks routed
    * - 34
      - The size bar leaves out the counts. The tenth of the line interface
        was checked against the growth of ``line_rx`` and ``line_tx`` only,
@@ -548,7 +551,8 @@ test or run has been run.
        time. ``make unit-report`` checks the whole bar, an eighth of the
        engine included.
      - ``make unit-report``
-     - not yet run
+     - met at 8e6cc16: 139.8 LUT4s and 127.0 flip-flops per link against 168
+       and 133, no block RAM (``runs/20261223-8e6cc16-units``)
    * - 35
      - A dead line reads as a good one. Constant zeros follow the PRBS-7
        recurrence and constant ones the inverted PRBS-31 one, so a checker
@@ -558,7 +562,9 @@ test or run has been run.
      - Lock needs both values among the 64 bits that declare it.
      - testbench cases on constant lines for both sequences, a line that
        stops in lock, and the bring-up sweep on a dead pair
-     - not yet run
+     - passes on the 10bf5ac RTL: no lock on constant lines of either value
+       for either sequence, four stopped lines lose lock at the end of their
+       block, and the sweep on a dead pair fails every tap and sets no centre
    * - 36
      - Saturation and snapshot rules untested. The 32-bit bit count
        saturates only after 17.9 s of checking, too long to simulate, and a
@@ -567,7 +573,9 @@ test or run has been run.
      - Proved by induction on the count engine with ``sby``, and checked in
        simulation against the checker's own record of blocks.
      - ``make formal``, testbench ``pattern_checker``
-     - not yet run
+     - ``make formal`` passes at 8e6cc16 (14 rows, saturation of both counts
+       by induction), and ``pattern_checker`` holds every snapshot to the
+       checker's record on the 10bf5ac RTL
    * - 37
      - One seed in four does not route. At 20ab2f1 seed 2 kept about 224,000
        overused wires after 3,700 s of routing while the others had about
@@ -576,6 +584,26 @@ test or run has been run.
      - See the floorplan.
      - four-seed run of the release
      - not yet run
+   * - 38
+     - Four primary clocks unrouted. nextpnr gives networks 0 to 7 only to
+       clocks that also drive a block RAM, PLL or other non-flip-flop pin,
+       and skips a further such clock without a message. The eight
+       ``clk_rx`` take 0 to 7, so ``clk_core``, ``clk_ctx``, ``clk_arx``
+       and ``clk_host`` have no clock route in any bitstream of releases 1.0
+       and 1.1.
+     - high
+     - See the floorplan.
+     - a check of every primary clock's routing in each routed seed
+     - not yet run
+   * - 39
+     - A block counted at reset. The count engine's first visits of link 0
+       come before the flag's synchronizer has left its reset value, so a
+       flag already at one when the ``clk_core`` reset ends was taken as a
+       block.
+     - low
+     - Visits in the two cycles after reset leave the link unprimed.
+     - ``make formal`` (flag free at the release of the reset)
+     - failed on the 10bf5ac RTL, passes at 8e6cc16
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
