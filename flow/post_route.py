@@ -335,3 +335,13 @@ with open(os.path.join(OUT, "unit_sites.txt"), "w") as report:
         xs, ys = entry["xs"], entry["ys"]
         report.write(f"{unit}  {len(xs)}  {sum(xs) / len(xs):.0f}  {sum(ys) / len(ys):.0f}  "
                      f"{min(xs)}-{max(xs)}  {min(ys)}-{max(ys)}  {' '.join(sorted(entry['rams'])) or '-'}\n")
+
+# Every load of every primary clock on its network. A check that cannot run
+# leaves a failing verdict, so that the routed configuration is still written.
+try:
+    with open(os.path.join(os.path.dirname(__file__), "global_check.py")) as source:
+        exec(compile(source.read(), source.name, "exec"), dict(globals()))
+except Exception as error:
+    with open(os.path.join(OUT, "globals.txt"), "w") as report:
+        report.write("net  network  loads  reached  result\n")
+        report.write(f"globals: check did not run ({type(error).__name__}: {error}), FAIL\n")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Summarize nextpnr runs of fh_top: Fmax per clock against its target, hold,
-the time bus spread, the crossing bounds and utilization.
+the time bus spread, the primary clock networks, the crossing bounds and
+utilization.
 Fails when a file or section is missing or a line cannot be parsed."""
 
 import argparse
@@ -9,6 +10,7 @@ import os
 import re
 import sys
 
+import global_config_check
 import hold_check
 
 # Targets are the clock frequencies of the specification, not nextpnr's
@@ -153,6 +155,26 @@ def summarize(run):
             raise ReportError(f"{run}/time_bus.txt: cannot parse '{row}'")
         lines.append(f"  {row}")
     passed &= spread_lines[0].endswith("PASS")
+
+    lines += ["", "primary clock networks, every load reached (globals.txt)"]
+    rows = read_table(os.path.join(run, "globals.txt"), "net  network  loads  reached  result")
+    final = [row for row in rows if row.startswith("globals: ")]
+    if len(final) != 1 or rows[-1] != final[0]:
+        raise ReportError(f"{run}/globals.txt has no verdict line")
+    for row in rows[:-1]:
+        fields = row.split(maxsplit=4)
+        if not row.startswith("problem: ") and (len(fields) != 5 or not fields[4].startswith(("PASS", "FAIL"))):
+            raise ReportError(f"{run}/globals.txt: cannot parse '{row}'")
+        name = clock_name(fields[0]) or fields[0]
+        lines.append(f"  {name:<12}{' '.join(fields[1:])}" if not row.startswith("problem: ") else f"  {row}")
+    lines.append(f"  {final[0]}")
+    passed &= final[0].endswith("PASS")
+    try:
+        centre_passed, centre_lines = global_config_check.check(run)
+    except global_config_check.ConfigError as error:
+        raise ReportError(str(error))
+    lines += centre_lines
+    passed &= centre_passed
 
     lines += ["", "clock crossings, worst margin of each protocol (bound less measured, ns)"]
     rows = read_table(os.path.join(run, "crossings.txt"), "kind  group  from  to  bits  measured_ns  bound_ns  result")
