@@ -74,20 +74,20 @@ PNR_OPTS   := --85k --package CABGA554 --speed $(PNR_SPEED) --placer static
 # delay on paths a few percent short (clk_ctx 116.14, clk_core 74.86 MHz),
 # and the placer and router stop pressing a path once it meets its target.
 PNR_CORE_MHZ := 79
-PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py flow/global_check.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(PNR_CORE_MHZ) $(shell $(NEXTPNR) --version 2>&1))
+PNR_HASH   := $(call flow_hash,$(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/global_routes.py flow/post_route.py flow/global_check.py flow/crossings.py,$(SYNTH_HASH) $(PNR_OPTS) $(PNR_CORE_MHZ) $(shell $(NEXTPNR) --version 2>&1))
 PNR_DIR    := $(FLOW_DIR)/pnr-$(PNR_HASH)
 
 # Flip-flop timing for post_route.py, from the database nextpnr's is built from
 TRELLIS_DB ?= $(abspath $(dir $(shell command -v $(ECPPACK)))/../share/trellis/database)
 
-$(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/post_route.py \
-    flow/global_check.py
+$(PNR_DIR)/seed-%/status: $(NETLIST) $(CROSSINGS) | $(FLOW_LPF) flow/pre_place.py flow/pre_route.py flow/global_routes.py \
+    flow/post_route.py flow/global_check.py
 	mkdir -p $(@D)
 	sed 's/^FREQUENCY PORT "clk_core_in" 75 MHZ;$$/FREQUENCY PORT "clk_core_in" $(PNR_CORE_MHZ) MHZ;/' $(FLOW_LPF) > $(@D)/fh_top.lpf
 	grep -q '^FREQUENCY PORT "clk_core_in" $(PNR_CORE_MHZ) MHZ;$$' $(@D)/fh_top.lpf
 	start=$$(date +%s); \
 	FLOW_POST_ROUTE_DIR=$(@D) FLOW_CROSSINGS=$(abspath $(CROSSINGS)) FLOW_TRELLIS_DB=$(TRELLIS_DB) FLOW_SPEED=$(PNR_SPEED) \
-	FLOW_PRE_ROUTE_REPORT=$(@D)/time_bus_routes.txt \
+	FLOW_PRE_ROUTE_REPORT=$(@D)/time_bus_routes.txt FLOW_GLOBAL_ROUTES_REPORT=$(@D)/global_routes.txt \
 	$(NEXTPNR) $(PNR_OPTS) --seed $* --json $(NETLIST) --lpf $(@D)/fh_top.lpf \
 	    --report $(@D)/report.json --detailed-timing-report --pre-place flow/pre_place.py --pre-route flow/pre_route.py \
 	    --post-route flow/post_route.py \

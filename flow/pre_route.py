@@ -1,4 +1,5 @@
-# Run by nextpnr-ecp5 --pre-route: fixed routes for the time bus.
+# Run by nextpnr-ecp5 --pre-route: fixed routes for the time bus, then the
+# primary clocks that nextpnr would leave unrouted (global_routes.py).
 #
 # The copies and first synchronizer flops sit on fixed sites (pre_place.py),
 # but the router treats the crossing between them as untimed and detoured
@@ -107,3 +108,7 @@ if os.environ.get("FLOW_PRE_ROUTE_REPORT"):
         for link, bit, delay, pips, copy_site, sync_site in sorted(routes):
             report.write(f"{link}  {bit}  {delay:.3f}  {pips}  {copy_site}  {sync_site}\n")
         report.write(summary + "\n")
+
+# Primary clocks that nextpnr's global router would skip
+with open(os.path.join(os.path.dirname(__file__), "global_routes.py")) as source:
+    exec(compile(source.read(), source.name, "exec"), dict(globals()))
