@@ -2,7 +2,8 @@
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: ci ci-pack pins-check loop-check frame-model-selftest mutants crossings-check hold-check time-bus-sites-check
+.PHONY: ci ci-pack pins-check loop-check frame-model-selftest mutants crossings-check hold-check time-bus-sites-check \
+    global-clocks-check
 
 pins-check:
 	$(PYTHON) flow/pin_plan.py --check
@@ -79,6 +80,32 @@ time-bus-sites-check: $(NETLIST)
 	$(PYTHON) flow/time_bus_routes.py $(SITES_DIR)/routes.txt
 	! $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json --pre-route flow/pre_route.py > $(SITES_DIR)/unplaced.out 2>&1
 	grep "PreRouteError: .* is not beside its copy" $(SITES_DIR)/unplaced.out
+
+# Primary clocks: the case has ten clocks that drive block RAM or PLL clock
+# pins, so nextpnr's global router finds networks 0 to 7 taken for two of
+# them and leaves them unrouted. The check must fail on the case routed
+# without flow/global_routes.py, naming both clocks, and pass with it.
+GLOBALS_CASE := tests/cases/global_clocks.sv
+GLOBALS_DIR  := $(FLOW_DIR)/global-clocks-$(call flow_hash,flow/global_routes.py flow/global_check.py $(GLOBALS_CASE) tests/cases/global_clocks.lpf,$(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
+
+global-clocks-check: | $(CELLS_BB)
+	mkdir -p $(GLOBALS_DIR)/skipped $(GLOBALS_DIR)/routed
+	$(YOSYS) -q -p "read_slang -v $(CELLS_BB) $(GLOBALS_CASE) --top global_clocks; \
+	    synth_ecp5 -nowidelut -top global_clocks -json $(GLOBALS_DIR)/case.json"
+	rm -f $(GLOBALS_DIR)/*/globals.txt $(GLOBALS_DIR)/routed/global_routes.txt
+	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/skipped $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json \
+	    --lpf tests/cases/global_clocks.lpf --post-route flow/global_check.py -l $(GLOBALS_DIR)/skipped/pnr.log > /dev/null 2>&1
+	cat $(GLOBALS_DIR)/skipped/globals.txt
+	grep -q "^globals: 11 clocks, FAIL$$" $(GLOBALS_DIR)/skipped/globals.txt
+	grep -c "pins not reached" $(GLOBALS_DIR)/skipped/globals.txt | grep -qx 2
+	grep -q "clk_core_in.* 23  0  FAIL, 23 of 23 pins not reached" $(GLOBALS_DIR)/skipped/globals.txt
+	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/routed FLOW_TRELLIS_DB=$(TRELLIS_DB) \
+	    FLOW_GLOBAL_ROUTES_REPORT=$(GLOBALS_DIR)/routed/global_routes.txt \
+	    $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json --lpf tests/cases/global_clocks.lpf \
+	    --pre-route flow/global_routes.py --post-route flow/global_check.py -l $(GLOBALS_DIR)/routed/pnr.log > /dev/null 2>&1
+	cat $(GLOBALS_DIR)/routed/global_routes.txt $(GLOBALS_DIR)/routed/globals.txt
+	grep -q "^global_routes: 9 clocks left to nextpnr, 2 routed and locked here$$" $(GLOBALS_DIR)/routed/global_routes.txt
+	grep -q "^globals: 11 clocks, PASS$$" $(GLOBALS_DIR)/routed/globals.txt
 
 # Hold: nextpnr's analysis must pass the case with one clock and fail the
 # one whose capture clock runs through a LUT at the far corner of the die.

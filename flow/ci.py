@@ -22,6 +22,7 @@ CHECKS = [
     ("crossings",     "crossings-check",      ["synthesis"]),
     ("hold",          "hold-check",           []),
     ("time bus sites", "time-bus-sites-check", ["synthesis"]),
+    ("global clocks", "global-clocks-check",  []),
     ("flash layout",  "flash-layout-check",   []),
     ("formal",        "formal",               []),
 ]
