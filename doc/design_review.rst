@@ -495,7 +495,8 @@ test or run has been run.
      - testbench ``pattern_generator`` (PRBS-7 links), ``pattern_restart``
        (the other sequence written while the generator runs)
      - passes at b122f6a on the 20ab2f1 RTL on four PRBS-7 links.
-       ``pattern_restart`` passes on the 10bf5ac RTL: the radio keeps the
+       ``pattern_restart`` passes on the 8e6cc16 RTL (coverage run at
+       323b96d): the radio keeps the
        old sequence for 20 µs after the write and sees the new one from its
        first bit after the next switch-on
    * - 31
@@ -508,7 +509,8 @@ test or run has been run.
        after the synchronizer has taken the toggle's value.
      - testbench ``pattern_restart`` (``clk_ctx`` reset with every insert
        toggle at one)
-     - passes on the 10bf5ac RTL: each radio sees its sequence from its
+     - passes on the 8e6cc16 RTL (coverage run at 323b96d): each radio sees
+       its sequence from its
        first bit after the release with no error, and one error for the
        next insert
    * - 32
@@ -524,7 +526,8 @@ test or run has been run.
      - testbench ``pattern_checker`` (receive hold after a burst, with the
        loss flag at one), formal proof ``make formal``
      - passes on the 8e6cc16 RTL in ``make formal`` (no block taken while
-       ``check_run`` is low) and in ``pattern_checker`` on the 10bf5ac RTL
+       ``check_run`` is low) and in ``pattern_checker`` (coverage run at
+       323b96d)
    * - 33
      - Multi-bit count across the crossing. A binary error count that steps
        by two in one ``clk_rx`` cycle changes several bits at once, and a
@@ -562,7 +565,8 @@ test or run has been run.
      - Lock needs both values among the 64 bits that declare it.
      - testbench cases on constant lines for both sequences, a line that
        stops in lock, and the bring-up sweep on a dead pair
-     - passes on the 10bf5ac RTL: no lock on constant lines of either value
+     - passes on the 8e6cc16 RTL (coverage run at 323b96d): no lock on
+       constant lines of either value
        for either sequence, four stopped lines lose lock at the end of their
        block, and the sweep on a dead pair fails every tap and sets no centre
    * - 36
@@ -575,7 +579,7 @@ test or run has been run.
      - ``make formal``, testbench ``pattern_checker``
      - ``make formal`` passes at 8e6cc16 (14 rows, saturation of both counts
        by induction), and ``pattern_checker`` holds every snapshot to the
-       checker's record on the 10bf5ac RTL
+       checker's record (coverage run at 323b96d)
    * - 37
      - One seed in four does not route. At 20ab2f1 seed 2 kept about 224,000
        overused wires after 3,700 s of routing while the others had about
