@@ -79,6 +79,8 @@ with open(database) as handle:
 clock_to_q = [e for e in slice_timing if e["type"] == "IOPath" and e["from_pin"] == "CLK" and e["to_pin"] == "Q0"][0]
 TCQ_MIN = min(clock_to_q["rising"][0], clock_to_q["falling"][0]) / 1000
 TCQ_MAX = max(clock_to_q["rising"][2], clock_to_q["falling"][2]) / 1000
+LUT_NS = max(max(e["rising"][2], e["falling"][2]) for e in slice_timing
+             if e["type"] == "IOPath" and e["from_pin"][0] in "ABCDM" and e["to_pin"].startswith(("F", "OFX"))) / 1000
 HOLD_NS = {}
 SETUP_NS = {}
 for entry in slice_timing:
@@ -202,6 +204,36 @@ if crossing_list is not None:
         user = user_of(net, sink_name, sink_port)
         return clock_delay(source) + tcq + route_delay(net, user), clock_delay(sink), SETUP_NS[user.port]
 
+    def logic_arrival(cell_name, sink_name, sink_port, tcq):
+        """As output_arrival, for a sink reached through LUTs: the latest
+        arrival over every path of up to eight LUTs, each at the speed
+        grade's slowest LUT delay."""
+        source = cells[cell_name]
+        sink = cells[sink_name]
+        ports = ("DI", "M") if sink_port in ("DI", "M") else (sink_port,)
+        latest = None
+        reached = {}
+        stack = [(source.ports["Q"].net, clock_delay(source) + tcq, 0)]
+        while stack:
+            net, time, depth = stack.pop()
+            for user in net.users:
+                arrival = time + route_delay(net, user)
+                if user.cell.name == sink_name and user.port in ports:
+                    latest = arrival if latest is None else max(latest, arrival)
+                    setup = SETUP_NS[user.port]
+                elif user.cell.type == "TRELLIS_COMB" and depth < 8 and user.port in ("A", "B", "C", "D", "M"):
+                    for output in ("F", "OFX"):
+                        if output not in user.cell.ports or user.cell.ports[output].net is None:
+                            continue
+                        key = (user.cell.name, output)
+                        if reached.get(key, -1.0) >= arrival + LUT_NS:
+                            continue
+                        reached[key] = arrival + LUT_NS
+                        stack.append((user.cell.ports[output].net, arrival + LUT_NS, depth + 1))
+        if latest is None:
+            raise KeyError(f"{sink_name}.{sink_port} is not reached through logic from {cell_name}")
+        return latest, clock_delay(sink), setup
+
     for (kind, group), items in sorted(groups.items()):
         launch, capture = items[0]["launch"], items[0]["capture"]
         try:
@@ -210,7 +242,8 @@ if crossing_list is not None:
                 # request toggle reached the first synchronizer flop, so the
                 # bus must settle within that, setup and the skew of the
                 # two capture flops included.
-                bus = [output_arrival(i["source_cell"], i["sink_cell"], i["sink_port"], TCQ_MAX) for i in items]
+                bus = [(output_arrival if i["direct"] else logic_arrival)(i["source_cell"], i["sink_cell"],
+                                                                          i["sink_port"], TCQ_MAX) for i in items]
                 request = items[0]
                 toggle, meta_clock, _ = output_arrival(request["request_cell"], request["request_sync_cell"], "DI", TCQ_MIN)
                 allowed = min(2 * period_of(capture) - setup + clock - meta_clock for _, clock, setup in bus)
