@@ -58,7 +58,7 @@ crossings-check: crossings
 # must stop nextpnr when the flops were left to the placer.
 SITES_CASE := tests/cases/time_bus_sites.sv
 SITES_OOC  := --85k --package CABGA554 --speed 7 --placer static --out-of-context
-SITES_DIR  := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py flow/pre_route.py flow/time_bus_routes.py $(FLOW_LPF) tests/cases/hold_violation.sv $(SITES_CASE),$(SYNTH_HASH) $(PNR_OPTS))
+SITES_DIR  := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py flow/pre_route.py flow/global_routes.py flow/time_bus_routes.py $(FLOW_LPF) tests/cases/hold_violation.sv $(SITES_CASE),$(SYNTH_HASH) $(PNR_OPTS))
 
 time-bus-sites-check: $(NETLIST)
 	mkdir -p $(SITES_DIR)
@@ -75,10 +75,11 @@ time-bus-sites-check: $(NETLIST)
 	$(YOSYS) -q -p "read_slang rtl/lib/sync_bit.sv $(SITES_CASE) --top time_bus_sites; \
 	    synth_ecp5 -nowidelut -top time_bus_sites -json $(SITES_DIR)/case.json"
 	rm -f $(SITES_DIR)/routes.txt
-	FLOW_PRE_ROUTE_REPORT=$(SITES_DIR)/routes.txt $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json \
+	FLOW_PRE_ROUTE_REPORT=$(SITES_DIR)/routes.txt FLOW_TRELLIS_DB=$(TRELLIS_DB) $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json \
 	    --pre-place flow/pre_place.py --pre-route flow/pre_route.py > $(SITES_DIR)/case.out 2>&1
 	$(PYTHON) flow/time_bus_routes.py $(SITES_DIR)/routes.txt
-	! $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json --pre-route flow/pre_route.py > $(SITES_DIR)/unplaced.out 2>&1
+	! FLOW_TRELLIS_DB=$(TRELLIS_DB) $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json --pre-route flow/pre_route.py \
+	    > $(SITES_DIR)/unplaced.out 2>&1
 	grep "PreRouteError: .* is not beside its copy" $(SITES_DIR)/unplaced.out
 
 # Primary clocks: the case has ten clocks that drive block RAM or PLL clock
