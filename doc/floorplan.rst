@@ -103,6 +103,48 @@ aggregate direction takes.
 
 That is 13 of the 16 primary clocks. The fourth PLL, upper left, is spare.
 
+Primary clock networks
+----------------------
+
+The device has 16 primary clock networks and the card uses 13. nextpnr
+0.11.1 hands them out in its global router, which walks the DCCA cells in
+the order of its cell table. A clock whose loads are all flip-flop, LUT RAM
+or I/O logic clock pins gets the lowest free network of 0 to 15. A clock with
+any other load, such as a block RAM clock or a PLL reference, is only given
+one of 0 to 7, and when those are taken it is skipped without a message.
+The main router leaves global nets alone, so the loads of a skipped clock
+get no clock at all. On the card the eight receive clocks clock the mapper
+FIFOs' block RAM and take networks 0 to 7, ``clk_atx`` takes 8, and
+``clk_core``, ``clk_ctx``, ``clk_arx`` and ``clk_host`` were skipped on every
+routed seed of release 1.1. Their configurations drive networks 0 to 8 only
+out of the centre muxes, which left the transmit PLLs without a reference as
+well.
+
+The limit is nextpnr's and not the device's. In the Trellis database the
+slice and block RAM clock muxes accept all 16 networks, and so does the
+clock mux of the CIB tile beside each PLL, which feeds the PLL's CLKI. Only
+the slice LSR muxes take a subset, and no global net of the card has an LSR
+load, because the packer leaves logic pins on the original net. We therefore
+repeat nextpnr's assignment in ``flow/global_routes.py``, at the end of
+``flow/pre_route.py``, in the same cell order and by the same rule. Every
+clock that nextpnr would skip is laid on the lowest network it leaves free,
+from the DCCA through the centre mux into the four quadrants and from each
+load up to that network in the load's tile, with the tile's tap and spine
+buffers. All pips are locked, and a load that cannot be reached stops the
+run. ``clk_core`` reaches the two transmit PLLs through the PLL tiles' clock
+muxes (``CIB_PLL0`` ``JCLK0`` for the upper right PLL). On seed 1 of the
+release candidate netlist nextpnr kept networks 0 to 8 as before, and
+``clk_host``, ``clk_arx``, ``clk_ctx`` and ``clk_core`` took 9 to 12 with
+every load pin reached (``runs/20261223-4a02759-globals``).
+
+After routing, ``flow/post_route.py`` writes ``globals.txt`` with the
+network of every clock and the number of its load pins that the routing
+reaches, and ``flow/report.py`` fails a run when a load is not reached, when
+two clocks share a network, or when the centre muxes in ``fh_top.config``
+drive fewer networks than there are DCCAs. ``make global-clocks-check``
+shows both outcomes on ``tests/cases/global_clocks.sv``, in which nextpnr
+skips two of eleven clocks.
+
 Block RAM
 ---------
 
