@@ -539,9 +539,9 @@ test or run has been run.
        ``make crossings`` accepts the report only into a register loaded by
        that synchronized toggle.
      - ``make crossings``, post-route held-bus bound of the full-size run
-     - ``make crossings`` passes at 8e6cc16 (3,451 connections, the reports
-       of all eight links held into ``taken_errors``), post-route bound not
-       yet run on a seed with all clocks routed
+     - passes at 8e6cc16 in ``make crossings`` (3,451 connections) and on
+       every routed seed of release 1.2 (504 groups within bound,
+       ``runs/20261223-44e0d71``)
    * - 34
      - The size bar leaves out the counts. The tenth of the line interface
        was checked against the growth of ``line_rx`` and ``line_tx`` only,
@@ -585,9 +585,11 @@ test or run has been run.
        overused wires after 3,700 s of routing while the others had about
        13,000.
      - medium
-     - See the floorplan.
+     - None in release 1.2. The floorplan gives the cause and the next
+       steps.
      - four-seed run of the release
-     - not yet run
+     - cause found (the core reset's fan-out, see the floorplan), not fixed:
+       seed 3 of release 1.2 stalled again (``runs/20261223-44e0d71``)
    * - 38
      - Four primary clocks unrouted. nextpnr gives networks 0 to 7 only to
        clocks that also drive a block RAM, PLL or other non-flip-flop pin,
@@ -596,9 +598,12 @@ test or run has been run.
        and ``clk_host`` have no clock route in any bitstream of releases 1.0
        and 1.1.
      - high
-     - See the floorplan.
+     - The flow lays each skipped clock on a free network itself and
+       checks every load of every primary clock after routing.
      - a check of every primary clock's routing in each routed seed
-     - not yet run
+     - fixed in the flow (``flow/global_routes.py``): every routed seed of
+       release 1.2 reaches every load of all 13 clocks, and ``make
+       global-clocks-check`` fails the miniature without the fix
    * - 39
      - A block counted at reset. The count engine's first visits of link 0
        come before the flag's synchronizer has left its reset value, so a
