@@ -83,30 +83,50 @@ time-bus-sites-check: $(NETLIST)
 	grep "PreRouteError: .* is not beside its copy" $(SITES_DIR)/unplaced.out
 
 # Primary clocks: the case has ten clocks that drive block RAM or PLL clock
-# pins, so nextpnr's global router finds networks 0 to 7 taken for two of
-# them and leaves them unrouted. The check must fail on the case routed
-# without flow/global_routes.py, naming both clocks, and pass with it.
+# pins and the core reset on a DCCA, so nextpnr's global router finds
+# networks 0 to 7 taken for two clocks and the reset and leaves them
+# unrouted. The check must fail on the case routed without
+# flow/global_routes.py, naming all three, pass with it, with the reset on
+# network 14 and its release timed, and fail that release against a period
+# too short for it. The case's one gate on the reset stops global_routes.py
+# until flow/reset_loads.py has moved it.
 GLOBALS_CASE := tests/cases/global_clocks.sv
-GLOBALS_DIR  := $(FLOW_DIR)/global-clocks-$(call flow_hash,flow/global_routes.py flow/global_check.py $(GLOBALS_CASE) tests/cases/global_clocks.lpf,$(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
+GLOBALS_DIR  := $(FLOW_DIR)/global-clocks-$(call flow_hash,flow/global_routes.py flow/global_check.py flow/reset_loads.py $(GLOBALS_CASE) rtl/lib/reset_global.sv tests/cases/global_clocks.lpf,$(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
+GLOBALS_ENV  := FLOW_TRELLIS_DB=$(TRELLIS_DB) FLOW_SPEED=$(PNR_SPEED)
 
 global-clocks-check: | $(CELLS_BB)
-	mkdir -p $(GLOBALS_DIR)/skipped $(GLOBALS_DIR)/routed
-	$(YOSYS) -q -p "read_slang -v $(CELLS_BB) $(GLOBALS_CASE) --top global_clocks; \
+	mkdir -p $(GLOBALS_DIR)/skipped $(GLOBALS_DIR)/routed $(GLOBALS_DIR)/short
+	$(YOSYS) -q -p "read_slang -v $(CELLS_BB) rtl/lib/reset_global.sv $(GLOBALS_CASE) --top global_clocks; \
 	    synth_ecp5 -nowidelut -top global_clocks -json $(GLOBALS_DIR)/case.json"
+	cp $(GLOBALS_DIR)/case.json $(GLOBALS_DIR)/unmoved.json
+	$(PYTHON) flow/reset_loads.py --top global_clocks $(GLOBALS_DIR)/case.json | tee $(GLOBALS_DIR)/reset_loads.txt
+	grep -qx "reset_loads: 1 reset networks, 1 gate loads moved to the buffer input" $(GLOBALS_DIR)/reset_loads.txt
 	rm -f $(GLOBALS_DIR)/*/globals.txt $(GLOBALS_DIR)/routed/global_routes.txt
-	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/skipped $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json \
+	! $(GLOBALS_ENV) $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/unmoved.json --lpf tests/cases/global_clocks.lpf \
+	    --pre-route flow/global_routes.py > $(GLOBALS_DIR)/unmoved.out 2>&1
+	grep "GlobalRouteError: .*LUT4[^ ]*\.[ABCD] at .* cannot reach network 14" $(GLOBALS_DIR)/unmoved.out
+	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/skipped $(GLOBALS_ENV) $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json \
 	    --lpf tests/cases/global_clocks.lpf --post-route flow/global_check.py -l $(GLOBALS_DIR)/skipped/pnr.log > /dev/null 2>&1
 	cat $(GLOBALS_DIR)/skipped/globals.txt
-	grep -q "^globals: 11 clocks, FAIL$$" $(GLOBALS_DIR)/skipped/globals.txt
-	grep -c "pins not reached" $(GLOBALS_DIR)/skipped/globals.txt | grep -qx 2
-	grep -q "clk_core_in.* 23  0  FAIL, 23 of 23 pins not reached" $(GLOBALS_DIR)/skipped/globals.txt
-	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/routed FLOW_TRELLIS_DB=$(TRELLIS_DB) \
+	grep -q "^globals: 12 clocks, FAIL$$" $(GLOBALS_DIR)/skipped/globals.txt
+	grep -c "pins not reached" $(GLOBALS_DIR)/skipped/globals.txt | grep -qx 3
+	grep -q "clk_core_in.* 26  0  FAIL, 26 of 26 pins not reached" $(GLOBALS_DIR)/skipped/globals.txt
+	grep -q "  -  13  0  FAIL, 13 of 13 pins not reached" $(GLOBALS_DIR)/skipped/globals.txt
+	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/routed $(GLOBALS_ENV) \
 	    FLOW_GLOBAL_ROUTES_REPORT=$(GLOBALS_DIR)/routed/global_routes.txt \
 	    $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json --lpf tests/cases/global_clocks.lpf \
 	    --pre-route flow/global_routes.py --post-route flow/global_check.py -l $(GLOBALS_DIR)/routed/pnr.log > /dev/null 2>&1
 	cat $(GLOBALS_DIR)/routed/global_routes.txt $(GLOBALS_DIR)/routed/globals.txt
-	grep -q "^global_routes: 9 clocks left to nextpnr, 2 routed and locked here$$" $(GLOBALS_DIR)/routed/global_routes.txt
-	grep -q "^globals: 11 clocks, PASS$$" $(GLOBALS_DIR)/routed/globals.txt
+	grep -q "^global_routes: 9 clocks left to nextpnr, 3 routed and locked here$$" $(GLOBALS_DIR)/routed/global_routes.txt
+	grep -q "  14  pre_route  13 " $(GLOBALS_DIR)/routed/global_routes.txt
+	grep -q "  14  13  13  PASS, release at 13.333 ns setup slack [0-9]" $(GLOBALS_DIR)/routed/globals.txt
+	grep -q "^globals: 12 clocks, PASS$$" $(GLOBALS_DIR)/routed/globals.txt
+	FLOW_POST_ROUTE_DIR=$(GLOBALS_DIR)/short FLOW_CORE_PERIOD_NS=1.0 $(GLOBALS_ENV) \
+	    $(NEXTPNR) $(PNR_OPTS) --json $(GLOBALS_DIR)/case.json --lpf tests/cases/global_clocks.lpf \
+	    --pre-route flow/global_routes.py --post-route flow/global_check.py -l $(GLOBALS_DIR)/short/pnr.log > /dev/null 2>&1
+	grep "release at" $(GLOBALS_DIR)/short/globals.txt
+	grep -q "  14  13  13  FAIL, release at 1.000 ns setup slack -" $(GLOBALS_DIR)/short/globals.txt
+	grep -q "^globals: 12 clocks, FAIL$$" $(GLOBALS_DIR)/short/globals.txt
 
 # Hold: nextpnr's analysis must pass the case with one clock and fail the
 # one whose capture clock runs through a LUT at the far corner of the die.

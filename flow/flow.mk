@@ -28,7 +28,7 @@ lint: | $(FLOW_RTL) $(CELLS_BB)
 # The elaborated registers are listed before synthesis renames them, for the
 # crossing check.
 SYNTH_OPTS ?= -nowidelut
-SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB),$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
+SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
 SYNTH_DIR  := $(FLOW_DIR)/synth-$(SYNTH_HASH)
 NETLIST    := $(SYNTH_DIR)/fh_top.json
 
@@ -40,6 +40,7 @@ $(NETLIST): | $(FLOW_RTL) $(CELLS_BB)
 	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top fh_top; \
 	    tee -q -o $(SYNTH_DIR)/registers.il dump c:\$$driver\$$*; \
 	    synth_ecp5 $(SYNTH_OPTS) -top fh_top -json $@.partial; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
+	$(PYTHON) flow/reset_loads.py $@.partial > $(SYNTH_DIR)/reset_loads.txt
 	mv $@.partial $@
 
 # Clock crossings of the netlist, each matched to its synchronizer or

@@ -11,7 +11,7 @@
 # clk_arx and clk_host are skipped.
 #
 # We repeat nextpnr's assignment here, in the same cell order and by the same
-# rule, and lay each skipped clock on a network it will not use: from the DCCA
+# rule, and lay each skipped net on a network it will not use: from the DCCA
 # through the centre mux into all four quadrants, and from every load up to
 # that network in the load's tile, with the tile's tap and spine buffers. Every
 # pip is locked. The block RAM clock muxes and the PLL reference mux (through
@@ -192,12 +192,33 @@ for name, cell in ctx.cells:
     nextpnr_networks[net.name] = choices[0]
     free.remove(choices[0])
 
-if len(skipped) > len(free):
-    raise GlobalRouteError(f"{len(skipped)} clocks skipped by nextpnr, only {len(free)} networks free")
+# A slice's LSR mux reaches networks 4 to 8, 14 and 15 only, and its clock
+# enable mux all but 8. A skipped net with LSR loads (the core reset) takes
+# the lowest free network its mux reaches, before the clocks take theirs.
+LSR_NETWORKS = (4, 5, 6, 7, 8, 14, 15)
 
-# The skipped clocks, in nextpnr's order, each on the lowest network left
+
+def reachable(net):
+    allowed = set(range(NETWORKS))
+    for user in net.users:
+        if user.cell.type == "TRELLIS_FF" and user.port == "LSR":
+            allowed &= set(LSR_NETWORKS)
+        elif user.cell.type == "TRELLIS_FF" and user.port == "CE":
+            allowed.discard(8)
+    return allowed
+
+
+assigned = []
+for net in sorted(skipped, key=lambda net: len(reachable(net)) == NETWORKS):
+    choices = [n for n in free if n in reachable(net)]
+    if not choices:
+        raise GlobalRouteError(f"{net.name}: no free network reaches its loads, {len(free)} left")
+    assigned.append((net, choices[0]))
+    free.remove(choices[0])
+
+# The skipped nets, in nextpnr's order within each kind
 global_rows = []
-for net, network in zip(skipped, free):
+for net, network in assigned:
     pips = route_centre(net, network)
     loads = 0
     for user in net.users:

@@ -78,7 +78,9 @@ module fh_top #(
     logic rst_ctx_n;
     logic [LINKS-1:0] rst_rx_n;
 
-    reset_sync core_reset (.clk(clk_core), .arst_n(board_rst_n), .rst_n(rst_core_n));
+    // The core reset reaches some 14,000 flops, so it runs on a primary
+    // network of its own (flow/global_routes.py)
+    reset_global core_reset (.clk(clk_core), .arst_n(board_rst_n), .rst_n(rst_core_n));
     reset_sync host_reset (.clk(clk_host), .arst_n(board_rst_n), .rst_n(rst_host_n));
 
     // Configuration from the host registers

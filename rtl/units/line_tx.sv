@@ -245,8 +245,18 @@ module line_tx
     (* keep *) logic      start_line;
     logic                 start_last;
     logic [XW-1:0]        start_debt;
+    // The lateness decode reads its own copy of the low bits of to_start,
+    // so that it can sit beside the pacer rather than beside the compare
+    (* keep *) logic [5:0] debt_index;
     logic                 allow;
     logic                 start_due;
+
+    // lateness of -10 to 9 tu as bits, 0.1 bit per tu, for to_start[5:0]
+    function automatic logic [XW-1:0] lateness_debt(input logic [5:0] index);
+        lateness_debt = '0;
+        for (int tu = -10; tu < 10; tu++)
+            if (index == 6'(tu - 60)) lateness_debt |= XW'(64'(tu) * 64'sd429_496_730);
+    endfunction
 
     assign allow = !start_next && !start_last;
     assign start_due = pending && !command_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
@@ -260,6 +270,7 @@ module line_tx
             start_window <= 1'b0;
             start_line   <= 1'b0;
             start_last   <= 1'b0;
+            debt_index   <= '0;
             start_debt   <= '0;
         end else begin
             to_start     <= sample_time - start_time;
@@ -272,10 +283,8 @@ module line_tx
             else if (compare_age != 3'd7)
                 compare_age <= compare_age + 1'b1;
 
-            // lateness of -10 to 9 tu as bits, 0.1 bit per tu
-            start_debt <= '0;
-            for (int tu = -10; tu < 10; tu++)
-                if (to_start[5:0] + 6'd60 == 6'(tu)) start_debt <= XW'(64'(tu) * 64'sd429_496_730);
+            debt_index   <= 6'(sample_time - start_time);
+            start_debt   <= lateness_debt(debt_index);
         end
     end
 

@@ -1,4 +1,6 @@
 # Pins of the primary clock case, those of the card
+LOCATE COMP "board_rst_n" SITE "B13";
+IOBUF PORT "board_rst_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 FREQUENCY PORT "clk_core_in" 75 MHZ;
 LOCATE COMP "clk_core_in" SITE "A12";
 IOBUF PORT "clk_core_in" IO_TYPE=LVCMOS33;

@@ -1,6 +1,8 @@
 // Primary clocks of the card in miniature, with the loads that decide how
-// nextpnr's global router hands out the networks
+// nextpnr's global router hands out the networks, and the core reset on a
+// network of its own
 module global_clocks (
+    input  logic       board_rst_n,
     input  logic       clk_core_in,
     input  logic       clk_host_in,
     input  logic [7:0] rx_clk,
@@ -14,6 +16,10 @@ module global_clocks (
 
     assign clk_core = clk_core_in;
     assign clk_host = clk_host_in;
+
+    logic rst_core_n;
+
+    reset_global core_reset (.clk(clk_core), .arst_n(board_rst_n), .rst_n(rst_core_n));
 
     (* BEL = "X125/Y4/EHXPLL_UR" *)
     EHXPLLL #(
@@ -61,10 +67,16 @@ module global_clocks (
 
     always_ff @(posedge clk_atx) atx_count <= atx_count + 1'b1;
 
-    always_ff @(posedge clk_core) begin
-        atx_sync <= {atx_sync[0], atx_count[9]};
-        core_count <= core_count + 1'b1;
-        result <= ^{word, atx_sync[1], core_count};
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            atx_sync   <= '0;
+            core_count <= '0;
+            result     <= 1'b0;
+        end else begin
+            atx_sync   <= {atx_sync[0], atx_count[9]};
+            core_count <= core_count + 1'b1;
+            result     <= ^{word, atx_sync[1], core_count, rst_core_n};
+        end
     end
 
 endmodule
