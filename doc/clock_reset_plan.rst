@@ -265,6 +265,12 @@ Clock domains table.
      - board reset, the client transmit gearing not in run (client transmit
        PLL unlocked), or ``DOMAIN_RESET`` bit 2 held
 
+``rst_core_n`` reaches about 14,000 flops, so its bridge
+(``reset_global``) drives the reset onto primary network 14 through a DCCA
+instead of a data net. It releases on the same edge as a ``reset_sync``
+bridge, and the routed release is checked against the ``clk_core`` period
+after routing (floorplan, Routing of the core reset).
+
 The enable, alive, gearing and host hold terms are registered in
 ``clk_core`` before they reach a bridge, so a bridge only ever sees a clean
 level, and every bridge releases on its own clock. A bridge whose clock has

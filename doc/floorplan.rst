@@ -98,8 +98,29 @@ flops on different copies can then no longer share a tile.
      - 34,567 connections left after 1,544 s
      - 2
 
-Fewer copies grouped by die region, each behind a register of its own, or
-the reset on a primary network, are the next steps. Neither was tried.
+The reset on a primary network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset now leaves its bridge (``rtl/lib/reset_global.sv``) through a
+DCCA onto network 14, which every slice's LSR mux reaches, so the router
+never sees it. The bridge's last flop holds the reset active high, as the
+LSR pins take it, and releases on the third ``clk_core`` edge as before, so
+no first transfer moves. The networks that reach an LSR mux reach no LUT
+input, so ``flow/reset_loads.py`` moves the few gates that combine the core
+reset with another reset (crossing bridges of the FIFOs and handshakes)
+onto the DCCA's input after synthesis. ``global_routes.py`` lays the network
+and locks it, and ``global_check.py`` checks that every LSR load is reached
+from it.
+
+nextpnr times the path from the bridge flop to the DCCA but counts the
+network itself as no delay. The post-route check therefore sums the routed
+delays of the whole release path to every LSR load, with the routed clock
+insertion at the bridge and at each load, against the 13.33 ns ``clk_core``
+period less the LSR setup time, and the hold window the same way, and
+``report.py`` fails a run on either. ``make global-clocks-check`` shows the
+release passing in ``tests/cases/global_clocks.sv`` and failing against a
+1 ns period, and shows ``global_routes.py`` stopping on a gate left on the
+network.
 
 Placement target
 ----------------
@@ -161,7 +182,8 @@ That is 13 of the 16 primary clocks. The fourth PLL, upper left, is spare.
 Primary clock networks
 ----------------------
 
-The device has 16 primary clock networks and the card uses 13. nextpnr
+The device has 16 primary clock networks and the card uses 14, 13 for clocks
+and one for the core reset. nextpnr
 0.11.1 hands them out in its global router, which walks the DCCA cells in
 the order of its cell table. A clock whose loads are all flip-flop, LUT RAM
 or I/O logic clock pins gets the lowest free network of 0 to 15. A clock with
@@ -178,8 +200,8 @@ well.
 The limit is nextpnr's and not the device's. In the Trellis database the
 slice and block RAM clock muxes accept all 16 networks, and so does the
 clock mux of the CIB tile beside each PLL, which feeds the PLL's CLKI. Only
-the slice LSR muxes take a subset, and no global net of the card has an LSR
-load, because the packer leaves logic pins on the original net. We therefore
+the slice LSR muxes take a subset (networks 4 to 8, 14 and 15), and the
+slice clock enable muxes take every network but 8. We therefore
 repeat nextpnr's assignment in ``flow/global_routes.py``, at the end of
 ``flow/pre_route.py``, in the same cell order and by the same rule. Every
 clock that nextpnr would skip is laid on the lowest network it leaves free,
@@ -191,6 +213,12 @@ muxes (``CIB_PLL0`` ``JCLK0`` for the upper right PLL). On seed 1 of the
 release candidate netlist nextpnr kept networks 0 to 8 as before, and
 ``clk_host``, ``clk_arx``, ``clk_ctx`` and ``clk_core`` took 9 to 12 with
 every load pin reached (``runs/20261223-4a02759-globals``).
+
+The core reset is the one net on a network that is not a clock (see
+Routing of the core reset). Its DCCA drives LSR pins only, so nextpnr's rule
+skips it as it skips the fabric clocks, and ``global_routes.py`` gives a net
+with LSR loads the lowest free network that the LSR mux reaches before the
+clocks take theirs. On the card that is network 14.
 
 After routing, ``flow/post_route.py`` writes ``globals.txt`` with the
 network of every clock and the number of its load pins that the routing
