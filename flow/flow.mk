@@ -28,7 +28,7 @@ lint: | $(FLOW_RTL) $(CELLS_BB)
 # The elaborated registers are listed before synthesis renames them, for the
 # crossing check.
 SYNTH_OPTS ?= -nowidelut
-SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
+SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
 SYNTH_DIR  := $(FLOW_DIR)/synth-$(SYNTH_HASH)
 NETLIST    := $(SYNTH_DIR)/fh_top.json
 
@@ -41,6 +41,7 @@ $(NETLIST): | $(FLOW_RTL) $(CELLS_BB)
 	    tee -q -o $(SYNTH_DIR)/registers.il dump c:\$$driver\$$*; \
 	    synth_ecp5 $(SYNTH_OPTS) -top fh_top -json $@.partial; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
 	$(PYTHON) flow/reset_loads.py $@.partial > $(SYNTH_DIR)/reset_loads.txt
+	$(PYTHON) flow/reset_fanout.py $@.partial > $(SYNTH_DIR)/reset_fanout.txt
 	mv $@.partial $@
 
 # Clock crossings of the netlist, each matched to its synchronizer or
@@ -126,6 +127,7 @@ full: $(NETLIST)
 	mkdir -p $(RUN_DIR)
 	awk '/=== fh_top ===/ {on = 1} on && /^$$/ && seen {exit} on {print; seen = seen || /cells/}' \
 	    $(SYNTH_DIR)/utilization.txt > $(RUN_DIR)/synth_utilization.txt
+	cp $(SYNTH_DIR)/reset_loads.txt $(SYNTH_DIR)/reset_fanout.txt $(RUN_DIR)/
 	for seed in $(FULL_SEEDS); do \
 	    echo "seed $$seed: $$(cat $(PNR_DIR)/seed-$$seed/seconds) s, nextpnr exit $$(cat $(PNR_DIR)/seed-$$seed/status)," \
 	        "$$(grep -o 'SA placement time [0-9.]*s' $(PNR_DIR)/seed-$$seed/pnr.log || echo 'placement not finished')," \
