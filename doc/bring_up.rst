@@ -423,6 +423,12 @@ reset of ``clk_host``, so the CRC must be run again before a boot pointer
 is written. And a return to the golden image needs its length and CRC-32,
 which are best recorded with the image at manufacture.
 
+WRITE_BOOT_POINTER builds its jump page itself, so nothing is loaded into
+the page buffer for it and the buffer keeps what it held. To see what was
+written, we READ 256 bytes from address 0 and compare them with
+``boot_pointer_update.bin`` or ``boot_pointer_golden.bin`` of ``make
+flash``.
+
 After a reload, ``ID`` and ``VERSION`` show that an image runs. They can
 tell the golden and the update image apart only if the two were built with
 different versions.

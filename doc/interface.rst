@@ -809,13 +809,15 @@ For example, the boot pointer to the update slot has 0x40 0x00 0x00 in
 bytes 37 to 39. ``make flash-layout-check`` compares this page byte for
 byte with the one ``ecpmulti`` writes.
 
-The engine does not build the jump. It programs the page buffer to address
-0 as it is, so the host must fill the buffer with the jump page to the slot
-in ``IMG_ADDRESS`` before WRITE_BOOT_POINTER. ``make flash`` writes both
-pages (``boot_pointer_golden.bin`` and ``boot_pointer_update.bin``), and the
-page is the same for every image. A page that names another address, or
-holds no jump at all, is written all the same, and the device then loads
-whatever it names or falls back to the golden image.
+WRITE_BOOT_POINTER builds this page itself from ``IMG_ADDRESS`` and
+programs it to address 0, so the boot pointer names the start of a slot
+whose CRC passed and nothing else. The command neither reads nor writes the
+page buffer. Its 64 words and ``IMG_BUFFER_INDEX`` hold the same values
+after the command as before it, whether it completes or is refused, and the
+buffer's content has no effect on what is programmed. The page does not
+depend on the image in the slot. ``make flash`` also writes both pages
+(``boot_pointer_golden.bin`` and ``boot_pointer_update.bin``), so that a
+READ of 256 bytes from address 0 can be compared with them on the bench.
 
 Bitstream options
 ~~~~~~~~~~~~~~~~~
@@ -899,7 +901,8 @@ checks completes at once with its result and changes nothing.
      - length is 0 or the range passes 0xFFFFFF (result 2)
    * - 5
      - WRITE_BOOT_POINTER to the slot at ``IMG_ADDRESS``, erase sector 0 and
-       program the page buffer to address 0
+       program the jump page to that slot at address 0, leaving the page
+       buffer unchanged
      - WRITE ENABLE, SECTOR ERASE, READ STATUS, WRITE ENABLE, PAGE PROGRAM,
        READ STATUS
      - the address is not the start of a slot (result 6), or that slot is
@@ -1000,12 +1003,17 @@ depend on the update slot, which may hold a broken image.
        result 0
      - 0x010000
      - 0
-     - sector 0 erased, the page buffer programmed at address 0
+     - sector 0 erased, the jump page to 0x010000 programmed at address 0
    * - no CRC has checked the golden slot since the reset, or the last one
        ended with result 4
      - 0x010000
      - 3
      - unchanged
+   * - the last CRC that checked the update slot, after the last accepted
+       ERASE or PROGRAM and after the reset, ended with result 0
+     - 0x400000
+     - 0
+     - sector 0 erased, the jump page to 0x400000 programmed at address 0
    * - no CRC has checked the update slot since the last accepted ERASE or
        PROGRAM or the reset, or the last one ended with result 4
      - 0x400000
@@ -1017,8 +1025,9 @@ depend on the update slot, which may hold a broken image.
      - 6
      - unchanged
 
-The engine writes the page buffer to sector 0 as it is and does not look
-at the jump inside it (see the jump command above).
+The page is the one of the jump page table above. For example,
+an accepted WRITE_BOOT_POINTER to 0x400000 leaves 0x40 0x00 0x00 in bytes 37
+to 39 of the flash and 0xFF in bytes 40 to 65,535 of sector 0.
 
 Updating the image
 ~~~~~~~~~~~~~~~~~~
@@ -1031,8 +1040,8 @@ An update goes like this:
 3. Write the image's CRC-32 to ``IMG_EXPECTED_CRC``, set ``IMG_ADDRESS``
    to 0x400000 and ``IMG_LENGTH`` to the image length, and run CRC. The
    flash is read back, so the result covers what was written.
-4. Put the jump page to 0x400000 in the page buffer and, with
-   ``IMG_ADDRESS`` still at 0x400000, run WRITE_BOOT_POINTER.
+4. With ``IMG_ADDRESS`` still at 0x400000, run WRITE_BOOT_POINTER. The
+   page buffer need not be filled for it.
 5. Run RELOAD.
 
 An update interrupted before step 4 leaves the old boot pointer in place. An
@@ -1042,9 +1051,8 @@ steps 3 and 4 clears the update flag, and step 4 is then refused with
 result 3 until the CRC is run again.
 
 To return to the golden image, the host runs a CRC from 0x010000 over the
-golden image's length with its CRC-32 in ``IMG_EXPECTED_CRC``, puts the jump
-page to 0x010000 in the page buffer and runs WRITE_BOOT_POINTER with
-``IMG_ADDRESS`` at 0x010000.
+golden image's length with its CRC-32 in ``IMG_EXPECTED_CRC`` and then
+runs WRITE_BOOT_POINTER with ``IMG_ADDRESS`` at 0x010000.
 
 Requests that meet
 ------------------
@@ -1110,8 +1118,11 @@ time, the outcome is as follows.
        a command runs
      - the running command keeps the values it started with, the next one
        takes the new values
-   * - ``IMG_BUFFER_DATA`` access while READ, PROGRAM or WRITE_BOOT_POINTER
-       runs
+   * - ``IMG_BUFFER_DATA`` access while READ or PROGRAM runs
      - the host access goes first and the engine waits one cycle; a write
        may change what is programmed and a read may see a partly filled
        buffer, so the host waits for busy to clear
+   * - ``IMG_BUFFER_DATA`` access while WRITE_BOOT_POINTER runs
+     - the access is made as while idle, and the engine may wait one cycle
+       before a byte of the page. The jump page is programmed all the same,
+       since the command does not take its data from the buffer

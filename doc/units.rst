@@ -1294,9 +1294,12 @@ and 0x3F0000 bytes) and by ``UPDATE_BASE`` and ``UPDATE_SIZE`` (0x400000 and
 0x400000 bytes). ERASE and PROGRAM are accepted only inside the update slot.
 Each slot has its own verified flag, and WRITE_BOOT_POINTER is accepted only
 when ``IMG_ADDRESS`` equals ``GOLDEN_BASE`` or ``UPDATE_BASE`` and that
-slot's flag is set, as ``doc/interface.rst`` specifies. ``POLL_TIMEOUT_CYCLES``
-(250,000,000, 5 s) bounds the wait for an erase or program, and
-``RELOAD_CYCLES`` (64) is the length of the ``reload_n`` pulse.
+slot's flag is set, as ``doc/interface.rst`` specifies. The command builds
+the jump page itself. While it programs, each byte is chosen by its index in
+the page, with the slot's start in bytes 37 to 39, and the page buffer's
+data is not used. ``POLL_TIMEOUT_CYCLES`` (250,000,000, 5 s) bounds the wait
+for an erase or program, and ``RELOAD_CYCLES`` (64) is the length of the
+``reload_n`` pulse.
 
 .. list-table::
    :header-rows: 1

@@ -194,7 +194,7 @@ def build(args, layout):
     update = pack(args.ecppack, args.config, os.path.join(args.out, "update.bit"), layout, False, not args.uncompressed)
     image = lay_out(golden, update, layout)
 
-    # the pages the host writes through WRITE_BOOT_POINTER
+    # the pages WRITE_BOOT_POINTER programs, to compare with a read of sector 0
     for name, target in (("golden", layout["GOLDEN_BASE"]), ("update", layout["UPDATE_BASE"])):
         open(os.path.join(args.out, f"boot_pointer_{name}.bin"), "wb").write(jump_page(target))
 
