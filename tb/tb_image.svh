@@ -63,9 +63,8 @@ endtask
 
 // WRITE_BOOT_POINTER to the target. An accepted command must leave the jump
 // page to the target in sector 0, and a refused one must leave sector 0 as
-// it was. Only an accepted command gets a jump page, since filling one takes
-// 64 register writes, so a refused command that wrote anyway would leave the
-// last image page in sector 0.
+// it was. Only an accepted command gets a jump page in the buffer, since
+// filling one takes 64 register writes.
 task automatic point_boot(string label, logic [23:0] target, logic [3:0] expected);
     logic [3:0] result;
     logic [7:0] previous[256];

@@ -62,9 +62,10 @@ endfunction
 
 // Boot pointer targets. Each WRITE_BOOT_POINTER is checked against the
 // interface's outcome table: the result, and either sector 0 erased and the
-// page buffer programmed at address 0, or the flash left alone. Only an
-// accepted command gets a page of its own, since filling one takes 64
-// register writes.
+// jump page to the target programmed at address 0, or the flash left alone.
+// An accepted command finds a page of other data in the buffer, which must
+// not reach the flash. Refused ones skip the fill, which takes 64 register
+// writes.
 task automatic boot_pointer(string label, logic [23:0] target, int seed, logic [3:0] expected);
     logic [3:0]  result;
     int unsigned erases_before = flash.erase_log.size();
@@ -77,7 +78,7 @@ task automatic boot_pointer(string label, logic [23:0] target, int seed, logic [
     image_command(4'd5, result);
     written = flash.erase_log.size() == erases_before + 1 && flash.erase_log[erases_before] == 0 &&
               flash.program_log.size() == programs_before + 1 && flash.program_log[programs_before] == 0 &&
-              flash_page_matches(0, seed);
+              sector_zero_jumps_to(target);
     untouched = flash.erase_log.size() == erases_before && flash.program_log.size() == programs_before;
     tb_check(result == expected && (expected == 4'd0 ? written : untouched), {"image_pointer.", label},
              $sformatf("target 0x%06h: result %0d, expected %0d, %0d erases and %0d programs", target, result,

@@ -1057,12 +1057,14 @@ module tb_top;
         image_command(4'd15, result);
         tb_check(result == 4'd2, "image.unknown_command", $sformatf("result %0d", result));
 
-        // boot pointer, then reload
+        // boot pointer over a buffer that holds no jump, then reload
         write_reg(IMG_ADDRESS, 32'h0040_0000);
         image_command(4'd4, result);
         fill_page(3);
         image_command(4'd5, result);
-        tb_check(result == 4'd0 && flash_page_matches(0, 3), "image.boot_pointer", $sformatf("result %0d", result));
+        tb_check(result == 4'd0 && sector_zero_jumps_to(24'h40_0000), "image.boot_pointer",
+                 $sformatf("result %0d, bytes 37 to 39 0x%02h%02h%02h", result, flash.read_byte(37),
+                           flash.read_byte(38), flash.read_byte(39)));
         fork
             begin
                 @(negedge reload_n);

@@ -3,9 +3,9 @@
 // is a short list of SPI NOR transactions (single-bit, IO0 out and IO1 in,
 // SCK at clk_host / 4). Erase and program are only accepted inside the update
 // region. Each image slot, golden and update, has a verified flag that a
-// matching CRC from the slot's start sets and a write to the slot clears, and
-// the boot pointer sector is only written for a target that is the start of
-// a verified slot.
+// matching CRC from the slot's start sets and a write to the slot clears. The
+// boot pointer sector is only written for a target that is the start of a
+// verified slot, with a jump page that the engine builds itself.
 module image_ctrl #(
     parameter logic [23:0] GOLDEN_BASE         = 24'h01_0000,
     parameter logic [24:0] GOLDEN_SIZE         = 25'h3F_0000,
@@ -159,6 +159,23 @@ module image_ctrl #(
         return next;
     endfunction
 
+    // jump page byte, the form ecpmulti writes at the top of the flash
+    function automatic logic [7:0] jump_byte(input logic [7:0] index, input logic [23:0] target);
+        case (index)
+            8'd18:   return 8'hBD;
+            8'd19:   return 8'hB3;
+            8'd24:   return 8'h22;
+            8'd25, 8'd26, 8'd27, 8'd28, 8'd29, 8'd30, 8'd31,
+            8'd33, 8'd34, 8'd35: return 8'h00;
+            8'd32:   return 8'h7E;
+            8'd36:   return 8'h03;
+            8'd37:   return target[23:16];
+            8'd38:   return target[15:8];
+            8'd39:   return target[7:0];
+            default: return 8'hFF;
+        endcase
+    endfunction
+
     function automatic logic in_update_region(input logic [23:0] first, input logic [24:0] length);
         return first >= UPDATE_BASE && ({1'b0, first} + length) <= ({1'b0, UPDATE_BASE} + UPDATE_SIZE);
     endfunction
@@ -274,6 +291,9 @@ module image_ctrl #(
     logic [23:0] run_address;
     logic [24:0] run_length;
     logic [31:0] run_expected_crc;
+    logic        boot_to_update;
+    logic [7:0]  jump_index;
+    logic [7:0]  jump_data;
     logic [24:0] bytes_left;
     logic [7:0]  byte_index;
     logic [1:0]  address_bytes;
@@ -303,6 +323,12 @@ module image_ctrl #(
 
     assign img_rdata = ack_from_ram ? ram_q : ack_data;
 
+    // WRITE_BOOT_POINTER sends its own page in place of the buffer's. The
+    // next byte out starts a word in S_FETCH_DATA, and in S_DATA it follows
+    // the byte just sent, which never ends a word there.
+    assign jump_index = {byte_index[7:2], byte_index[1:0] + {1'b0, state == S_DATA}};
+    assign jump_data  = jump_byte(jump_index, boot_to_update ? UPDATE_BASE : GOLDEN_BASE);
+
     always_ff @(posedge clk_host or negedge rst_host_n) begin
         if (!rst_host_n) begin
             host_valid         <= 1'b0;
@@ -331,6 +357,7 @@ module image_ctrl #(
             run_address        <= '0;
             run_length         <= '0;
             run_expected_crc   <= '0;
+            boot_to_update     <= 1'b0;
             bytes_left         <= '0;
             byte_index         <= '0;
             address_bytes      <= '0;
@@ -431,9 +458,10 @@ module image_ctrl #(
                                         end else if (address_reg == GOLDEN_BASE ? !golden_verified : !update_verified) begin
                                             result <= RESULT_UNVERIFIED;
                                         end else begin
-                                            busy        <= 1'b1;
-                                            run_address <= '0;
-                                            state       <= S_STEP;
+                                            busy           <= 1'b1;
+                                            run_address    <= '0;
+                                            boot_to_update <= address_reg == UPDATE_BASE;
+                                            state          <= S_STEP;
                                         end
                                     end
                                     CMD_RELOAD: begin
@@ -551,7 +579,7 @@ module image_ctrl #(
 
                 S_FETCH_DATA: begin
                     byte_start <= 1'b1;
-                    byte_out   <= ram_q[31:24];
+                    byte_out   <= (command == CMD_BOOT_POINTER) ? jump_data : ram_q[31:24];
                     word       <= {ram_q[23:0], 8'h00};
                     state      <= S_DATA;
                 end
@@ -568,7 +596,7 @@ module image_ctrl #(
                                     state <= S_FETCH;
                                 end else begin
                                     byte_start <= 1'b1;
-                                    byte_out   <= word[31:24];
+                                    byte_out   <= (command == CMD_BOOT_POINTER) ? jump_data : word[31:24];
                                     word       <= {word[23:0], 8'h00};
                                 end
                             end
