@@ -44,6 +44,8 @@ COMBINATIONAL = {
     "DELAYG": (("A",), ("Z",)),
     "DELAYF": (("A",), ("Z",)),
     "$_TBUF_": (("A", "E"), ("Y",)),
+    # the core reset's buffer onto its network
+    "DCCA": (("CLKI",), ("CLKO",)),
 }
 IO_REGISTERS = {
     "IDDRX1F": ("SCLK", ("RST",)),
