@@ -144,6 +144,243 @@ task automatic image_fallback_tests();
     point_boot("update_pointer", 24'h40_0000, 4'd0);
 endtask
 
+// Boot pointer pages. WRITE_BOOT_POINTER builds the jump page to
+// IMG_ADDRESS itself, so sector 0 must hold exactly that page whatever the
+// page buffer holds, and the buffer and IMG_BUFFER_INDEX must come out of
+// the command as they went in, refused or not.
+localparam logic [23:0] GOLDEN_START = 24'h01_0000;
+localparam logic [23:0] UPDATE_START = 24'h40_0000;
+
+function automatic logic [23:0] other_slot(logic [23:0] target);
+    return target == GOLDEN_START ? UPDATE_START : GOLDEN_START;
+endfunction
+
+task automatic make_jump_page(logic [23:0] target, output logic [7:0] page[256]);
+    foreach (page[i]) page[i] = jump_byte(target, i);
+endtask
+
+// Every differing byte by index, the first 12 in full
+function automatic string byte_mismatches(logic [7:0] seen[256], logic [7:0] expected[256]);
+    string text = "";
+    int    count = 0;
+    for (int i = 0; i < 256; i++)
+        if (seen[i] !== expected[i]) begin
+            if (count < 12)
+                text = {text, count > 0 ? ", " : "",
+                        $sformatf("byte %0d 0x%02h expected 0x%02h", i, seen[i], expected[i])};
+            count++;
+        end
+    if (count > 12) text = {text, $sformatf(" and %0d more bytes", count - 12)};
+    return text;
+endfunction
+
+task automatic read_buffer(output logic [7:0] bytes[256]);
+    logic [31:0] word;
+    write_reg(IMG_BUFFER_INDEX, 32'd0);
+    for (int w = 0; w < 64; w++) begin
+        read_reg(IMG_BUFFER_DATA, word);
+        for (int b = 0; b < 4; b++) bytes[4 * w + b] = word[31 - 8 * b -: 8];
+    end
+endtask
+
+task automatic write_buffer(logic [7:0] bytes[256]);
+    write_reg(IMG_BUFFER_INDEX, 32'd0);
+    for (int w = 0; w < 64; w++)
+        write_reg(IMG_BUFFER_DATA, {bytes[4 * w], bytes[4 * w + 1], bytes[4 * w + 2], bytes[4 * w + 3]});
+endtask
+
+// One WRITE_BOOT_POINTER. Sector 0 starts with the pointer to the other slot
+// and stray bytes past its first page, so a missing erase shows. A non-empty
+// page is written to the buffer from word 0 while the command runs, and at
+// least one of those writes must complete during the PAGE PROGRAM.
+task automatic boot_command(string label, logic [23:0] target, logic [3:0] expected, logic [7:0] during[$]);
+    string       name = {"boot_page.", label};
+    logic [3:0]  result;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] index_before;
+    logic [31:0] index_after;
+    logic [5:0]  index_expected;
+    logic [7:0]  old_sector[256];
+    logic [7:0]  seen[256];
+    logic [7:0]  page[256];
+    string       mismatches;
+    int unsigned erases_before;
+    int unsigned programs_before;
+    int unsigned stray = 0;
+    realtime     program_start = 0.0;
+    realtime     program_end = 0.0;
+    realtime     written_at[$];
+    int unsigned overlapping = 0;
+    bit          busy_after_writes = 1'b0;
+
+    // old pointer and stray bytes in sector 0
+    make_jump_page(other_slot(target), page);
+    foreach (page[i]) flash.memory[i] = page[i];
+    flash.memory[32'h0100] = 8'h5A;
+    flash.memory[32'hFFFF] = 8'hA5;
+    foreach (old_sector[i]) old_sector[i] = flash.read_byte(i);
+
+    read_reg(IMG_STATUS, status_before);
+    read_reg(IMG_BUFFER_INDEX, index_before);
+    erases_before = flash.erase_log.size();
+    programs_before = flash.program_log.size();
+    write_reg(IMG_ADDRESS, {8'd0, target});
+    if (during.size() == 0) begin
+        image_command(4'd5, result);
+        index_expected = index_before[5:0];
+    end else begin
+        fork
+            begin
+                wait (!flash_cs_n && flash.command == 8'h02);
+                program_start = $realtime;
+                @(posedge flash_cs_n);
+                program_end = $realtime;
+            end
+        join_none
+        write_reg(IMG_COMMAND, 32'd5);
+        write_reg(IMG_BUFFER_INDEX, 32'd0);
+        for (int w = 0; w < during.size() / 4; w++) begin
+            write_reg(IMG_BUFFER_DATA, {during[4 * w], during[4 * w + 1], during[4 * w + 2], during[4 * w + 3]});
+            written_at.push_back($realtime);
+        end
+        read_reg(IMG_STATUS, status);
+        busy_after_writes = status[0];
+        while (status[0]) read_reg(IMG_STATUS, status);
+        result = status[7:4];
+        index_expected = 6'(during.size() / 4);
+        foreach (written_at[i]) if (written_at[i] > program_start && written_at[i] < program_end) overlapping++;
+        tb_check(overlapping > 0, {name, ".buffer_during_command"},
+                 $sformatf("%0d of %0d writes inside the PAGE PROGRAM from %t to %t, busy after the last %0d",
+                           overlapping, written_at.size(), program_start, program_end, busy_after_writes));
+    end
+    read_reg(IMG_STATUS, status);
+    read_reg(IMG_BUFFER_INDEX, index_after);
+
+    tb_check(result == expected && status[1] == status_before[1] && status[3] == status_before[3],
+             {name, ".result"}, $sformatf("target 0x%06h: result %0d, expected %0d, IMG_STATUS 0x%08h before, 0x%08h after",
+                                          target, result, expected, status_before, status));
+    tb_check(index_after[5:0] == index_expected, {name, ".index_kept"},
+             $sformatf("IMG_BUFFER_INDEX %0d before, %0d after, expected %0d", index_before, index_after,
+                       index_expected));
+    foreach (seen[i]) seen[i] = flash.read_byte(i);
+    if (expected != 4'd0) begin
+        mismatches = byte_mismatches(seen, old_sector);
+        tb_check(flash.erase_log.size() == erases_before && flash.program_log.size() == programs_before &&
+                 mismatches == "" && flash.read_byte(32'h0100) == 8'h5A && flash.read_byte(32'hFFFF) == 8'hA5,
+                 {name, ".flash_untouched"},
+                 $sformatf("%0d erases, %0d programs%s", flash.erase_log.size() - erases_before,
+                           flash.program_log.size() - programs_before, mismatches == "" ? "" : {", ", mismatches}));
+        return;
+    end
+
+    // sector 0 in the flash model
+    tb_check(flash.erase_log.size() == erases_before + 1 && flash.erase_log[erases_before] == 0 &&
+             flash.program_log.size() == programs_before + 1 && flash.program_log[programs_before] == 0,
+             {name, ".transactions"},
+             $sformatf("%0d erases and %0d programs, the first at 0x%06h and 0x%06h",
+                       flash.erase_log.size() - erases_before, flash.program_log.size() - programs_before,
+                       flash.erase_log.size() > erases_before ? flash.erase_log[erases_before] : 0,
+                       flash.program_log.size() > programs_before ? flash.program_log[programs_before] : 0));
+    make_jump_page(target, page);
+    mismatches = byte_mismatches(seen, page);
+    tb_check(mismatches == "", {name, ".flash_page"},
+             mismatches == "" ? $sformatf("the 256 bytes of the jump page to 0x%06h", target) : mismatches);
+    for (int unsigned i = 256; i < 65536; i++) if (flash.read_byte(i) !== 8'hFF) stray++;
+    tb_check(stray == 0, {name, ".sector_erased"},
+             $sformatf("%0d bytes of sector 0 past the first page not 0xFF", stray));
+endtask
+
+task automatic buffer_kept(string label, logic [7:0] expected[256], string detail);
+    logic [7:0] seen[256];
+    string      mismatches;
+    read_buffer(seen);
+    mismatches = byte_mismatches(seen, expected);
+    tb_check(mismatches == "", {"boot_page.", label, ".buffer_kept"},
+             mismatches == "" ? detail : {detail, ": ", mismatches});
+endtask
+
+// Sector 0 read back through the engine, as the bench checks a pointer
+task automatic read_back(string label, logic [23:0] target);
+    logic [3:0] result;
+    logic [7:0] seen[256];
+    logic [7:0] page[256];
+    string      mismatches;
+
+    write_reg(IMG_ADDRESS, 32'd0);
+    write_reg(IMG_LENGTH, 32'd256);
+    image_command(4'd1, result);
+    read_buffer(seen);
+    make_jump_page(target, page);
+    mismatches = byte_mismatches(seen, page);
+    tb_check(result == 4'd0 && mismatches == "", {"boot_page.", label, ".read"},
+             $sformatf("READ of address 0, result %0d, %s", result,
+                       mismatches == "" ? "256 bytes of the jump page" : mismatches));
+endtask
+
+// Each slot holds the start of an image and must pass its CRC
+task automatic boot_page_slot(string label, logic [23:0] start, int seed, int flag);
+    logic [3:0]  result;
+    logic [31:0] status;
+    logic [7:0]  bytes[$];
+
+    for (int i = 0; i < SLOT_CHECK_BYTES; i++) begin
+        logic [31:0] word = page_word(seed, i / 4);
+        flash.memory[{8'd0, start} + 32'(i)] = word[31 - 8 * (i % 4) -: 8];
+        bytes.push_back(word[31 - 8 * (i % 4) -: 8]);
+    end
+    slot_crc(start, crc32(bytes), result);
+    read_reg(IMG_STATUS, status);
+    tb_check(result == 4'd0 && status[flag], {"boot_page.", label, "_verified"},
+             $sformatf("result %0d, IMG_STATUS 0x%08h", result, status));
+endtask
+
+// Pointer to each slot with the buffer left alone
+task automatic boot_page_tests();
+    logic [7:0] none[$];
+
+    boot_page_slot("golden", GOLDEN_START, 31, 3);
+    boot_page_slot("update", UPDATE_START, 32, 1);
+    boot_command("golden", GOLDEN_START, 4'd0, none);
+    read_back("golden", GOLDEN_START);
+    boot_command("update", UPDATE_START, 4'd0, none);
+    read_back("update", UPDATE_START);
+endtask
+
+// Pointer to each slot with other data in the buffer: the jump page to the
+// other slot, a count, and a reversed count written while the command runs
+task automatic boot_page_buffer_tests();
+    logic [7:0] page[256];
+    logic [7:0] none[$];
+    logic [7:0] during[$];
+
+    // refused commands, then the golden slot, with the update jump buffered
+    make_jump_page(UPDATE_START, page);
+    write_buffer(page);
+    write_reg(IMG_BUFFER_INDEX, 32'd23);
+    boot_command("golden_unverified", GOLDEN_START, 4'd3, none);
+    boot_page_slot("golden", GOLDEN_START, 33, 3);
+    boot_page_slot("update", UPDATE_START, 34, 1);
+    boot_command("update_mid_slot", UPDATE_START + 24'h100, 4'd6, none);
+    boot_command("golden_jump", GOLDEN_START, 4'd0, none);
+    buffer_kept("golden_jump", page, "jump page to 0x400000 after two refused commands and one accepted");
+
+    // update slot with a count
+    foreach (page[i]) page[i] = 8'(i);
+    write_buffer(page);
+    write_reg(IMG_BUFFER_INDEX, 32'd41);
+    boot_command("update_pattern", UPDATE_START, 4'd0, none);
+    buffer_kept("update_pattern", page, "bytes 0x00 to 0xFF");
+
+    // golden slot while the host writes the buffer
+    foreach (page[i]) page[i] = 8'(255 - i);
+    foreach (page[i]) during.push_back(page[i]);
+    boot_command("golden_during", GOLDEN_START, 4'd0, during);
+    buffer_kept("golden_during", page, "bytes 0xFF to 0x00 written during the command");
+endtask
+
 task automatic image_start();
     if (plus_flag("image_fallback_tests")) image_fallback_tests();
+    if (plus_flag("boot_page_tests")) boot_page_tests();
+    if (plus_flag("boot_page_buffer_tests")) boot_page_buffer_tests();
 endtask
