@@ -22,7 +22,7 @@ KNOWN_FAILURE = "# known failure:"
 
 # Wall seconds of each CI case, measured at c0af05c with 15 cases side by
 # side, and for the cases added later, and smoke since it runs the pattern
-# generators, with one to three side by side. Cases
+# generators, with one to four side by side. Cases
 # start longest first so the last wave is short, and a case not listed here
 # starts first. The cases on the wrap simulator start last, since that
 # simulator is built while the others run.
@@ -38,6 +38,7 @@ EXPECTED_SECONDS = {
     "pm_rules_tick": 190, "pm_rules_rollover": 110, "los_timing": 30, "recenter": 236,
     "pattern_generator": 563, "pattern_checker": 259, "pattern_bringup": 221,
     "pattern_constant": 111, "pattern_bringup_dead": 153, "pattern_restart": 43,
+    "boot_page": 162, "boot_page_buffer": 213,
 }
 
 
