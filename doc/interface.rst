@@ -743,9 +743,11 @@ The fallback and the boot address are silicon behaviour. They cannot be
 simulated here, and the testbench's flash model does not model
 configuration, so they rest on the documents cited above and on the Trellis
 tools, and have not been tried on a device. The tests cover the engine's
-side: a slot whose CRC fails is never named by a new boot pointer (the
-``image``, ``image_pointer`` and ``image_fallback`` cases), and the layout
-holds the largest bitstream (``make flash-layout-check``).
+side. A slot whose CRC fails is never named by a new boot pointer (the
+``image``, ``image_pointer`` and ``image_fallback`` cases). Sector 0 holds
+the jump page to the slot byte for byte whatever the page buffer holds, and
+the buffer keeps its content (``boot_page`` and ``boot_page_buffer``). The
+layout holds the largest bitstream (``make flash-layout-check``).
 
 The golden image, the golden jump and the unused region are protected in
 hardware, because the engine accepts ERASE and PROGRAM only for addresses
