@@ -166,7 +166,7 @@ def summarize(run):
         if not row.startswith("problem: ") and (len(fields) != 5 or not fields[4].startswith(("PASS", "FAIL"))):
             raise ReportError(f"{run}/globals.txt: cannot parse '{row}'")
         name = clock_name(fields[0]) or fields[0]
-        lines.append(f"  {name:<12}{' '.join(fields[1:])}" if not row.startswith("problem: ") else f"  {row}")
+        lines.append(f"  {name:<11} {' '.join(fields[1:])}" if not row.startswith("problem: ") else f"  {row}")
     lines.append(f"  {final[0]}")
     passed &= final[0].endswith("PASS")
     try:
