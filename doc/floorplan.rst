@@ -122,6 +122,14 @@ release passing in ``tests/cases/global_clocks.sv`` and failing against a
 1 ns period, and shows ``global_routes.py`` stopping on a gate left on the
 network.
 
+On seeds 2 and 3 of c307bee, with the reset on the network and no other
+change to its loads, the router finished in 1,461 and 1,266 s, against
+4,799 to 5,697 s for the seeds of 44e0d71 that routed, and the legalised
+placement was no longer than before (497,150 and 489,988 against 497,806
+to 511,253). The router spends none of its search on the reset, which it
+no longer routes. Seed 2 had two batches of 1,000 connections over 20 s
+and seed 3 none (``runs/20261223-c307bee-reset-trial``).
+
 Placement target
 ----------------
 
