@@ -506,19 +506,23 @@ module fh_top #(
         if (!rst_core_n) begin
             for (int i = 0; i < LINKS; i++) master_of[i] <= 3'(i);
             is_master     <= '1;
-            group_d       <= '0;
             group_d_valid <= '0;
-            group_freq    <= '0;
             group_tracked <= '0;
         end else begin
             for (int i = 0; i < LINKS; i++) begin
                 master_of[i]     <= 3'(group_master(link_cfg, i));
                 is_master[i]     <= master_of[i] == 3'(i);
-                group_d[i]       <= d_out[master_of[i]];
                 group_d_valid[i] <= d_valid[master_of[i]];
-                group_freq[i]    <= freq_out[master_of[i]];
                 group_tracked[i] <= freq_tracked[master_of[i]];
             end
+        end
+    end
+
+    // the master's D and F, copied every cycle, also while the reset is held
+    always_ff @(posedge clk_core) begin
+        for (int i = 0; i < LINKS; i++) begin
+            group_d[i]    <= d_out[master_of[i]];
+            group_freq[i] <= freq_out[master_of[i]];
         end
     end
 

@@ -556,10 +556,8 @@ module clock_recovery
         if (!rst_core_n) begin
             op             <= OP_IDLE;
             stage          <= 5'(1 << STAGE_DECODE);
-            acc            <= '0;
             shift_left     <= '0;
             search_bit     <= '0;
-            search_bits    <= '0;
             capture_job    <= 1'b0;
             search_job     <= 1'b0;
             target_job     <= 1'b0;
@@ -569,20 +567,11 @@ module clock_recovery
             center_busy    <= 1'b0;
             center_count   <= '0;
             center_done    <= 1'b0;
-            center_d       <= '0;
             search_done    <= 1'b0;
             search_ok      <= 1'b0;
             search_near_ok <= 1'b0;
-            found_seq      <= '0;
-            found_time     <= '0;
-            seed_integ     <= '0;
             filter_done    <= 1'b0;
-            filter_kp      <= '0;
-            filter_ki      <= '0;
             filter_tracking <= 1'b0;
-            error          <= '0;
-            integ_new      <= '0;
-            freq_new       <= NCO_NOMINAL;
             group_apart    <= 1'b0;
             group_high     <= 1'b0;
         end else begin
@@ -594,9 +583,7 @@ module clock_recovery
             if (search_go) search_job  <= 1'b1;
             if (req_send)  target_job  <= 1'b1;
             if (filter_go) begin
-                filter_job <= 1'b1;
-                filter_kp  <= use_acq ? loop_cfg.acq_kp : loop_cfg.trk_kp;
-                filter_ki  <= use_acq ? loop_cfg.acq_ki : loop_cfg.trk_ki;
+                filter_job      <= 1'b1;
                 filter_tracking <= !use_acq;
             end
 
@@ -607,18 +594,6 @@ module clock_recovery
 
             if (stage[STAGE_USE]) begin
                 stage <= 5'(1 << STAGE_DECODE);
-
-                case (acc_action)
-                    ACC_SUM:         acc <= sum;
-                    ACC_WRAP:        acc <= wrap(sum);
-                    ACC_ZERO:        acc <= '0;
-                    ACC_IF_NEGATIVE: if (sum[AW-1]) acc <= sum;
-                    ACC_HIGH:        if (!sum[AW-1]) acc <= INTEG_LIMIT;
-                    ACC_LOW:         if (sum[AW-1]) acc <= -INTEG_LIMIT;
-                    ACC_HALVE:       if (shift_more) acc <= {acc[AW-1], acc[AW-1:1]};
-                    ACC_DOUBLE:      if (shift_more && acc_small) acc <= acc << 1;
-                    default:         ;
-                endcase
 
                 case (step_kind)
                     // transit = t - (T - 20r + 640(w - n)), averaged as offsets from the first
@@ -648,7 +623,6 @@ module clock_recovery
                         end
                     end
                     DO_END_SET7: begin
-                        center_d    <= sum[31:0];
                         center_done <= center_live;
                         center_busy <= 1'b0;
                         op          <= op_next;
@@ -657,8 +631,7 @@ module clock_recovery
                     // smallest m with due(n + m) - now - 64 words >= 0, by adding
                     // 640 x 2^k for k = 15 down to 0 from m = -32,768
                     DO_FLOOR: begin
-                        search_bit  <= 4'd15;
-                        search_bits <= '0;
+                        search_bit <= 4'd15;
                         if (!sum[AW-1]) begin
                             search_ok   <= 1'b0;
                             search_done <= 1'b1;
@@ -668,21 +641,14 @@ module clock_recovery
                         end
                     end
                     DO_STEP: begin
-                        search_bits <= {search_bits[14:0], sum[AW-1]};
-                        search_bit  <= search_bit - 1'b1;
+                        search_bit <= search_bit - 1'b1;
                         if (search_bit == 0) op <= op_next;
                     end
                     DO_NEAR: begin
                         search_near_ok <= !sum[AW-1];
-                        found_seq      <= found_seq_next;
                         op             <= op_next;
                     end
-                    DO_LEAD: begin
-                        found_time <= sum[31:0];
-                        op         <= op_next;
-                    end
                     DO_SPAN: begin
-                        seed_integ  <= acc[31:0];
                         search_ok   <= search_near_ok && found_in_buffer;
                         search_done <= 1'b1;
                         op          <= op_next;
@@ -691,7 +657,6 @@ module clock_recovery
                     // integ <= integ + (e << KI), F <= nominal + integ + (e << KP),
                     // each shifted term and integ saturated at 400 ppm
                     DO_ERROR: begin
-                        error      <= sum[31:0];
                         shift_left <= filter_kp;
                         op         <= op_next;
                     end
@@ -707,12 +672,7 @@ module clock_recovery
                         shift_left <= filter_ki;
                         op         <= op_next;
                     end
-                    DO_NOMINAL: begin
-                        integ_new <= acc[31:0];
-                        op        <= op_next;
-                    end
                     DO_FREQ: begin
-                        freq_new       <= sum[31:0];
                         filter_done    <= 1'b1;
                         filter_running <= 1'b0;
                         op             <= filter_tracking ? OP_GRP_FREQ : OP_GRP_CLEAR;
@@ -761,6 +721,43 @@ module clock_recovery
         end
     end
 
+    // accumulator and step results
+    // These are written by a step before any step or the loop reads them,
+    // so they need no reset.
+    always_ff @(posedge clk_core) begin
+        if (filter_go) begin
+            filter_kp <= use_acq ? loop_cfg.acq_kp : loop_cfg.trk_kp;
+            filter_ki <= use_acq ? loop_cfg.acq_ki : loop_cfg.trk_ki;
+        end
+
+        if (stage[STAGE_USE]) begin
+            case (acc_action)
+                ACC_SUM:         acc <= sum;
+                ACC_WRAP:        acc <= wrap(sum);
+                ACC_ZERO:        acc <= '0;
+                ACC_IF_NEGATIVE: if (sum[AW-1]) acc <= sum;
+                ACC_HIGH:        if (!sum[AW-1]) acc <= INTEG_LIMIT;
+                ACC_LOW:         if (sum[AW-1]) acc <= -INTEG_LIMIT;
+                ACC_HALVE:       if (shift_more) acc <= {acc[AW-1], acc[AW-1:1]};
+                ACC_DOUBLE:      if (shift_more && acc_small) acc <= acc << 1;
+                default:         ;
+            endcase
+
+            case (step_kind)
+                DO_END_SET7: center_d    <= sum[31:0];
+                DO_FLOOR:    search_bits <= '0;
+                DO_STEP:     search_bits <= {search_bits[14:0], sum[AW-1]};
+                DO_NEAR:     found_seq   <= found_seq_next;
+                DO_LEAD:     found_time  <= sum[31:0];
+                DO_SPAN:     seed_integ  <= acc[31:0];
+                DO_ERROR:    error       <= sum[31:0];
+                DO_NOMINAL:  integ_new   <= acc[31:0];
+                DO_FREQ:     freq_new    <= sum[31:0];
+                default:     ;
+            endcase
+        end
+    end
+
     // record queue, 32 entries of (n, r, T)
     // A stamped word is a multiple of 32 and a stamp time is a whole tick,
     // so neither keeps its low five bits in the queue.
@@ -778,6 +775,9 @@ module clock_recovery
     logic queue_write;
 
     assign queue_write = queue_push && (queue_count != 6'd32 || queue_flush);
+
+    // The entry is the captured record of this cycle, and both pushes take it
+    always_ff @(posedge clk_core) queue_in <= {cap_seq[SEQ_BITS-1:5], cap_offset, cap_time_in[TIME_BITS-1:5]};
 
     always_ff @(posedge clk_core) begin
         if (queue_write) queue[queue_tail] <= queue_in;
@@ -931,12 +931,15 @@ module clock_recovery
     assign group_moved = group_differs && !delay_written && !delay_written_last;
     assign center_run  = state == ST_CENTER && is_master && !cfg.d_from_reg;
 
+    always_ff @(posedge clk_core) begin
+        group_d_q    <= group_d;
+        group_freq_q <= group_freq;
+    end
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             agg_live           <= 1'b0;
-            group_d_q          <= '0;
             group_d_valid_q    <= 1'b0;
-            group_freq_q       <= '0;
             group_tracked_q    <= 1'b0;
             fill_bad           <= 1'b0;
             group_bytes_differ <= '0;
@@ -947,9 +950,7 @@ module clock_recovery
             acq_more           <= 1'b0;
         end else begin
             agg_live           <= agg_up;
-            group_d_q          <= group_d;
             group_d_valid_q    <= group_d_valid;
-            group_freq_q       <= group_freq;
             group_tracked_q    <= group_tracked;
             fill_bad           <= fill[15:5] == '0 || fill[15:11] != '0 || (fill[10:5] == '1 && fill[4:0] != '0);
             for (int i = 0; i < 4; i++)
@@ -984,7 +985,6 @@ module clock_recovery
             search_go      <= 1'b0;
             filter_go      <= 1'b0;
             queue_push     <= 1'b0;
-            queue_in       <= '0;
             queue_flush    <= 1'b0;
         end else begin
             holdover_event <= 1'b0;
@@ -1016,10 +1016,7 @@ module clock_recovery
                 record_wait <= record_wait + 1'b1;
 
             // records for the queue once started
-            if (running && cap_valid) begin
-                queue_push <= 1'b1;
-                queue_in   <= {cap_seq[SEQ_BITS-1:5], cap_offset, cap_time_in[TIME_BITS-1:5]};
-            end
+            if (running && cap_valid) queue_push <= 1'b1;
 
             // a restored clk_ctx gets the idle command again
             if (ctx_ready && !ctx_ready_last
@@ -1143,10 +1140,8 @@ module clock_recovery
             end
 
             // the start record is measured like the others
-            if (state == ST_SEARCH && search_done && search_ok && cfg.enable && agg_live && ctx_up) begin
+            if (state == ST_SEARCH && search_done && search_ok && cfg.enable && agg_live && ctx_up)
                 queue_push <= 1'b1;
-                queue_in   <= {cap_seq[SEQ_BITS-1:5], cap_offset, cap_time_in[TIME_BITS-1:5]};
-            end
 
             group_alarm <= is_member && cfg.group != 2'd0 && state == ST_TRACK && group_apart;
 
