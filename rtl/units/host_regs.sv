@@ -394,7 +394,6 @@ module host_regs
             a_valid      <= 1'b0;
             a_write      <= 1'b0;
             a_word       <= '0;
-            a_wdata      <= '0;
             a_link_hot   <= '0;
             a_offset_hot <= '0;
             a_pattern_hot <= '0;
@@ -403,7 +402,6 @@ module host_regs
             if (core_request_valid) begin
                 a_write      <= core_request[REQUEST_BITS-1];
                 a_word       <= request_word;
-                a_wdata      <= core_request[31:0];
                 a_link_hot   <= '0;
                 a_offset_hot <= '0;
                 a_pattern_hot <= '0;
@@ -417,6 +415,10 @@ module host_regs
                 end
             end
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (core_request_valid) a_wdata <= core_request[31:0];
     end
 
     assign a_is_link    = a_word >= WORD_LINK_FIRST && a_word <= WORD_LINK_LAST;
@@ -611,9 +613,6 @@ module host_regs
             b_from_monitor     <= 1'b0;
             b_snapshot         <= 1'b0;
             b_is_link          <= 1'b0;
-            b_global_word      <= '0;
-            b_link_hot         <= '0;
-            for (int link = 0; link < LINKS; link++) b_link_word[link] <= '0;
         end else begin
             link_alarm_clear <= '0;
             agg_alarm_clear  <= '0;
@@ -714,34 +713,37 @@ module host_regs
             b_known   <= (a_word >= WORD_CONTROL && a_word <= WORD_PM_SLOPE) ||
                          (a_is_link && a_offset <= RX_DELAY) || a_is_record || a_is_pattern;
             b_is_link <= a_is_link || a_is_pattern;
-
-            case (a_word)
-                WORD_CONTROL:          b_global_word <= {30'd0, control};
-                WORD_STATUS:           b_global_word <= {17'd0, global_status};
-                WORD_LOOP_GAINS:       b_global_word <= {3'd0, trk_ki, 3'd0, trk_kp, 3'd0, acq_ki, 3'd0, acq_kp};
-                WORD_LOOP_ACQ:         b_global_word <= {24'd0, acq_updates};
-                WORD_ALARM_SUMMARY:    b_global_word <= {23'd0, alarm_summary};
-                WORD_IRQ_MASK:         b_global_word <= {23'd0, irq_mask};
-                WORD_AGG_ALARMS:       b_global_word <= {24'd0, agg_alarms};
-                WORD_AGG_ALARM_MASK:   b_global_word <= {24'd0, agg_alarm_mask};
-                WORD_PHASE_CONTROL:    b_global_word <= {19'd0, phase_position, 6'd0, phase_override, 1'b0};
-                WORD_PHASE_STATUS:     b_global_word <= {3'd0, phase_status.centre, 4'd0, phase_status.pass_map,
-                                                         phase_status.completed, phase_status.found,
-                                                         phase_status.running, phase_status.position};
-                WORD_PHASE_TIMING:     b_global_word <= {phase_retry, phase_dwell};
-                WORD_DOMAIN_RESET:     b_global_word <= {16'd0, domain_in_reset[10:3], 5'd0, domain_in_reset[2:0]};
-                WORD_PM_TICK:          b_global_word <= {5'd0, pm_tick};
-                WORD_PM_INTERVAL:      b_global_word <= {22'd0, pm_interval};
-                WORD_PM_SES_THRESHOLD: b_global_word <= {13'd0, pm_ses_threshold};
-                WORD_PM_READ_AGE:      b_global_word <= {27'd0, pm_read_age};
-                WORD_PM_STATUS:        b_global_word <= {11'd0, pm_records, pm_intervals};
-                WORD_PM_SLOPE:         b_global_word <= {pm_limit, 8'd0, pm_window};
-                default:               b_global_word <= '0;
-            endcase
-
-            b_link_hot <= a_link_hot;
-            for (int link = 0; link < LINKS; link++) b_link_word[link] <= link_read[link];
         end
+    end
+
+    // read words, behind b_valid
+    always_ff @(posedge clk_core) begin
+        case (a_word)
+            WORD_CONTROL:          b_global_word <= {30'd0, control};
+            WORD_STATUS:           b_global_word <= {17'd0, global_status};
+            WORD_LOOP_GAINS:       b_global_word <= {3'd0, trk_ki, 3'd0, trk_kp, 3'd0, acq_ki, 3'd0, acq_kp};
+            WORD_LOOP_ACQ:         b_global_word <= {24'd0, acq_updates};
+            WORD_ALARM_SUMMARY:    b_global_word <= {23'd0, alarm_summary};
+            WORD_IRQ_MASK:         b_global_word <= {23'd0, irq_mask};
+            WORD_AGG_ALARMS:       b_global_word <= {24'd0, agg_alarms};
+            WORD_AGG_ALARM_MASK:   b_global_word <= {24'd0, agg_alarm_mask};
+            WORD_PHASE_CONTROL:    b_global_word <= {19'd0, phase_position, 6'd0, phase_override, 1'b0};
+            WORD_PHASE_STATUS:     b_global_word <= {3'd0, phase_status.centre, 4'd0, phase_status.pass_map,
+                                                     phase_status.completed, phase_status.found,
+                                                     phase_status.running, phase_status.position};
+            WORD_PHASE_TIMING:     b_global_word <= {phase_retry, phase_dwell};
+            WORD_DOMAIN_RESET:     b_global_word <= {16'd0, domain_in_reset[10:3], 5'd0, domain_in_reset[2:0]};
+            WORD_PM_TICK:          b_global_word <= {5'd0, pm_tick};
+            WORD_PM_INTERVAL:      b_global_word <= {22'd0, pm_interval};
+            WORD_PM_SES_THRESHOLD: b_global_word <= {13'd0, pm_ses_threshold};
+            WORD_PM_READ_AGE:      b_global_word <= {27'd0, pm_read_age};
+            WORD_PM_STATUS:        b_global_word <= {11'd0, pm_records, pm_intervals};
+            WORD_PM_SLOPE:         b_global_word <= {pm_limit, 8'd0, pm_window};
+            default:               b_global_word <= '0;
+        endcase
+
+        b_link_hot <= a_link_hot;
+        for (int link = 0; link < LINKS; link++) b_link_word[link] <= link_read[link];
     end
 
     // stage C: response held until the crossing takes it; a monitor read

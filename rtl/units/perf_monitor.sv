@@ -168,8 +168,6 @@ module perf_monitor
             holdover            <= '0;
             in_window           <= '0;
             tracking            <= '0;
-            fill                <= '0;
-            time_error          <= '0;
             cn10                <= '0;
             cn11                <= '0;
             crc_event           <= 1'b0;
@@ -191,8 +189,6 @@ module perf_monitor
                 in_window[link]  <= link_status[link].mode == LOOP_ACQUISITION ||
                                     link_status[link].mode == LOOP_TRACKING;
                 tracking[link]   <= link_status[link].mode == LOOP_TRACKING;
-                fill[link]       <= link_status[link].fill;
-                time_error[link] <= saturate16(link_status[link].phase_err);
                 cn10[link]       <= frame_start && frame_cn[link] == 4'd10;
                 cn11[link]       <= frame_start && frame_cn[link] == 4'd11;
             end
@@ -207,6 +203,14 @@ module perf_monitor
             pll_last            <= pll;
             clock_absent        <= !agg_clock_present;
             search_failed_event <= phase_search_failed;
+        end
+    end
+
+    // samples, read only in a loop window or at the end of a second
+    always_ff @(posedge clk_core) begin
+        for (int link = 0; link < LINKS; link++) begin
+            fill[link]       <= link_status[link].fill;
+            time_error[link] <= saturate16(link_status[link].phase_err);
         end
     end
 
@@ -364,21 +368,22 @@ module perf_monitor
                 endcase
             end
 
-            // the take copies the extreme as of the cycle before
+            // The take copies the extreme as of the cycle before. An empty
+            // extreme reads as its fixed value, so value and taken need no
+            // reset: value is written when empty falls.
             always_ff @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n) begin
-                    value       <= '0;
                     empty       <= 1'b1;
-                    taken       <= '0;
                     taken_empty <= 1'b1;
                 end else begin
-                    if (in_window[link] && (empty || better || take_all)) value <= sample;
                     empty <= take_all ? !in_window[link] : empty && !in_window[link];
-                    if (take_all || take_word[16 * link + word]) begin
-                        taken       <= value;
-                        taken_empty <= empty;
-                    end
+                    if (take_all || take_word[16 * link + word]) taken_empty <= empty;
                 end
+            end
+
+            always_ff @(posedge clk_core) begin
+                if (in_window[link] && (empty || better || take_all)) value <= sample;
+                if (take_all || take_word[16 * link + word]) taken <= value;
             end
 
             assign taken_view[16 * link + word] = {taken_empty, taken};
@@ -659,11 +664,6 @@ module perf_monitor
             last_fresh          <= 1'b0;
             last_store          <= '0;
             last_counter        <= '0;
-            taken_hold          <= '0;
-            spare_value         <= '0;
-            ram_hold            <= '0;
-            merge_value         <= '0;
-            merge_address       <= '0;
             merge_valid         <= 1'b0;
             merge_plain         <= 1'b0;
             taken_count         <= '0;
@@ -676,15 +676,9 @@ module perf_monitor
             if (take_all) closing_request <= 1'b1;
 
             if (host_cycle) begin
-                // closing: the value snapped at the interval end, before this take
-                if (closing && !slot_is_counter) taken_hold <= taken_value;
                 if (redo) abandoned <= 1'b1;
 
-                // word of the last slot, read in the sweep cycle before
-                ram_hold      <= ram_read_data;
                 merge_valid   <= last_valid && !last_is_counter;
-                merge_address <= {head, last_store};
-                merge_value   <= taken_hold;
                 merge_plain   <= last_fresh || is_extreme(last_store[3:0]);
                 taken_count   <= sweep_count;
                 taken_stale   <= sweep_stale;
@@ -696,11 +690,6 @@ module perf_monitor
                     if (records_held != 5'(OLDEST_AGE)) records_held <= records_held + 5'd1;
                 end
             end else begin
-                if (!slot_is_counter && !abandoned && !redo) begin
-                    if (closing) spare_value <= taken_value;
-                    else         taken_hold  <= taken_value;
-                end
-
                 if (merge_valid && last_fresh) fresh_limit <= last_store + 7'd1;
                 if (merge_valid && last_fresh && last_store == 7'(RECORD_WORDS - 1)) fresh <= 1'b0;
 
@@ -729,6 +718,22 @@ module perf_monitor
         end
     end
 
+    // sweep data, read only behind merge_valid, last_valid or taken_stale
+    always_ff @(posedge clk_core) begin
+        if (host_cycle) begin
+            // closing: the value snapped at the interval end, before this take
+            if (closing && !slot_is_counter) taken_hold <= taken_value;
+
+            // word of the last slot, read in the sweep cycle before
+            ram_hold      <= ram_read_data;
+            merge_address <= {head, last_store};
+            merge_value   <= taken_hold;
+        end else if (!slot_is_counter && !abandoned && !redo) begin
+            if (closing) spare_value <= taken_value;
+            else         taken_hold  <= taken_value;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Host reads
     // ------------------------------------------------------------------
@@ -744,15 +749,12 @@ module perf_monitor
             read_counter_index <= '0;
             read_issued        <= 1'b0;
             read_loaded        <= 1'b0;
-            read_raw           <= '0;
             read_zero          <= 1'b0;
             read_initial       <= 1'b0;
             read_count         <= '0;
             read_stale         <= 1'b0;
             read_done          <= 1'b0;
-            read_data          <= '0;
         end else begin
-            read_done   <= 1'b0;
             read_issued <= 1'b0;
 
             if (read_request) begin
@@ -784,15 +786,19 @@ module perf_monitor
             end
 
             read_loaded <= read_issued;
-            if (read_issued) read_raw <= ram_read_data;
+            read_done   <= read_loaded;
+        end
+    end
 
-            if (read_loaded) begin
-                read_done <= 1'b1;
-                if (read_is_counter)   read_data <= {16'd0, add_saturated(read_stale ? 16'd0 : read_raw[15:0], read_count)};
-                else if (read_zero)    read_data <= '0;
-                else if (read_initial) read_data <= record_value(read_store[3:0], 1'b1, '0);
-                else                   read_data <= read_raw;
-            end
+    // read word, behind read_done
+    always_ff @(posedge clk_core) begin
+        if (read_issued) read_raw <= ram_read_data;
+
+        if (read_loaded) begin
+            if (read_is_counter)   read_data <= {16'd0, add_saturated(read_stale ? 16'd0 : read_raw[15:0], read_count)};
+            else if (read_zero)    read_data <= '0;
+            else if (read_initial) read_data <= record_value(read_store[3:0], 1'b1, '0);
+            else                   read_data <= read_raw;
         end
     end
 
@@ -839,25 +845,19 @@ module perf_monitor
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            fill_at_end       <= '0;
             tracking_at_end   <= '0;
             sampled_at_end    <= '0;
             tracked_since_end <= '0;
-            slope_start       <= '0;
             slope_age         <= '0;
             slope_sampled     <= '0;
             slope_alarm       <= '0;
             slope_step        <= 4'd8;
             operand_valid     <= 1'b0;
             operand_link      <= '0;
-            operand_fill      <= '0;
-            operand_start     <= '0;
             operand_age       <= '0;
             operand_sampled   <= 1'b0;
             drift_valid       <= 1'b0;
             drift_link        <= '0;
-            drift_fill        <= '0;
-            drift             <= '0;
             drift_sampled     <= 1'b0;
             drift_restart     <= 1'b0;
             drift_age         <= '0;
@@ -867,7 +867,6 @@ module perf_monitor
             tracked_since_end <= tracked_since_end & tracking;
 
             if (second_end) begin
-                fill_at_end       <= fill;
                 tracking_at_end   <= tracking;
                 sampled_at_end    <= slope_sampled;
                 tracked_since_end <= tracking;
@@ -878,15 +877,11 @@ module perf_monitor
 
             operand_valid   <= !second_end && !slope_step[3] && tracking_at_end[slope_step[2:0]];
             operand_link    <= slope_step[2:0];
-            operand_fill    <= fill_at_end[slope_step[2:0]];
-            operand_start   <= slope_start[slope_step[2:0]];
             operand_age     <= slope_age[slope_step[2:0]] + 8'd1;
             operand_sampled <= sampled_at_end[slope_step[2:0]];
 
             drift_valid   <= operand_valid;
             drift_link    <= operand_link;
-            drift_fill    <= operand_fill;
-            drift         <= {1'b0, operand_fill} - {1'b0, operand_start};
             drift_sampled <= operand_sampled;
             drift_restart <= !operand_sampled || operand_age >= window;
             drift_age     <= operand_age;
@@ -895,12 +890,23 @@ module perf_monitor
             if (drift_valid) begin
                 slope_alarm[drift_link] <= drift_sampled && !drift_inside;
                 slope_age[drift_link]   <= drift_restart ? 8'd0 : drift_age;
-                if (drift_restart) begin
-                    slope_start[drift_link] <= drift_fill;
-                    if (tracked_since_end[drift_link] && tracking[drift_link]) slope_sampled[drift_link] <= 1'b1;
-                end
+                if (drift_restart && tracked_since_end[drift_link] && tracking[drift_link])
+                    slope_sampled[drift_link] <= 1'b1;
             end
         end
+    end
+
+    // Fills and drifts are read behind operand_valid and drift_valid, and a
+    // start sample only once slope_sampled says it was written.
+    always_ff @(posedge clk_core) begin
+        if (second_end) fill_at_end <= fill;
+
+        operand_fill  <= fill_at_end[slope_step[2:0]];
+        operand_start <= slope_start[slope_step[2:0]];
+        drift_fill    <= operand_fill;
+        drift         <= {1'b0, operand_fill} - {1'b0, operand_start};
+
+        if (drift_valid && drift_restart) slope_start[drift_link] <= drift_fill;
     end
 
     // ------------------------------------------------------------------
