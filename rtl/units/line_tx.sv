@@ -591,8 +591,6 @@ module line_tx
             fetch_seq  <= '0;
             in_flight  <= '0;
             next_ready <= 1'b0;
-            next_word  <= '0;
-            data_bits  <= '0;
             data_count <= '0;
             at_12      <= 1'b0;
             at_13      <= 1'b0;
@@ -602,10 +600,9 @@ module line_tx
         end else begin
             underrun <= take && !rd_hit_q;
 
-            if (take) begin
-                next_word  <= rd_hit_q ? rd_data_q : 64'd0;
+            if (take)
                 next_ready <= 1'b1;
-            end else if (merge || start_window) begin
+            else if (merge || start_window) begin
                 next_ready <= 1'b0;
             end
 
@@ -615,14 +612,11 @@ module line_tx
             // two fill bits lead the word, standing for the two bits that the
             // line starts in the cycle after the start
             if (start_window) begin
-                for (int i = 0; i < DATA_W; i++)
-                    data_bits[i] <= i >= 2 && i <= 65 - AHEAD && next_word[(65 - AHEAD - i) % 64];
                 data_count <= 7'(66 - AHEAD);
                 at_12      <= 1'b0;
                 at_13      <= 1'b0;
                 at_14      <= 1'b0;
             end else if (playing) begin
-                data_bits  <= data_shifted;
                 data_count <= count_shifted;
                 at_12      <= ready_after && (window_started[1] ? count_is[13] : window_started[2] ? count_is[14] : count_is[15]);
                 at_13      <= ready_after && (window_started[1] ? count_is[14] : window_started[2] ? count_is[15] : count_is[16]);
@@ -643,7 +637,6 @@ module line_tx
                 at_12      <= 1'b0;
                 at_13      <= 1'b0;
                 at_14      <= 1'b0;
-                data_bits  <= '0;
                 data_count <= '0;
                 playing    <= 1'b0;
                 pending    <= command_start;
@@ -653,6 +646,21 @@ module line_tx
                     position   <= {command.start_seq, 6'd0};
                 end
             end
+        end
+    end
+
+    // The next word is read only once next_ready is set, and the data window
+    // only from the start, which loads it, so neither needs a reset.
+    always_ff @(posedge clk_ctx) begin
+        if (take) next_word <= rd_hit_q ? rd_data_q : 64'd0;
+
+        if (command_drop) begin
+            data_bits <= '0;
+        end else if (start_window) begin
+            for (int i = 0; i < DATA_W; i++)
+                data_bits[i] <= i >= 2 && i <= 65 - AHEAD && next_word[(65 - AHEAD - i) % 64];
+        end else if (playing) begin
+            data_bits <= data_shifted;
         end
     end
 
@@ -744,38 +752,40 @@ module line_tx
 
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
         if (!rst_tx_n) begin
-            armed        <= 1'b0;
-            target_seq   <= '0;
-            target       <= '0;
-            answer_last  <= 1'b0;
-            found_last   <= 1'b0;
-            found_sample <= '0;
-            found_time   <= '0;
-            meas_valid   <= 1'b0;
-            meas         <= '0;
+            armed       <= 1'b0;
+            answer_last <= 1'b0;
+            found_last  <= 1'b0;
+            meas_valid  <= 1'b0;
         end else begin
-            if (meas_req_valid) begin
-                armed      <= 1'b1;
-                target_seq <= meas_req.seq;
-                target     <= {meas_req.seq, meas_req.offset, 1'b0};
-            end else if (answer) begin
+            if (meas_req_valid)
+                armed <= 1'b1;
+            else if (answer)
                 armed <= 1'b0;
-            end
 
             answer_last <= answer;
-            if (answer) begin
-                found_last    <= hit_found;
-                found_sample  <= hit_at;
-                found_time    <= hit_time;
-            end
-
-            // the sample's time is added a cycle later, off the search path
+            if (answer) found_last <= hit_found;
             meas_valid <= answer_last;
-            if (answer_last) begin
-                meas.late     <= !found_last;
-                meas.seq      <= target_seq;
-                meas.time_out <= found_last ? found_time + TIME_BITS'(SAMPLE_TU[found_sample]) : '0;
-            end
+        end
+    end
+
+    // The target is only compared while armed, and the answer only leaves
+    // with meas_valid.
+    always_ff @(posedge clk_ctx) begin
+        if (meas_req_valid) begin
+            target_seq <= meas_req.seq;
+            target     <= {meas_req.seq, meas_req.offset, 1'b0};
+        end
+
+        if (answer) begin
+            found_sample <= hit_at;
+            found_time   <= hit_time;
+        end
+
+        // the sample's time is added a cycle later, off the search path
+        if (answer_last) begin
+            meas.late     <= !found_last;
+            meas.seq      <= target_seq;
+            meas.time_out <= found_last ? found_time + TIME_BITS'(SAMPLE_TU[found_sample]) : '0;
         end
     end
 
