@@ -122,17 +122,17 @@ module client_mapper
     always_ff @(posedge clk_core or negedge core_link_rst_n) begin
         if (!core_link_rst_n) begin
             stamp_last   <= 1'b0;
-            stamp_core   <= '0;
             have_stamp   <= 1'b0;
             anchor_delay <= '0;
         end else begin
             stamp_last   <= stamp_seen;
             anchor_delay <= {anchor_delay[2:0], stamp_new};
-            if (stamp_new) begin
-                stamp_core <= stamp;
-                have_stamp <= 1'b1;
-            end
+            if (stamp_new) have_stamp <= 1'b1;
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (stamp_new) stamp_core <= stamp;
     end
 
     // Pops. The framer takes the head in the blk_pop cycle and the FIFO lets
@@ -206,8 +206,6 @@ module client_mapper
             anchor_armed   <= 1'b0;
             anchor_pos     <= '0;
             anchor_at_head <= 1'b0;
-            anchor_seq     <= '0;
-            anchor_seq_1   <= '0;
         end else begin
             if (pop) begin
                 next_seq  <= head_seq_1;
@@ -224,9 +222,15 @@ module client_mapper
                 anchor_armed   <= 1'b1;
                 anchor_pos     <= ADDR_BITS'(words_left - 1'b1);
                 anchor_at_head <= words_left == FILL_BITS'(1);
-                anchor_seq     <= stamp_core.seq;
-                anchor_seq_1   <= stamp_core.seq + 1'b1;
             end
+        end
+    end
+
+    // an anchor's numbers are read only while it is armed
+    always_ff @(posedge clk_core) begin
+        if (anchor_take) begin
+            anchor_seq   <= stamp_core.seq;
+            anchor_seq_1 <= stamp_core.seq + 1'b1;
         end
     end
 
@@ -281,20 +285,23 @@ module client_mapper
         else                 first_seq = next_seq;
     end
 
+    // Only the valid flag is reset. The fields are written every cycle, also
+    // while the reset is held, because have_stamp is low then.
+    logic                         plan_valid;
+    logic [$bits(record_t)-2:0]   plan_fields;
+
     always_ff @(posedge clk_core or negedge core_link_rst_n) begin
-        if (!core_link_rst_n) begin
-            plan_record <= '0;
-        end else begin
-            plan_record <= '0;
-            if (enable && have_stamp) begin
-                plan_record.valid     <= 1'b1;
-                plan_record.client    <= 3'(LINK);
-                plan_record.seq       <= stamp_core.seq;
-                plan_record.offset    <= stamp_core.offset;
-                plan_record.time_in   <= stamp_core.time_in;
-                plan_record.first_seq <= first_seq;
-            end
-        end
+        if (!core_link_rst_n) plan_valid <= 1'b0;
+        else                  plan_valid <= enable && have_stamp;
     end
+
+    always_ff @(posedge clk_core) begin
+        if (enable && have_stamp)
+            plan_fields <= {3'(LINK), stamp_core.seq, stamp_core.offset, stamp_core.time_in, first_seq};
+        else
+            plan_fields <= '0;
+    end
+
+    assign plan_record = {plan_valid, plan_fields};
 
 endmodule

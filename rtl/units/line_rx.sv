@@ -84,49 +84,52 @@ module line_rx
     // stamp therefore toggles two cycles after its word is written.
     always_ff @(posedge clk_rx or negedge rst_rx_n) begin
         if (!rst_rx_n) begin
-            pair_index     <= '0;
-            seq            <= '0;
-            lfsr           <= '1;
-            held_gray      <= '0;
-            stamp_step     <= '0;
-            pending_seq    <= '0;
-            pending_offset <= '0;
-            upper_bin      <= '0;
-            lower_part     <= '0;
-            word_valid     <= 1'b0;
-            word_seq       <= '0;
-            stamp_toggle   <= 1'b0;
-            stamp          <= '0;
+            pair_index   <= '0;
+            seq          <= '0;
+            lfsr         <= '1;
+            stamp_step   <= '0;
+            word_valid   <= 1'b0;
+            word_seq     <= '0;
+            stamp_toggle <= 1'b0;
         end else begin
             pair_index <= pair_index + 1'b1;
             word_valid <= word_end;
             stamp_step <= {stamp_step[0], 1'b0};
-
-            if (pair_index == offset) held_gray <= time_gray_rx;
 
             if (word_end) begin
                 word_seq <= seq;
                 seq      <= seq + 1'b1;
 
                 if (seq[STAMP_EVERY_LOG2-1:0] == '0) begin
-                    pending_seq    <= seq;
-                    pending_offset <= offset;
-                    stamp_step[0]  <= 1'b1;
-                    lfsr           <= {lfsr[13:0], lfsr[14] ^ lfsr[13]};
+                    stamp_step[0] <= 1'b1;
+                    lfsr          <= {lfsr[13:0], lfsr[14] ^ lfsr[13]};
                 end
             end
 
-            if (stamp_step[0]) begin
-                upper_bin  <= decode_upper(held_gray[TICK_BITS-1:LOWER_BITS]);
-                lower_part <= decode_lower(held_gray[LOWER_BITS-1:0]);
-            end
+            if (stamp_step[1]) stamp_toggle <= ~stamp_toggle;
+        end
+    end
 
-            if (stamp_step[1]) begin
-                stamp.seq     <= pending_seq;
-                stamp.offset  <= pending_offset;
-                stamp.time_in <= {upper_bin, lower_part ^ {LOWER_BITS{upper_bin[0]}}, 5'b0};
-                stamp_toggle  <= ~stamp_toggle;
-            end
+    // The time is held at bit 2r of every word, so it is fresh when a stamp
+    // takes it, and the stamp bus is read only after its toggle. None of
+    // these need a reset.
+    always_ff @(posedge clk_rx) begin
+        if (pair_index == offset) held_gray <= time_gray_rx;
+
+        if (word_end && seq[STAMP_EVERY_LOG2-1:0] == '0) begin
+            pending_seq    <= seq;
+            pending_offset <= offset;
+        end
+
+        if (stamp_step[0]) begin
+            upper_bin  <= decode_upper(held_gray[TICK_BITS-1:LOWER_BITS]);
+            lower_part <= decode_lower(held_gray[LOWER_BITS-1:0]);
+        end
+
+        if (stamp_step[1]) begin
+            stamp.seq     <= pending_seq;
+            stamp.offset  <= pending_offset;
+            stamp.time_in <= {upper_bin, lower_part ^ {LOWER_BITS{upper_bin[0]}}, 5'b0};
         end
     end
 
