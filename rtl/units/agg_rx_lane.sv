@@ -41,14 +41,13 @@ module agg_rx_lane #(
         endcase
     end
 
+    // A block is cut only from bits counted in `have` since the release, so
+    // the window needs no reset.
+    always_ff @(posedge clk_arx) window <= {window[64:0], rx_bits};
+
     always_ff @(posedge clk_arx or negedge rst_arx_n) begin
-        if (!rst_arx_n) begin
-            window <= '0;
-            have   <= '0;
-        end else begin
-            window <= {window[64:0], rx_bits};
-            have   <= have + 7'd4 - 7'(slip) - (cut ? 7'd66 : 7'd0);
-        end
+        if (!rst_arx_n) have <= '0;
+        else            have <= have + 7'd4 - 7'(slip) - (cut ? 7'd66 : 7'd0);
     end
 
     // header check
@@ -58,13 +57,15 @@ module agg_rx_lane #(
     always_ff @(posedge clk_arx or negedge rst_arx_n) begin
         if (!rst_arx_n) begin
             strobe    <= 1'b0;
-            blk       <= '0;
             blk_valid <= 1'b0;
         end else begin
             strobe    <= cut;
             blk_valid <= cut && block_lock;
-            if (cut) blk <= cut_blk;
         end
+    end
+
+    always_ff @(posedge clk_arx) begin
+        if (cut) blk <= cut_blk;
     end
 
     assign header_ok = blk[65] ^ blk[64];
@@ -73,7 +74,7 @@ module agg_rx_lane #(
     // The last 64 header results are kept so that the bad count covers any 64
     // blocks in a row, not only fixed windows. The history shifts in the
     // search too, so it is all good when lock is reached after 64 good
-    // headers.
+    // headers, and it needs no reset because only lock reads it.
     logic [6:0]  good_count;
     logic [LOSE_WINDOW-1:0] history;
     logic [4:0]  bad_count;
@@ -87,17 +88,18 @@ module agg_rx_lane #(
     // bit off can see fewer bad headers than the loss limit and keep lock.
     sync_bit rehunt_sync (.clk(clk_arx), .rst_n(rst_arx_n), .d(rehunt_core), .q(rehunt));
 
+    always_ff @(posedge clk_arx) begin
+        if (strobe) history <= {history[LOSE_WINDOW-2:0], header_bad};
+    end
+
     always_ff @(posedge clk_arx or negedge rst_arx_n) begin
         if (!rst_arx_n) begin
             block_lock <= 1'b0;
             slip       <= 1'b0;
             good_count <= '0;
-            history    <= '0;
             bad_count  <= '0;
         end else begin
             slip <= 1'b0;
-
-            if (strobe) history <= {history[LOSE_WINDOW-2:0], header_bad};
 
             if (strobe && !block_lock) begin
                 if (header_bad) begin

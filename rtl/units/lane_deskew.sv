@@ -43,14 +43,11 @@ module lane_deskew (
     logic [LANES-1:0][65:0] in_blk;
 
     always_ff @(posedge clk_arx or negedge rst_arx_n) begin
-        if (!rst_arx_n) begin
-            in_valid <= '0;
-            in_blk   <= '0;
-        end else begin
-            in_valid <= lane_blk_valid;
-            in_blk   <= lane_blk;
-        end
+        if (!rst_arx_n) in_valid <= '0;
+        else            in_valid <= lane_blk_valid;
     end
+
+    always_ff @(posedge clk_arx) in_blk <= lane_blk;
 
     // lane FIFOs
     logic [LANES-1:0]       head_valid;
@@ -234,7 +231,6 @@ module lane_deskew (
             index     <= '0;
             aligned   <= 1'b0;
             blk_valid <= 1'b0;
-            blk       <= '0;
             blk_index <= '0;
         end else begin
             blk_valid <= 1'b0;
@@ -268,7 +264,6 @@ module lane_deskew (
                 default: begin
                     if (take) begin
                         blk_valid <= 1'b1;
-                        blk       <= turn_blk;
                         blk_index <= index;
                         turn      <= {turn[LANES-2:0], turn[LANES-1]};
                         index     <= (index == 7'(fh_pkg::FRAME_BLOCKS - 1)) ? 7'd0 : index + 7'd1;
@@ -281,6 +276,11 @@ module lane_deskew (
                 aligned <= 1'b0;
             end
         end
+    end
+
+    // the block goes out with blk_valid
+    always_ff @(posedge clk_core) begin
+        if (take) blk <= turn_blk;
     end
 
 endmodule
