@@ -59,7 +59,6 @@ module agg_deframer
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             in_valid    <= 1'b0;
-            in_blk      <= '0;
             in_k        <= '0;
             in_lane     <= '0;
             in_lane_hot <= '0;
@@ -67,7 +66,6 @@ module agg_deframer
         end else begin
             in_valid <= blk_valid && aligned;
             if (blk_valid) begin
-                in_blk      <= blk;
                 in_k        <= blk_index;
                 in_overhead <= (blk_index < 7'(fh_pkg::OH_BLOCKS));
                 if (blk_index == '0 || in_lane_hot[LANES-1]) begin
@@ -79,6 +77,11 @@ module agg_deframer
                 end
             end
         end
+    end
+
+    // the block is read only behind in_valid
+    always_ff @(posedge clk_core) begin
+        if (blk_valid) in_blk <= blk;
     end
 
     assign in_payload = in_blk[63:0];
@@ -200,12 +203,10 @@ module agg_deframer
             desc_client <= '0;
             desc_number <= '0;
             desc_header <= '0;
-            desc_data   <= '0;
             slot_valid  <= 1'b0;
             slot_client <= '0;
             slot_number <= '0;
             slot_header <= '0;
-            slot_data   <= '0;
         end else begin
             desc_valid <= in_valid && !in_overhead && (in_slot < 7'(fh_pkg::CLIENT_SLOTS));
             if (in_valid && in_overhead) begin
@@ -215,7 +216,6 @@ module agg_deframer
                 desc_client <= in_slot[2:0];
                 desc_number <= in_slot[6:3];
                 desc_header <= in_blk[65:64];
-                desc_data   <= in_payload ^ prbs31_keystream(prbs);
             end
 
             slot_valid <= desc_valid;
@@ -223,9 +223,14 @@ module agg_deframer
                 slot_client <= desc_client;
                 slot_number <= desc_number;
                 slot_header <= desc_header;
-                slot_data   <= desc_data;
             end
         end
+    end
+
+    // slot payloads, read only behind desc_valid and slot_valid
+    always_ff @(posedge clk_core) begin
+        if (in_valid && !in_overhead) desc_data <= in_payload ^ prbs31_keystream(prbs);
+        if (desc_valid)               slot_data <= desc_data;
     end
 
     // aggregate up

@@ -220,20 +220,25 @@ module agg_framer
             out_valid <= 1'b0;
             out_lane  <= '0;
             out_slot  <= 1'b0;
-            out_blk   <= '0;
         end else begin
             if (take) begin
                 out_valid <= 1'b1;
                 out_lane  <= lane;
                 out_slot  <= (kind != KIND_OVERHEAD);
-                case (kind)
-                    KIND_OVERHEAD: out_blk <= {fh_pkg::HDR_CONTROL, oh_lane};
-                    KIND_DATA:     out_blk <= {fh_pkg::HDR_DATA, blk_data[client] ^ keystream};
-                    default:       out_blk <= {fh_pkg::HDR_CONTROL, keystream};
-                endcase
             end else if (out_accept) begin
                 out_valid <= 1'b0;
             end
+        end
+    end
+
+    // the block is read only while out_valid is set
+    always_ff @(posedge clk_core) begin
+        if (take) begin
+            case (kind)
+                KIND_OVERHEAD: out_blk <= {fh_pkg::HDR_CONTROL, oh_lane};
+                KIND_DATA:     out_blk <= {fh_pkg::HDR_DATA, blk_data[client] ^ keystream};
+                default:       out_blk <= {fh_pkg::HDR_CONTROL, keystream};
+            endcase
         end
     end
 
