@@ -160,9 +160,14 @@ module agg_deframer
     end
 
     // frame information
-    logic crc_good;
+    // Only the record's valid flag is reset. Its fields are written with
+    // frame_valid and read only with it.
+    logic                                 crc_good;
+    logic                                 record_valid;
+    logic [$bits(fh_pkg::record_t)-2:0]   record_fields;
 
-    assign crc_good = (crc_final == crc_received);
+    assign crc_good     = (crc_final == crc_received);
+    assign frame_record = {record_valid, record_fields};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -170,7 +175,7 @@ module agg_deframer
             frame_ok     <= 1'b0;
             frame_number <= '0;
             frame_cn     <= '0;
-            frame_record <= '0;
+            record_valid <= 1'b0;
             crc_error    <= 1'b0;
         end else begin
             frame_valid <= overhead_done;
@@ -179,10 +184,13 @@ module agg_deframer
                 frame_ok     <= crc_good && overhead_ok;
                 frame_number <= fn;
                 for (int c = 0; c < 8; c++) frame_cn[c] <= shared_field[144 - 4*c -: 4];
-                frame_record <= shared_field[112:40];
-                frame_record.valid <= shared_field[112] && crc_good && overhead_ok;
+                record_valid <= shared_field[112] && crc_good && overhead_ok;
             end
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (overhead_done) record_fields <= shared_field[111:40];
     end
 
     // slots, descrambled one stage after the input register

@@ -874,34 +874,49 @@ module clock_recovery
     // and F is loaded a cycle later, so a command is taken two cycles after
     // it is asked for and carries the F of that cycle. Start fields are only
     // loaded with a start, because line_tx reads them with nothing else.
-    logic      cmd_pending;
-    logic      cmd_new;
-    tx_cmd_t   cmd_kind;
-    logic      cmd_take;
-    tx_cmd_t   cmd_take_kind;
+    logic                 cmd_pending;
+    logic                 cmd_new;
+    tx_cmd_t              cmd_kind;
+    logic                 cmd_take;
+    tx_cmd_t              cmd_take_kind;
+    tx_cmd_t              ctl_cmd;
+    logic [31:0]          ctl_freq;
+    logic [SEQ_BITS-1:0]  ctl_start_seq;
+    logic [TIME_BITS-1:0] ctl_start_time;
 
     assign ctl_send = cmd_pending;
+    assign ctl_hold = '{cmd: ctl_cmd, freq: ctl_freq, start_seq: ctl_start_seq, start_time: ctl_start_time};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            cmd_pending   <= 1'b0;
-            cmd_take      <= 1'b0;
-            cmd_take_kind <= TX_IDLE;
-            ctl_hold      <= '{cmd: TX_IDLE, freq: NCO_NOMINAL, start_seq: '0, start_time: '0};
+            cmd_pending    <= 1'b0;
+            cmd_take       <= 1'b0;
+            cmd_take_kind  <= TX_IDLE;
+            ctl_start_seq  <= '0;
+            ctl_start_time <= '0;
         end else begin
             cmd_take      <= cmd_new;
             cmd_take_kind <= cmd_kind;
             if (ctl_send && ctl_ready) cmd_pending <= 1'b0;
             if (cmd_take) begin
-                cmd_pending   <= 1'b1;
-                ctl_hold.freq <= freq;
-                if (!(cmd_take_kind == TX_FREQ && cmd_pending && !(ctl_send && ctl_ready)))
-                    ctl_hold.cmd <= cmd_take_kind;
+                cmd_pending <= 1'b1;
                 if (cmd_take_kind == TX_START) begin
-                    ctl_hold.start_seq  <= found_seq;
-                    ctl_hold.start_time <= found_time;
+                    ctl_start_seq  <= found_seq;
+                    ctl_start_time <= found_time;
                 end
             end
+        end
+    end
+
+    // The first command after a reset writes the word and the command before
+    // cmd_pending lets the handshake take them, so neither needs a reset.
+    // The start fields keep theirs, because idle and frequency commands carry
+    // them across unwritten.
+    always_ff @(posedge clk_core) begin
+        if (cmd_take) begin
+            ctl_freq <= freq;
+            if (!(cmd_take_kind == TX_FREQ && cmd_pending && !(ctl_send && ctl_ready)))
+                ctl_cmd <= cmd_take_kind;
         end
     end
 
