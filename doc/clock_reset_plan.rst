@@ -297,6 +297,67 @@ After a board reset the release order follows from the clocks:
 4. ``rst_rx_n[i]``, once link ``i`` is enabled and its forwarded clock is
    alive.
 
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset costs a flip-flop's LSR pin, and every load of a reset net is
+routed and limits packing, since a logic tile takes only two LSR signals.
+So only the registers whose value after reset matters have one. These are
+every control, valid, pointer, counter, state, alarm and configuration
+register, every register that the host or an output pin can see after
+reset, every register that feeds a decision before a valid qualifies it,
+and every synchronizer and register of the crossings in ``rtl/lib``. Data
+and pipeline registers behind a valid, shift and delay lines, RAM output
+registers and copies of data taken before they are used have none. Each
+unit's section of ``doc/units.rst`` lists its registers without reset and
+says why they need none.
+
+A register without reset is either written before anything reads it, or
+copied from a reset register every cycle. Clocks run while a reset is held,
+so such a copy is already known when the reset releases. The four-state run
+(``make xcheck``) checks that no control signal or output pin is unknown
+after any reset.
+
+The table gives the LSR loads of each reset net in the synthesized netlist
+at eb66767, before the change, and after it. The crossings' own bridges
+inside ``async_fifo`` and ``cdc_handshake`` are unchanged, 5,658 loads in
+all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset net
+     - Loads before
+     - Loads after
+   * - ``rst_core_n`` (``reset_global``, network 14)
+     - 14,239
+     - 7,921
+   * - ``rst_host_n``
+     - 804
+     - 804
+   * - ``rst_arx_n``
+     - 1,460
+     - 135
+   * - ``rst_atx_n``
+     - 352
+     - 352
+   * - ``line_tx`` bridge of ``rst_ctx_n``, each link
+     - 694
+     - 462
+   * - ``rst_rx_n[i]``, each link
+     - 226
+     - 103
+   * - ``client_mapper`` bridge of ``rst_core_n``, each link
+     - 218
+     - 74
+
+The count of flip-flops stays at 43,897 ``TRELLIS_FF``, of which 18,772
+have no LSR signal (9,187 before), and the ``LUT4`` count falls from 39,737
+to 38,761. Synthesis now puts some of the synchronous clears of registers
+without reset on their LSR pins (``next_word`` in ``line_tx`` is cleared on
+a miss, for example), so the LSR loads of local logic nets rise from about
+3,100 to about 5,000. Those nets stay inside their units.
+
 Clock crossings
 ---------------
 

@@ -1416,8 +1416,10 @@ one-sided reset.
        ``clk_core`` keep their values.
 
 ``clk_core`` and ``clk_host`` are reset only by the board reset, so they are
-never reset alone. The board reset returns every register to its reset value
-and every link to disabled.
+never reset alone. The board reset returns every register that has a reset to
+its reset value and every link to disabled. Data registers behind a valid
+have no reset and are never read before they are written, as the clock and
+reset plan sets out under Registers without reset.
 
 No port accepts a transfer while the logic behind it is in reset. The
 dual-clock FIFOs report full on the write side and empty on the read side,

@@ -75,6 +75,12 @@ One per link, parameter ``LINK`` (0 to 7).
      - ``clk_rx``
      - latest stamp, stable from its toggle until the next one
 
+
+The time sample, the two-step Gray decode and the ``stamp`` bus have no
+reset. Each stage is written before the next one reads it, and the mapper
+takes ``stamp`` only after its toggle. The counters, the LFSR, ``word_seq``
+(which starts at 0 after reset) and the toggles are reset.
+
 client_mapper
 -------------
 
@@ -157,6 +163,12 @@ the synchronizer for ``stamp_toggle``.
      - ``clk_core``
      - pulse, a word was dropped because the FIFO was full
 
+
+Only the valid flag of ``plan_record`` is reset. Its other fields are
+written every cycle, also while the reset is held, because ``have_stamp`` is
+low then. The stamp copy and the anchor's two sequence numbers have no reset
+either, since they are read only after ``have_stamp`` or ``anchor_armed``.
+
 agg_framer
 ----------
 
@@ -222,6 +234,10 @@ gearboxes.
      - ``clk_atx``
      - to each lane's ODDRX2F, bit 3 to D0 (sent first)
 
+
+The lane block register in front of the FIFOs has no reset, because it is
+read only while ``out_valid`` is set.
+
 agg_rx_lane
 -----------
 
@@ -265,6 +281,12 @@ One per lane, parameter ``LANE``.
      - 1
      - ``clk_arx``
      -
+
+
+The bit window, ``blk`` and the header history have no reset. A block is cut
+only from bits counted in ``have`` since the release, ``blk`` is read only
+behind its strobe, and the history is read only in lock, which takes 64
+good headers in a row, each shifted into it.
 
 lane_deskew
 -----------
@@ -332,6 +354,10 @@ the per-lane frame lock.
      - ``clk_core``
      - block lock without frame lock for 2,048 cycles, held until the
        lane drops block lock
+
+
+The registered lane blocks in ``clk_arx`` and ``blk`` in ``clk_core`` have
+no reset, being read only with their valid flags.
 
 agg_deframer
 ------------
@@ -421,6 +447,14 @@ One. Slots and frame information go to all demappers on one broadcast bus.
      - 5
      - ``clk_core``
      - pulse per lane per failed BIP-8
+
+
+The input block, the descrambled payload, ``slot_data`` and the fields of
+``frame_record`` have no reset and are read only behind ``in_valid``,
+``desc_valid``, ``slot_valid`` and ``frame_valid``. The record's valid flag,
+``frame_cn`` and the shared overhead fields keep their reset, because a
+frame entered part way through would hand on fields its own overhead did
+not write.
 
 client_demapper
 ---------------
@@ -521,6 +555,12 @@ its clearing sweep and the Gray crossing of the read sequence number.
      - 1
      - ``clk_ctx``
      - entry written since the last sweep, lap tag matched and parity good
+
+
+The demapper's registers that still have a reset are all control, pointer,
+status or handshake state (``wr_seq``, ``cn``, the clearing sweep, ``fill``
+and the read-number copies), so none was removed. Its capture, buffer write
+and read pipelines already had none.
 
 clock_recovery
 --------------
@@ -639,6 +679,19 @@ the two handshakes toward ``line_tx``.
      - ``clk_ctx``
      - measurement result pulse
 
+
+The accumulator, the results of the adder's steps (``center_d``,
+``found_seq``, ``found_time``, ``seed_integ``, ``error``, ``integ_new``,
+``freq_new``, the filter's shift counts and the search bits), the queue entry
+the copies of the group's D and F, and the command and word held for
+``line_tx`` have no reset. A step writes each result before the loop reads
+it, the copies are taken every cycle, and every command writes its word
+before the handshake takes it. The state, D, F, ``integ``, ``status``, the
+command's start fields and every flag, count and pointer are reset.
+``integ`` must be, because a master's first filter update reads it without
+a seed, and the start fields go across unwritten with idle and frequency
+commands.
+
 line_tx
 -------
 
@@ -703,6 +756,15 @@ One per link, parameter ``LINK``.
      - 1
      - ``clk_ctx``
      - pulse, a read missed
+
+
+The prefetched word, the data window, the measurement target and the
+answer in ``meas`` have no reset. The word is read only after a fetch has
+returned it, the window only from the start that loads it, and the target
+and answer only while armed or with ``meas_valid``. The NCO word, its
+bounds, the debt, the line bits and ``tx_samples`` keep their reset, because
+the pacer runs from the release and its state reaches the output pair.
+``to_start``, ``debt_index`` and ``start_debt`` keep theirs as well.
 
 time_base
 ---------
@@ -942,6 +1004,11 @@ and take up to five ``clk_core`` cycles more than the other registers.
      - ``clk_host``
      - to ``image_ctrl``, defined there
 
+Stage A's write data and stage B's read words have no reset, being read only
+behind ``a_valid`` and ``b_valid``. The configuration registers, the hold
+stamps, which are compared every cycle, and the response toward the
+handshake keep their reset.
+
 Size of the host side
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1010,6 +1077,16 @@ perf_monitor
 One, inside ``host_regs``, which owns its ports. It latches the alarms, keeps
 the 16-bit counters and the performance records, and answers the host's
 reads of both. Every input passes an entry register first.
+
+
+The fill and time error samples, the extremes and their copies at a take,
+the sweep's data registers (``taken_hold``, ``spare_value``, ``ram_hold``,
+``merge_value`` and ``merge_address``), the read word and the fill slope's
+samples and drifts have no reset. An empty extreme reads as its fixed value
+and is written when it stops being empty, and each of the others is read
+behind a valid or a flag that is reset. Tallies, counters, their taken
+copies, the empty and stale flags and the sweep's slots and pointers are
+reset.
 
 Block RAM
 ~~~~~~~~~
@@ -1208,6 +1285,11 @@ fh_top
 Besides the instances, ``fh_top`` holds the logic that is tied to the
 device and the clocks. ``RX_DELAY_PRESET`` (100) is the client DELAYF load in
 taps and ``TIME_INIT`` the ``core_time`` at reset.
+
+
+The group master's D and F are copied into ``group_d`` and ``group_freq``
+every cycle without a reset, while the master choice and the valid and
+tracking flags are reset.
 
 .. list-table::
    :header-rows: 1
