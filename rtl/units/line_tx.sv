@@ -602,9 +602,8 @@ module line_tx
 
             if (take)
                 next_ready <= 1'b1;
-            else if (merge || start_window) begin
+            else if (merge || start_window)
                 next_ready <= 1'b0;
-            end
 
             in_flight <= {in_flight[4:0], fetch};
             if (fetch) fetch_seq <= fetch_seq + 1'b1;
@@ -649,8 +648,8 @@ module line_tx
         end
     end
 
-    // The next word is read only once next_ready is set, and the data window
-    // only from the start, which loads it, so neither needs a reset.
+    // The next word is read only after a fetch has returned it, and the data
+    // window only from the start, which loads it, so neither needs a reset.
     always_ff @(posedge clk_ctx) begin
         if (take) next_word <= rd_hit_q ? rd_data_q : 64'd0;
 
