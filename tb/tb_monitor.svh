@@ -114,8 +114,8 @@
     endtask
 
     // Switches that spoil a case on purpose, to see its checks fail:
-    // +monitor_skip=<steps> leaves out stimulus steps (hits, garble, radio,
-    // restart, cut, pll, ramp, interval, tick, reset_write) while the checks
+    // +monitor_skip=<steps> leaves out stimulus steps (hits, garble, slip,
+    // radio, restart, cut, pll, ramp, interval, tick, reset_write) while the checks
     // still expect their effect, +monitor_expect_offset=<n> adds n to every
     // expected count and turns every yes-or-no expectation round, and
     // +pm_tick_low, +pm_tick_high and +domain_reset_zero change the values
@@ -1006,6 +1006,117 @@
                  $sformatf("%0d counted", later[PM_AGG_LOSSES] - earlier[PM_AGG_LOSSES]));
         mon_read(REG_AGG_ALARMS, value);
         tb_check((value[0] == 1'b0) != flip_expect, "lane_lock.no_second_loss",
+                 $sformatf("AGG_ALARMS 0x%08h", value));
+    endtask
+
+    // A lane's bits arrive one bit late. With few links carrying traffic the
+    // lane's stuff and idle headers repeat every frame, and the lane can keep
+    // block lock at the old position after its frame lock has gone. Deskew
+    // must then ask it to hunt again, after which it locks one bit on, and
+    // the aggregate and every output come back. The lane's signals are
+    // sampled 1 ns after every clk_core edge, and pm_cycle numbers the edges.
+    localparam int REHUNT_CYCLES = 2048;
+
+    task automatic lane_slip_case(int lane);
+        realtime     relock_limit = plus_real("relock_limit_us", 100000.0) * 1000.0;
+        realtime     slipped;
+        realtime     deadline;
+        realtime     unframed_at = 0.0;
+        realtime     request_at = 0.0;
+        realtime     dropped_at = 0.0;
+        realtime     locked_at = 0.0;
+        realtime     framed_at = 0.0;
+        longint      unframed_cycle = 0;
+        longint      request_cycle = 0;
+        int          requests = 0;
+        bit          held = 1'b1;
+        bit          request_last = 1'b0;
+        logic [31:0] earlier[PM_WORDS];
+        logic [31:0] later[PM_WORDS];
+        logic [31:0] value;
+        int          list[$];
+
+        for (int l = 0; l < LANES; l++) list.push_back(PM_LANE_LOCK_LOSSES + 4 * l);
+        list.push_back(PM_AGG_LOSSES);
+        read_age0(list, earlier);
+
+        // slip
+        tb_note($sformatf("event: lane %0d one bit late", lane));
+        sink_break = links;
+        if (!skip_step("slip")) ch.slip_lane(lane);
+        slipped = $realtime;
+
+        // false lock, hunt request, relock one bit on
+        deadline = slipped + 200000.0;
+        while ($realtime < deadline && framed_at == 0.0) begin
+            @(posedge clk_core_in);
+            #(1.0);
+            if (unframed_at == 0.0 && !dut.lane_frame_lock[lane]) begin
+                unframed_at = $realtime;
+                unframed_cycle = pm_cycle;
+            end
+            if (dut.lane_rehunt[lane] && !request_last) begin
+                requests++;
+                if (request_at == 0.0) begin
+                    request_at = $realtime;
+                    request_cycle = pm_cycle;
+                end
+            end
+            request_last = dut.lane_rehunt[lane];
+            if (request_at == 0.0 && !dut.lane_block_lock[lane]) held = 1'b0;
+            if (request_at > 0.0 && dropped_at == 0.0 && !dut.lane_block_lock[lane]) dropped_at = $realtime;
+            if (dropped_at > 0.0 && locked_at == 0.0 && dut.lane_block_lock[lane]) locked_at = $realtime;
+            if (locked_at > 0.0 && dut.lane_frame_lock[lane]) framed_at = $realtime;
+        end
+
+        tb_check((held && unframed_at > 0.0) != flip_expect, "lane_slip.false_lock",
+                 $sformatf("lane %0d frame lock lost %.2f us after the slip, block lock %s until the hunt request",
+                           lane, (unframed_at - slipped) / 1000.0, held ? "held" : "lost"));
+        tb_check((request_at > 0.0 && request_cycle - unframed_cycle == longint'(REHUNT_CYCLES) + expect_offset) !=
+                 flip_expect, "lane_slip.request_time",
+                 request_at > 0.0 ?
+                 $sformatf("hunt request %0d clk_core cycles (%.3f us) after frame lock ended, %0d expected",
+                           request_cycle - unframed_cycle, (request_at - unframed_at) / 1000.0, REHUNT_CYCLES) :
+                 "no hunt request");
+        tb_check((dropped_at > 0.0 && dropped_at - request_at <= 200.0) != flip_expect, "lane_slip.dropped",
+                 dropped_at > 0.0 ? $sformatf("block lock dropped %.0f ns after the request, limit 200 ns",
+                                              dropped_at - request_at) : "block lock not dropped");
+        tb_check((locked_at > 0.0 && locked_at - slipped <= 55000.0) != flip_expect, "lane_slip.relock",
+                 locked_at > 0.0 ? $sformatf("block lock again %.2f us after the slip, %.2f us after the drop, limit 55 us from the slip",
+                                             (locked_at - slipped) / 1000.0, (locked_at - dropped_at) / 1000.0) :
+                 "no block lock after the drop");
+        tb_check((framed_at > 0.0 && requests == 1 && !dut.lane_rehunt[lane]) != flip_expect, "lane_slip.frame_lock",
+                 framed_at > 0.0 ? $sformatf("frame lock again %.2f us after the slip, %0d hunt requests",
+                                             (framed_at - slipped) / 1000.0, requests) :
+                 $sformatf("no frame lock within 200 us, %0d hunt requests", requests));
+
+        // deskew and the aggregate again, then every link's output
+        mon_write(REG_AGG_ALARMS, 32'h1);
+        do begin
+            mon_read(REG_STATUS, value);
+        end while (value[13:3] != 11'h7FF && $realtime < slipped + relock_limit);
+        tb_check((value[13:3] == 11'h7FF) != flip_expect, "lane_slip.up",
+                 $sformatf("STATUS 0x%08h %.1f us after the slip", value, ($realtime - slipped) / 1000.0));
+        for (int i = 0; i < LINKS; i++) if (link_on(i)) begin
+            while (!sink_d_valid(i) && $realtime < slipped + relock_limit) #(1000.0);
+            tb_check((sink_d_valid(i)) != flip_expect, $sformatf("lane_slip.link%0d.relock", i),
+                     $sformatf("%.1f us after the slip", ($realtime - slipped) / 1000.0));
+        end
+
+        // one block lock loss, on the slipped lane, and one aggregate loss
+        #(20000.0);
+        read_age0(list, later);
+        for (int l = 0; l < LANES; l++)
+            tb_check(later[PM_LANE_LOCK_LOSSES + 4 * l] - earlier[PM_LANE_LOCK_LOSSES + 4 * l] ==
+                     32'(l == lane) + 32'(expect_offset),
+                     $sformatf("lane_slip.lane%0d.losses", l),
+                     $sformatf("%0d block lock losses counted, %0d expected",
+                               later[PM_LANE_LOCK_LOSSES + 4 * l] - earlier[PM_LANE_LOCK_LOSSES + 4 * l], l == lane));
+        tb_check(later[PM_AGG_LOSSES] - earlier[PM_AGG_LOSSES] == 32'd1 + 32'(expect_offset),
+                 "lane_slip.aggregate_losses",
+                 $sformatf("%0d counted", later[PM_AGG_LOSSES] - earlier[PM_AGG_LOSSES]));
+        mon_read(REG_AGG_ALARMS, value);
+        tb_check((value[0] == 1'b0) != flip_expect, "lane_slip.no_second_loss",
                  $sformatf("AGG_ALARMS 0x%08h", value));
     endtask
 
@@ -1929,6 +2040,7 @@
             "errors":            errors_case();
             "data_errors":       data_errors_case();
             "lane_lock":         lane_lock_case(number);
+            "lane_slip":         lane_slip_case(number);
             "radio_clock":       radio_clock_case(number);
             "qspi_errors":       qspi_errors_case();
             "pm":                pm_case();

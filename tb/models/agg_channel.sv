@@ -207,6 +207,14 @@ module agg_channel (
         cut_active = on;
     endfunction
 
+    // The lane's transit grows by one bit from the next bit on, so the bit
+    // on the line is taken twice, as when the lane's skew drifts across the
+    // sampling point. The receiver model, where it runs, does not see it.
+    function automatic void slip_lane(int lane);
+        tb_note($sformatf("aggregate channel lane %0d one bit late", lane));
+        skew[lane] += SAMPLE_NS;
+    endfunction
+
     // the next bit of the lane is inverted
     function automatic void inject_error(int lane);
         error_pending[lane] = 1'b1;
