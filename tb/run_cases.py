@@ -20,6 +20,12 @@ SIM_TIME = re.compile(r"simulated (\d+(?:\.\d+)?) us")
 # a pass, a crash or a time-out fails the run, so the list stays true.
 KNOWN_FAILURE = "# known failure:"
 
+# A case whose file carries this line plants a fault that the named check
+# must catch. It passes only when that check fails and no other check or
+# error is reported, so a check that stops firing fails the run.
+PLANTED_FAULT = "# planted fault:"
+FAIL_LINE = re.compile(r"\sFAIL\s+(\S+)")
+
 # Wall seconds of each CI case, measured at c0af05c with 15 cases side by
 # side, and for the cases added later, and smoke since it runs the pattern
 # generators, with one to three side by side. Cases
@@ -38,6 +44,7 @@ EXPECTED_SECONDS = {
     "pm_rules_tick": 190, "pm_rules_rollover": 110, "los_timing": 30, "recenter": 236,
     "pattern_generator": 563, "pattern_checker": 259, "pattern_bringup": 221,
     "pattern_constant": 111, "pattern_bringup_dead": 153, "pattern_restart": 43,
+    "lane_slip": 201, "snapshot_spacing": 16,
 }
 
 
@@ -48,6 +55,9 @@ def read_case(name):
     full_length = any(line.strip() == "# full-length" for line in lines)
     wrap = any(line.strip() == "# build: wrap" for line in lines)
     known = [line.strip()[len(KNOWN_FAILURE):].strip() for line in lines if line.strip().startswith(KNOWN_FAILURE)]
+    planted = [line.strip()[len(PLANTED_FAULT):].strip() for line in lines if line.strip().startswith(PLANTED_FAULT)]
+    if known and planted:
+        raise ValueError(f"{path}: a known failure cannot also be a planted fault")
     args = []
     for line in lines:
         line = line.split("#", 1)[0].strip()
@@ -56,7 +66,7 @@ def read_case(name):
     bad = [arg for arg in args if not arg.startswith("+")]
     if bad:
         raise ValueError(f"{path}: not a plusarg: {' '.join(bad)}")
-    return args, full_length, wrap, known[0] if known else None
+    return args, full_length, wrap, known[0] if known else None, planted[0] if planted else None
 
 
 class WrapBuild:
@@ -86,7 +96,7 @@ class WrapBuild:
 
 
 def run_case(name, build, coverage, timeout, wrap_build):
-    args, full_length, wrap, _ = read_case(name)
+    args, full_length, wrap, reason, planted = read_case(name)
     if wrap and not coverage:
         failure = wrap_build.wait()
         if failure:
@@ -128,7 +138,16 @@ def run_case(name, build, coverage, timeout, wrap_build):
     passed, failed = summary
     ok = failed == 0 and passed > 0 and result.returncode == 0
     detail = f"{passed} passed, {failed} failed, exit {result.returncode}"
-    reason = read_case(name)[3]
+    if planted is not None:
+        failing = [match.group(1) for match in map(FAIL_LINE.search, text) if match]
+        others = sorted(set(check for check in failing if check != planted))
+        errors = sum(1 for line in text if " ERROR " in line)
+        if ok or planted not in failing:
+            return name, False, f"{detail}, but {planted} did not fail on its planted fault", wall, simulated
+        if others or errors:
+            extra = others + ([f"{errors} ERROR lines"] if errors else [])
+            return name, False, f"{detail}, and besides {planted}: {', '.join(extra)}", wall, simulated
+        return name, True, f"{detail}, planted fault caught by {planted}", wall, simulated
     if reason is not None:
         if ok:
             return name, False, detail + ", but it is listed as a known failure", wall, simulated

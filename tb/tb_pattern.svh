@@ -254,6 +254,68 @@ for (genvar i = 0; i < LINKS; i++) begin : checker_watch
         snapshot_requested_at[i] = $realtime;
     end
 end
+
+// Snapshot spacing
+// The count engine's proof assumes at most one request at a time and
+// requests LINKS + 1 clk_core cycles apart or more, counted as its edges
+// take them. A clk_core reset starts the count again, as in the proof.
+localparam int SNAPSHOT_SPACING = LINKS + 1;
+
+longint  spacing_cycle = 0;
+longint  spacing_last_cycle = -1;
+realtime spacing_last_at = 0.0;
+longint  spacing_requests = 0;
+longint  spacing_closest = -1;
+int      spacing_faults = 0;
+
+always @(posedge dut.clk_core) begin
+    if (dut.rst_core_n !== 1'b1) begin
+        spacing_last_cycle = -1;
+    end else begin
+        spacing_cycle++;
+        if (dut.pattern_snapshot != '0) begin
+            spacing_requests++;
+            if ($countones(dut.pattern_snapshot) > 1) begin
+                spacing_faults++;
+                tb_check(1'b0, "pattern.snapshot_spacing",
+                         $sformatf("requests for links 0x%02h together at clk_core cycle %0d", dut.pattern_snapshot,
+                                   spacing_cycle));
+            end
+            if (spacing_last_cycle >= 0) begin
+                if (spacing_closest < 0 || spacing_cycle - spacing_last_cycle < spacing_closest)
+                    spacing_closest = spacing_cycle - spacing_last_cycle;
+                if (spacing_cycle - spacing_last_cycle < longint'(SNAPSHOT_SPACING)) begin
+                    spacing_faults++;
+                    tb_check(1'b0, "pattern.snapshot_spacing",
+                             $sformatf("requests at clk_core cycles %0d and %0d (%.3f and %.3f ns), %0d cycles apart, %0d needed",
+                                       spacing_last_cycle, spacing_cycle, spacing_last_at, $realtime,
+                                       spacing_cycle - spacing_last_cycle, SNAPSHOT_SPACING));
+                end
+            end
+            spacing_last_cycle = spacing_cycle;
+            spacing_last_at = $realtime;
+        end
+    end
+end
+
+// Two requests forced onto the engine's input closer than the QSPI path can
+// place them, so that the spacing check is seen to fail. Each is forced for
+// one edge and then forced to zero before the release, because a released
+// variable keeps its forced value until host_regs next writes it.
+task automatic snapshot_close(string argument);
+    int gap = argument.len() > 0 ? argument.atoi() : 4;
+    tb_note($sformatf("event: snapshot requests of link 0 forced %0d clk_core cycles apart", gap));
+    @(posedge dut.clk_core);
+    for (int request = 0; request < 2; request++) begin
+        #(1.0);
+        force dut.pattern_snapshot = LINKS'(1);
+        @(posedge dut.clk_core);
+        #(1.0);
+        force dut.pattern_snapshot = '0;
+        release dut.pattern_snapshot;
+        if (request == 0) repeat (gap - 1) @(posedge dut.clk_core);
+    end
+endtask
 `endif
 
 // A snapshot holds every block that ended 14 clk_core cycles or more before
@@ -1211,6 +1273,9 @@ task automatic pattern_event(string name, string argument, inout bit handled);
         "pattern_cut":    generator_cut();
         "pattern_switch": generator_switch(argument);
         "pattern_ctx":    generator_ctx_reset();
+`ifndef NO_INCLUDES
+        "snapshot_close": snapshot_close(argument);
+`endif
         default:       handled = 1'b0;
     endcase
 endtask
@@ -1240,6 +1305,12 @@ task automatic pattern_final();
                  $sformatf("link %0d: %0d samples inside the window after the centre was set", link,
                            capture_violations[link] - delay_violations_settled));
     end
+`ifndef NO_INCLUDES
+    tb_check(spacing_faults == 0, "pattern.snapshot_spacing",
+             spacing_closest < 0 ? $sformatf("%0d requests, none after another", spacing_requests) :
+             $sformatf("%0d requests, the closest two %0d clk_core cycles apart, %0d needed", spacing_requests,
+                       spacing_closest, SNAPSHOT_SPACING));
+`endif
     for (int i = 0; i < LINKS; i++) if (pattern_inserts[i] > 0) begin
         figures = sink_pattern(i);
         tb_check(figures.locks == 1 && figures.losses == 0 && figures.errors == longint'(pattern_inserts[i]) &&
