@@ -556,6 +556,24 @@ gives it. The write that asks for a snapshot completes after the copy, so a
 read that follows it returns the new snapshot. A write of bits 8 and 9
 together with other bits applies the other bits in the same cycle.
 
+Two snapshot requests reach the count engine at least 110 ``clk_core``
+cycles apart, where the engine needs nine (``LINKS + 1``, 120 ns). A
+snapshot is asked for only by a register write, and the shortest write that
+is issued has 14 SCK cycles, because the access is issued at cycle 13 and
+the host may raise ``qspi_cs_n`` right after it. From the issue of one write
+to the issue of the next there are at least 50 ns to ``qspi_cs_n`` high,
+100 ns high, 50 ns to the next first rising edge and 13 SCK periods to its
+cycle 13, which is 1,500 ns at 10 MHz. The path from the pins to the engine
+is a fixed number of ``clk_host`` and ``clk_core`` cycles except at its two
+synchronizers, where it can vary by one ``clk_host`` cycle (20 ns) at the
+pins and by one ``clk_core`` cycle (13.3 ns) at the request crossing. The
+requests therefore reach the engine at least 1,467 ns apart, which is 110
+cycles at 75 MHz. A host that broke the SCK limit would still not bring two
+requests within nine cycles, because a write that comes while an earlier
+access is in flight is answered with status 3 and not issued, and a snapshot
+write stays in flight until its copy is made and its answer is back in
+``clk_host``.
+
 Alarms and counters
 ~~~~~~~~~~~~~~~~~~~
 

@@ -269,13 +269,23 @@ Each lane gains block lock on its sync headers (01 or 10) by trying one of the
 row, and lock is lost after 16 bad headers within any 64 consecutive blocks,
 when the search moves to the next position. A locked lane writes its blocks into a 512-block
 dual-clock FIFO toward ``clk_core``. The loss rule alone cannot be relied on
-after a slip of one bit. The first payload bit of a stuff or idle slot is
-the same in every frame, because the keystream restarts with the frame, so
-a lane cut one bit off can see fewer than 16 bad headers in 64 blocks and
-keep its lock. A lane that holds block lock for 2,048 ``clk_core`` cycles
-(27 µs, about ten frames) without frame lock therefore drops block lock and
-hunts on, which frees such a lane within 27 µs and relocks it within about
-55 µs of the slip.
+after a slip of one bit. The payload of a stuff or idle slot is the same in
+every frame, because the keystream restarts with the frame, so a lane cut
+one bit off can see fewer than 16 bad headers in 64 blocks and keep its
+lock. A lane that holds block lock for 2,048 ``clk_core`` cycles (27.3 µs,
+about ten frames) without frame lock therefore drops block lock and hunts
+on. Deskew counts the cycles from the end of the lane's frame lock, or from
+its block lock reaching ``clk_core`` if it never had frame lock, and raises
+the hunt request in exactly the 2,048th. The request crosses into ``clk_arx``
+through a two-flop synchronizer, and the lane drops block lock and slips at
+its next block, within 0.2 µs of the request. The request stays up until
+deskew sees the lock gone.
+
+A lane that slips by one bit misses its next overhead blocks and loses frame
+lock within four frames (11 µs). If it keeps block lock, it is freed about
+38 µs after the slip. A lane whose bits arrive one bit late is back on its
+blocks after the one slip that comes with the drop, and has block lock again
+within about 55 µs of the slip.
 
 Lane deskew in ``clk_core`` finds each lane's overhead blocks (header 10,
 marker 0xB5, lane number matching the lane). A lane has frame lock after two
@@ -1111,10 +1121,12 @@ level through its own synchronizer.
 
 In ``clk_core`` one count engine serves all eight links. It visits one link
 per cycle, in the order 0 to 7, and a snapshot request for a link makes that
-link the next one visited, the turn of the others waiting a cycle. A
-snapshot write is answered only after its copy, and the host's next access
-takes far longer than nine ``clk_core`` cycles to arrive, so every link is
-visited at least once in every nine cycles. At a
+link the next one visited, the turn of the others waiting a cycle. Every
+link is visited at least once in every nine cycles (``LINKS + 1``) as long
+as snapshot requests reach the engine one at a time and at least nine cycles
+apart. The
+QSPI path keeps them at least 110 cycles apart, as the card interface's
+pattern registers section derives. At a
 visit in which the link's flag differs from the value it had at the link's
 last visit, the engine takes the block: it adds the report to the link's
 errors, 16 bits that saturate at 0xFFFF, adds one to its count of blocks, 25
