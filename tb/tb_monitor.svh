@@ -1072,11 +1072,12 @@
         tb_check((held && unframed_at > 0.0) != flip_expect, "lane_slip.false_lock",
                  $sformatf("lane %0d frame lock lost %.2f us after the slip, block lock %s until the hunt request",
                            lane, (unframed_at - slipped) / 1000.0, held ? "held" : "lost"));
-        tb_check((request_at > 0.0 && request_cycle - unframed_cycle == longint'(REHUNT_CYCLES) + expect_offset) !=
-                 flip_expect, "lane_slip.request_time",
+        tb_check(request_at > 0.0 && request_cycle - unframed_cycle == longint'(REHUNT_CYCLES) + expect_offset,
+                 "lane_slip.request_time",
                  request_at > 0.0 ?
                  $sformatf("hunt request %0d clk_core cycles (%.3f us) after frame lock ended, %0d expected",
-                           request_cycle - unframed_cycle, (request_at - unframed_at) / 1000.0, REHUNT_CYCLES) :
+                           request_cycle - unframed_cycle, (request_at - unframed_at) / 1000.0,
+                           longint'(REHUNT_CYCLES) + expect_offset) :
                  "no hunt request");
         tb_check((dropped_at > 0.0 && dropped_at - request_at <= 200.0) != flip_expect, "lane_slip.dropped",
                  dropped_at > 0.0 ? $sformatf("block lock dropped %.0f ns after the request, limit 200 ns",
