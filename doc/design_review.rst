@@ -450,14 +450,18 @@ test or run has been run.
      - high
      - Deskew asks a lane to hunt again when it has held block lock for
        2,048 ``clk_core`` cycles (27 µs) without frame lock, and the lane
-       drops its lock and slips on. A slipped lock then ends within 27 µs
-       and the lane relocks within about 55 µs, inside the 64 µs shortest
-       dwell.
+       drops its lock and slips on. A slipped lock then ends 27 µs after
+       its frame lock, about 38 µs after the slip, and the lane relocks
+       within about 55 µs, inside the 64 µs shortest dwell.
      - testbench ``phase_search_host`` (the host search, one link carrying
-       traffic)
+       traffic), CI case ``lane_slip`` (lane 4 one bit late, link 3 alone
+       carrying traffic), planted fault M005 (request never raised)
      - failed at 1e82893; passes at 46f97d2 with the hunt request (48
        checks) and at 8d0e53b (49 checks), and every CI case passes with
-       it; no CI case raises the request
+       it. ``lane_slip`` passes at 1084875 (40 checks): frame lock lost
+       8.85 µs after the slip, request 2,048 cycles later, block lock again
+       at 45.0 µs and frame lock at 50.1 µs. With M005 it fails 9 checks,
+       the lane holding block lock without frame lock to the end
    * - 28
      - The checker counts one line error three times. A self-synchronizing
        checker predicts each bit from the received bits 28 and 31 back, so
