@@ -48,21 +48,16 @@ module line_rx
         if (word_end) word_data <= {shift, rx_bits};
     end
 
-    // Gray decode in two halves. Every binary bit is its own XOR reduction,
-    // so each half is two LUT levels deep instead of a chain through all the
-    // bits above it.
-    localparam int UPPER_BITS = 14;
-    localparam int LOWER_BITS = TICK_BITS - UPPER_BITS;
+    // Gray decode in three parts of nine bits, each decoded alone and joined
+    // a cycle later by the parity of the parts above it. Synthesis turns a
+    // part's XOR reductions into a chain through its bits, so a part must be
+    // short: the two halves of 14 and 13 bits made an eight-LUT chain that
+    // missed clk_rx on a routed seed.
+    localparam int PART_BITS = 9;
 
-    function automatic logic [UPPER_BITS-1:0] decode_upper(input logic [UPPER_BITS-1:0] g);
-        logic [UPPER_BITS-1:0] b;
-        for (int i = 0; i < UPPER_BITS; i++) b[i] = ^(g >> i);
-        return b;
-    endfunction
-
-    function automatic logic [LOWER_BITS-1:0] decode_lower(input logic [LOWER_BITS-1:0] g);
-        logic [LOWER_BITS-1:0] b;
-        for (int i = 0; i < LOWER_BITS; i++) b[i] = ^(g >> i);
+    function automatic logic [PART_BITS-1:0] decode_part(input logic [PART_BITS-1:0] g);
+        logic [PART_BITS-1:0] b;
+        for (int i = 0; i < PART_BITS; i++) b[i] = ^(g >> i);
         return b;
     endfunction
 
@@ -74,8 +69,9 @@ module line_rx
     logic [1:0]            stamp_step;
     logic [SEQ_BITS-1:0]   pending_seq;
     logic [4:0]            pending_offset;
-    logic [UPPER_BITS-1:0] upper_bin;
-    logic [LOWER_BITS-1:0] lower_part;
+    logic [PART_BITS-1:0]  top_bin;
+    logic [PART_BITS-1:0]  middle_part;
+    logic [PART_BITS-1:0]  low_part;
 
     assign offset = lfsr[4:0];
 
@@ -122,14 +118,16 @@ module line_rx
         end
 
         if (stamp_step[0]) begin
-            upper_bin  <= decode_upper(held_gray[TICK_BITS-1:LOWER_BITS]);
-            lower_part <= decode_lower(held_gray[LOWER_BITS-1:0]);
+            top_bin     <= decode_part(held_gray[3*PART_BITS-1:2*PART_BITS]);
+            middle_part <= decode_part(held_gray[2*PART_BITS-1:PART_BITS]);
+            low_part    <= decode_part(held_gray[PART_BITS-1:0]);
         end
 
         if (stamp_step[1]) begin
             stamp.seq     <= pending_seq;
             stamp.offset  <= pending_offset;
-            stamp.time_in <= {upper_bin, lower_part ^ {LOWER_BITS{upper_bin[0]}}, 5'b0};
+            stamp.time_in <= {top_bin, middle_part ^ {PART_BITS{top_bin[0]}},
+                              low_part ^ {PART_BITS{top_bin[0] ^ middle_part[0]}}, 5'b0};
         end
     end
 
