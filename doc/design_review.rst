@@ -589,11 +589,14 @@ test or run has been run.
        overused wires after 3,700 s of routing while the others had about
        13,000.
      - medium
-     - None in release 1.2. The floorplan gives the cause and the next
-       steps.
-     - four-seed run of the release
-     - cause found (the core reset's fan-out, see the floorplan), not fixed:
-       seed 3 of release 1.2 stalled again (``runs/20261223-44e0d71``)
+     - The core reset, the cause, runs on primary network 14 through a
+       DCCA, laid and locked by the flow, and its release is bounded after
+       routing. Registers that need no reset lost it.
+     - four-seed run of the release, ``make global-clocks-check``
+     - seed 3 of release 1.2 stalled again (``runs/20261223-44e0d71``).
+       Fixed at c307bee: seeds 2 and 3 routed in 1,461 and 1,266 s of
+       router time. All four seeds of 407079b routed in 1,095 to 1,356 s
+       (``runs/20261223-407079b``)
    * - 38
      - Four primary clocks unrouted. nextpnr gives networks 0 to 7 only to
        clocks that also drive a block RAM, PLL or other non-flip-flop pin,
@@ -617,6 +620,62 @@ test or run has been run.
      - Visits in the two cycles after reset leave the link unprimed.
      - ``make formal`` (flag free at the release of the reset)
      - failed on the 10bf5ac RTL, passes at 8e6cc16
+
+   * - 40
+     - The boot pointer comes from the page buffer. The engine checks the
+       target in ``IMG_ADDRESS`` but programs sector 0 with whatever page
+       the host left in the buffer, so a wrong or stale buffer sends the
+       device to an address that no CRC checked.
+     - high
+     - WRITE_BOOT_POINTER builds the jump page from its checked target and
+       neither reads nor writes the buffer.
+     - testbench cases on the page written for both slots, byte for byte,
+       with other data in the buffer before and during the command
+     - ``boot_page`` and ``boot_page_buffer`` failed on the 44e0d71 RTL
+       (the buffer's bytes in sector 0) and pass from cabbb4b, with the
+       refused targets of ``image_pointer`` still refused
+   * - 41
+     - The count engine's proof assumes snapshot requests at least nine
+       ``clk_core`` cycles apart, and nothing checked that the card keeps
+       to it.
+     - low
+     - The QSPI path gives at least 110 cycles between two requests
+       (``doc/interface.rst``).
+     - an assertion at the engine's input in every testbench case, and a
+       planted pair four cycles apart
+     - every case checks it from 9ef059d. The planted case
+       ``snapshot_spacing`` fails it as it must, and a gap of nine passes
+   * - 42
+     - ``line_tx`` missed ``clk_ctx`` on seed 2 of 44e0d71 (117.22 MHz).
+       The start lateness decode read ``to_start`` from beside the start
+       compare, 16 columns away, through six LUTs.
+     - medium
+     - The decode reads a copy of the low bits of ``to_start`` of its own
+       and is written as an OR of its twenty terms.
+     - four-seed run of the release, ``make ooc``
+     - ``line_tx`` alone 184.30 MHz at 160 (164.88 before). The path is
+       gone from every seed of 407079b
+   * - 43
+     - The Gray decode of the time in ``line_rx`` became an eight-LUT chain
+       in synthesis, although each bit is written as its own XOR
+       reduction, and missed ``clk_rx[4]`` on the committed seed of
+       407079b (115.02 MHz).
+     - medium
+     - The time is decoded in three parts of nine bits and joined a cycle
+       later by the parities above each part.
+     - four-seed run of the release
+     - fixed at 89c28e3
+   * - 44
+     - Every register had a reset. The ``clk_core`` reset reached 14,239
+       LSR pins, and registers whose value after reset does not matter
+       took LSR signals that limit packing.
+     - low
+     - Data and pipeline registers lost their reset, unit by unit
+       (``doc/units.rst``, clock plan).
+     - four-state run, reset cases
+     - the four-state run passed with 1,617 checks at 3886ba6 and a reset
+       removed by mistake fails 8 of them. The ``clk_core`` reset has
+       7,921 loads and ``clk_arx``'s 135 (1,460 before)
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
