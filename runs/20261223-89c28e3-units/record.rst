@@ -1,13 +1,15 @@
-Unit sizes and out-of-context timing at 407079b
+Unit sizes and out-of-context timing at 89c28e3
 ===============================================
 
-``make unit-report`` and ``make ooc`` ran in clean clones of 407079b, the
-release 1.3 RTL, beside its place and route and the full-length cases.
-``units.txt`` is the unit report.
+``make unit-report`` ran in a clean clone of 89c28e3, the release 1.3 RTL,
+and ``make ooc`` in clean clones of 407079b and, for ``line_rx``, of
+89c28e3. The two commits differ in ``line_rx`` alone, so every other
+unit's netlist, and nextpnr's result on it, is the same at both.
+``units.txt`` is the unit report at 89c28e3.
 
 The estimated total is 51,200 LUTs and 110 block RAMs. The card's units
-add up to 50,741 LUTs and 98 block RAMs. The test pattern bar passes with
-25.8 LUTs and 133.0 flip-flops per link against 168 and 133 (the flip-flop
+add up to 50,725 LUTs and 98 block RAMs. The test pattern bar passes with
+23.8 LUTs and 133.0 flip-flops per link against 168 and 133 (the flip-flop
 figure sits on its limit, as it did at 8e6cc16, since the registers without
 reset keep their flops).
 
@@ -30,7 +32,7 @@ such a unit on its ``clk_core`` figure, which is expected.
      - 160
    * - ``line_rx``
      - ``clk_rx``
-     - 165.23
+     - 173.46 (165.23 at 407079b)
      - 160
    * - ``clock_recovery``
      - ``clk_ctx``, ``clk_core``
