@@ -70,6 +70,10 @@ such a unit on its ``clk_core`` figure, which is expected.
      - ``clk_host``
      - 105.76
      - 67
+   * - ``pattern_count`` (unchanged, run at 89c28e3)
+     - ``clk_core``
+     - 155.93
+     - 100
 
 ``perf_monitor`` alone is 1.5 % short of a third above ``clk_core``. Its
 worst path runs from the tally slot through the tally read and the
