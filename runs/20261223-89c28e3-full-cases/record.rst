@@ -4,7 +4,7 @@ Full-length cases at 89c28e3
 The full-length cases were run with ``make sim-build`` and
 ``python3 tb/run_cases.py --build build/sim --jobs 9`` in a clean clone of
 89c28e3, the release 1.3 RTL, beside the four-seed place and route run,
-the coverage and netlist runs and CI. Five of the nine had passed when
+the coverage and netlist runs and CI. Six of the nine had passed when
 this record was written; ``smoke_full``, ``group_full`` and
 ``agg_loss_full`` were still running and have no result here.
 
