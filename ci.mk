@@ -14,8 +14,11 @@ loop-check:
 frame-model-selftest:
 	$(PYTHON) tb/models/run_selftest.py --build $(BUILD)/refmodel
 
+# The changed copies rebuild the testbench at a lower priority than the
+# landing's own cases, so they finish only after those. 2,700 s was too
+# short once the cases reached 50 (M002 and M004 timed out at 2e1ed2c).
 mutants:
-	$(PYTHON) flow/mutants.py run --work $(BUILD)/mutants
+	$(PYTHON) flow/mutants.py run --work $(BUILD)/mutants --timeout 3600
 
 # Pack the synthesized netlist onto the device's cells on the real pinout.
 # Placement, routing and the bitstream take about half an hour and belong to
