@@ -38,7 +38,7 @@ ci-pack: $(NETLIST)
 # on the case with its crossing synchronized and fail, naming the register,
 # on the case without.
 CROSSING_CASE     := tests/cases/unsynchronized_crossing.sv
-CROSSING_CASE_RTL := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/cdc_handshake.sv $(CROSSING_CASE)
+CROSSING_CASE_RTL := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv rtl/lib/cdc_handshake.sv $(CROSSING_CASE)
 CROSSING_CASE_DIR := $(FLOW_DIR)/crossing-case-$(call flow_hash,$(CROSSING_CASE_RTL) flow/crossings.py,$(shell $(YOSYS) -V))
 
 crossings-check: crossings
@@ -92,7 +92,8 @@ time-bus-sites-check: $(NETLIST)
 # flow/global_routes.py, naming all three, pass with it, with the reset on
 # network 14 and its release timed, and fail that release against a period
 # too short for it. The case's one gate on the reset stops global_routes.py
-# until flow/reset_loads.py has moved it.
+# until flow/reset_loads.py has moved it, and stops reset_loads.py where no
+# gate is allowed, as in the card's flow.
 GLOBALS_CASE := tests/cases/global_clocks.sv
 GLOBALS_DIR  := $(FLOW_DIR)/global-clocks-$(call flow_hash,flow/global_routes.py flow/global_check.py flow/reset_loads.py $(GLOBALS_CASE) rtl/lib/reset_global.sv tests/cases/global_clocks.lpf,$(PNR_OPTS) $(shell $(NEXTPNR) --version 2>&1))
 GLOBALS_ENV  := FLOW_TRELLIS_DB=$(TRELLIS_DB) FLOW_SPEED=$(PNR_SPEED)
@@ -102,6 +103,9 @@ global-clocks-check: | $(CELLS_BB)
 	$(YOSYS) -q -p "read_slang -v $(CELLS_BB) rtl/lib/reset_global.sv $(GLOBALS_CASE) --top global_clocks; \
 	    synth_ecp5 -nowidelut -top global_clocks -json $(GLOBALS_DIR)/case.json"
 	cp $(GLOBALS_DIR)/case.json $(GLOBALS_DIR)/unmoved.json
+	cp $(GLOBALS_DIR)/case.json $(GLOBALS_DIR)/limited.json
+	! $(PYTHON) flow/reset_loads.py --top global_clocks --max-gates 0 $(GLOBALS_DIR)/limited.json > $(GLOBALS_DIR)/limited.txt 2>&1
+	grep -q "^reset_loads: 1 gate loads on a reset network, 0 allowed$$" $(GLOBALS_DIR)/limited.txt
 	$(PYTHON) flow/reset_loads.py --top global_clocks $(GLOBALS_DIR)/case.json | tee $(GLOBALS_DIR)/reset_loads.txt
 	grep -qx "reset_loads: 1 reset networks, 1 gate loads moved to the buffer input" $(GLOBALS_DIR)/reset_loads.txt
 	rm -f $(GLOBALS_DIR)/*/globals.txt $(GLOBALS_DIR)/routed/global_routes.txt

@@ -271,6 +271,24 @@ instead of a data net. It releases on the same edge as a ``reset_sync``
 bridge, and the routed release is checked against the ``clk_core`` period
 after routing (floorplan, Routing of the core reset).
 
+A crossing between two domains is reset when either side's reset asserts,
+so a stale toggle or pointer is never taken for a new one. The core reset
+reaches the gate in front of a crossing's two bridges through a copy
+(``reset_copy``), a ``clk_core`` flop on the network's LSR that asserts
+with the reset and releases on the next edge. No LUT input can take the
+network, and the copy lets the gate and its bridges sit by their loads. The
+crossings in ``rtl/lib`` take the copy for a side whose parameter marks its
+reset as the network (``SRC_RESET_NETWORK`` and the like), and the units'
+own gates that join the core reset with another (``client_mapper``,
+``client_demapper``, ``time_base``, ``agg_framer`` and ``host_regs``) take
+it as well. The other side's reset enters the gate directly, as before. The
+core reset releases long before any other domain's except ``clk_host``'s,
+so the copy moves no release that follows a domain reset. We tried a copy
+of both sides first, and it moved the ``clk_ctx`` side of the time
+handshake by one edge, which put ``sample_time`` about 11 tu off and the
+output phase of the reset cases beyond 2 UI, since the time handshake's
+latency depends on the phase of its send against ``clk_ctx``.
+
 The enable, alive, gearing and host hold terms are registered in
 ``clk_core`` before they reach a bridge, so a bridge only ever sees a clean
 level, and every bridge releases on its own clock. A bridge whose clock has

@@ -106,11 +106,23 @@ DCCA onto network 14, which every slice's LSR mux reaches, so the router
 never sees it. The bridge's last flop holds the reset active high, as the
 LSR pins take it, and releases on the third ``clk_core`` edge as before, so
 no first transfer moves. The networks that reach an LSR mux reach no LUT
-input, so ``flow/reset_loads.py`` moves the few gates that combine the core
-reset with another reset (crossing bridges of the FIFOs and handshakes)
-onto the DCCA's input after synthesis. ``global_routes.py`` lays the network
-and locks it, and ``global_check.py`` checks that every LSR load is reached
-from it.
+input. Up to 89c28e3, ``flow/reset_loads.py`` moved the 24 gates that
+combine the core reset with another reset (crossing bridges of the FIFOs and
+handshakes) onto the DCCA's input after synthesis. ``global_routes.py`` lays
+the network and locks it, and ``global_check.py`` checks that every LSR load
+is reached from it.
+
+Those gates then hung off the bridge flop in the centre of the die, and the
+placer pulled them and the bridges they feed towards it. On seed 1 of
+89c28e3 the ``clk_ctx`` bridge of link 0's command handshake sat at X90/Y92,
+34 columns from the handshake registers it releases, and that release
+missed ``clk_ctx`` with 7.47 ns of routing. A gate now takes a copy of the
+core reset from a flop of its own (``rtl/lib/reset_copy.sv``), whose LSR
+pin is on the network and which releases one ``clk_core`` edge after it,
+so the copy, the gate and both bridges are free to sit by their loads. The card's
+flow now runs ``reset_loads.py --max-gates 0``, which stops synthesis on
+any gate found on the network, and ``make global-clocks-check`` shows it
+stopping on its case's gate.
 
 nextpnr times the path from the bridge flop to the DCCA but counts the
 network itself as no delay. The post-route check therefore sums the routed

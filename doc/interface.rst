@@ -296,7 +296,7 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x0001_0003
+     - 0x0001_0004
      - image version
    * - 0x0008
      - ``CONTROL``
@@ -855,9 +855,9 @@ options:
      -
      - the card's bitstream shrinks to 1.43 MB and loads in less time
    * - ``--usercode``
-     - 0x0001_0003
+     - 0x0001_0004
      - the release number, the same word as ``VERSION`` (major 1 in bits
-       31:16, minor 2 in bits 15:0), so that the loaded release can be
+       31:16, minor 4 in bits 15:0), so that the loaded release can be
        read over JTAG without the host port. The flow reads it from
        ``host_regs``, so the two cannot differ.
    * - ``--spimode``
@@ -1111,7 +1111,8 @@ time, the outcome is as follows.
      - status 1, nothing changed
    * - an access in the first ``clk_host`` cycles after the ``clk_core``
        reset ends
-     - status 1 up to the fifth ``clk_host`` edge after the release, when
+     - status 1 up to the fifth ``clk_host`` edge after the release (of the
+       core reset's copy, one ``clk_core`` edge after ``rst_core_n``), when
        the crossing is out of reset, and status 0 after it
    * - ``clk_core`` reset while an access is in flight
      - status 1; a write may or may not have been made, but every

@@ -1439,7 +1439,9 @@ the handshakes report not ready, and a register access to a unit whose
 domain is in reset completes with the unit-in-reset status and changes
 nothing. A crossing's own bridges release on the third edge of each side's
 clock after both sides are out of reset, so a FIFO or handshake accepts its
-first transfer from there.
+first transfer from there. The core reset counts as out of reset one
+``clk_core`` edge after ``rst_core_n`` rises, because a crossing takes it
+through a copy (clock and reset plan).
 
 The table below says what becomes of the first transfer after each release.
 ``E`` is the edge of the domain's own clock on which its reset signal
@@ -1501,8 +1503,10 @@ or ``rst_host_n``) rises, and ``E + n`` the ``n``-th edge after it.
        falls when ``board_rst_n`` rises or later is therefore always served,
        because its first clock edge comes at least 50 ns after it. A served access to a
        ``clk_core`` register gives status 1 if it reaches ``host_regs``
-       before the fifth ``clk_host`` edge after ``rst_core_n`` rises
-       (``doc/interface.rst``, requests that meet) and status 0 after it,
+       before the fifth ``clk_host`` edge after the later of ``rst_host_n``
+       and the core reset's copy, which rises one ``clk_core`` edge after
+       ``rst_core_n`` (``doc/interface.rst``, requests that meet), and
+       status 0 after it,
        which a transaction at 10 MHz always is.
 
 Sizes and margins

@@ -28,8 +28,11 @@ lint: | $(FLOW_RTL) $(CELLS_BB)
 # The elaborated registers are listed before synthesis renames them, for the
 # crossing check.
 SYNTH_OPTS ?= -nowidelut
-SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
+SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py flow/bram_outreg.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
 SYNTH_DIR  := $(FLOW_DIR)/synth-$(SYNTH_HASH)
+# Each link's elastic buffer reads through eight DP16KD in clk_ctx, whose
+# fabric output register flow/bram_outreg.py moves into the RAM
+DEMAPPER_RAMS := 64
 NETLIST    := $(SYNTH_DIR)/fh_top.json
 
 synth: $(NETLIST)
@@ -40,7 +43,8 @@ $(NETLIST): | $(FLOW_RTL) $(CELLS_BB)
 	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top fh_top; \
 	    tee -q -o $(SYNTH_DIR)/registers.il dump c:\$$driver\$$*; \
 	    synth_ecp5 $(SYNTH_OPTS) -top fh_top -json $@.partial; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
-	$(PYTHON) flow/reset_loads.py $@.partial > $(SYNTH_DIR)/reset_loads.txt
+	$(PYTHON) flow/reset_loads.py --max-gates 0 $@.partial > $(SYNTH_DIR)/reset_loads.txt
+	$(PYTHON) flow/bram_outreg.py --scope client_demapper --expect $(DEMAPPER_RAMS) $@.partial > $(SYNTH_DIR)/bram_outreg.txt
 	$(PYTHON) flow/reset_fanout.py $@.partial > $(SYNTH_DIR)/reset_fanout.txt
 	mv $@.partial $@
 
@@ -113,7 +117,9 @@ $(BITSTREAM): $(PNR_DIR)/seed-$(COMMITTED_SEED)/status
 	$(ECPPACK) --compress --input $(<D)/fh_top.config --bit $@.partial
 	mv $@.partial $@
 
-# Full-size run: one synthesis, four seeds side by side, pack, run record
+# Full-size run: one synthesis, four seeds side by side, pack, run record.
+# The record lists the ten latest endpoints of the tightest clocks per seed.
+WORST_CLOCKS := clk_ctx clk_core
 RUN_ID  ?= $(shell date -u +%Y%m%d)-$(shell git rev-parse --short HEAD)
 RUN_DIR := runs/$(RUN_ID)
 
@@ -127,7 +133,7 @@ full: $(NETLIST)
 	mkdir -p $(RUN_DIR)
 	awk '/=== fh_top ===/ {on = 1} on && /^$$/ && seen {exit} on {print; seen = seen || /cells/}' \
 	    $(SYNTH_DIR)/utilization.txt > $(RUN_DIR)/synth_utilization.txt
-	cp $(SYNTH_DIR)/reset_loads.txt $(SYNTH_DIR)/reset_fanout.txt $(RUN_DIR)/
+	cp $(SYNTH_DIR)/reset_loads.txt $(SYNTH_DIR)/reset_fanout.txt $(SYNTH_DIR)/bram_outreg.txt $(RUN_DIR)/
 	for seed in $(FULL_SEEDS); do \
 	    echo "seed $$seed: $$(cat $(PNR_DIR)/seed-$$seed/seconds) s, nextpnr exit $$(cat $(PNR_DIR)/seed-$$seed/status)," \
 	        "$$(grep -o 'SA placement time [0-9.]*s' $(PNR_DIR)/seed-$$seed/pnr.log || echo 'placement not finished')," \
@@ -144,6 +150,10 @@ full: $(NETLIST)
 	        echo "seed $$seed: not routed, no bitstream"; \
 	    fi; \
 	done > $(RUN_DIR)/bitstreams.txt
+	for clock in $(WORST_CLOCKS); do \
+	    $(PYTHON) flow/worst_paths.py --clock $$clock --crossings $(CROSSINGS) \
+	        $(foreach seed,$(FULL_SEEDS),$(PNR_DIR)/seed-$(seed)/report.json) || echo "worst_paths: $$clock incomplete"; \
+	done > $(RUN_DIR)/worst_endpoints.txt
 	$(PYTHON) flow/report.py --nextpnr $(NEXTPNR) --release --out $(RUN_DIR)/timing.txt \
 	    $(foreach seed,$(FULL_SEEDS),$(PNR_DIR)/seed-$(seed))
 

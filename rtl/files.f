@@ -1,6 +1,7 @@
 rtl/fh_pkg.sv
 rtl/lib/sync_bit.sv
 rtl/lib/reset_sync.sv
+rtl/lib/reset_copy.sv
 rtl/lib/reset_global.sv
 rtl/lib/cdc_handshake.sv
 rtl/lib/async_fifo.sv

@@ -5,7 +5,9 @@
 // sides are out of reset.
 module async_fifo #(
     parameter int WIDTH      = 72,
-    parameter int ADDR_BITS  = 9
+    parameter int ADDR_BITS  = 9,
+    parameter bit WR_RESET_NETWORK = 1'b0,
+    parameter bit RD_RESET_NETWORK = 1'b0
 ) (
     input  logic                 wr_clk,
     input  logic                 wr_rst_n,
@@ -37,8 +39,25 @@ module async_fifo #(
     logic wr_rst_all_n;
     logic rd_rst_all_n;
 
-    reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_rst_all_n));
-    reset_sync rd_reset (.clk(rd_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(rd_rst_all_n));
+    // a reset on a primary network reaches the gate through a copy, as in
+    // cdc_handshake
+    logic wr_gate_n;
+    logic rd_gate_n;
+
+    if (WR_RESET_NETWORK) begin : wr_copy
+        reset_copy copy (.clk(wr_clk), .rst_n(wr_rst_n), .copy_n(wr_gate_n));
+    end else begin : wr_direct
+        assign wr_gate_n = wr_rst_n;
+    end
+
+    if (RD_RESET_NETWORK) begin : rd_copy
+        reset_copy copy (.clk(rd_clk), .rst_n(rd_rst_n), .copy_n(rd_gate_n));
+    end else begin : rd_direct
+        assign rd_gate_n = rd_rst_n;
+    end
+
+    reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_gate_n & rd_gate_n), .rst_n(wr_rst_all_n));
+    reset_sync rd_reset (.clk(rd_clk), .arst_n(wr_gate_n & rd_gate_n), .rst_n(rd_rst_all_n));
 
     logic [WIDTH-1:0] mem [DEPTH];
 

@@ -5,7 +5,9 @@
 // A reset on either side resets both, so a stale toggle is never taken as a
 // new request.
 module cdc_handshake #(
-    parameter int WIDTH = 32
+    parameter int WIDTH = 32,
+    parameter bit SRC_RESET_NETWORK = 1'b0,
+    parameter bit DST_RESET_NETWORK = 1'b0
 ) (
     input  logic             src_clk,
     input  logic             src_rst_n,
@@ -28,8 +30,27 @@ module cdc_handshake #(
     logic             req_last;
     logic [WIDTH-1:0] hold;
 
-    reset_sync src_reset (.clk(src_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(src_rst_all_n));
-    reset_sync dst_reset (.clk(dst_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(dst_rst_all_n));
+    // A side whose reset is on a primary network (the core reset) reaches
+    // the gate through a copy in its own clock, so the gate and both bridges
+    // are placed by the registers they release rather than by the network's
+    // buffer.
+    logic src_gate_n;
+    logic dst_gate_n;
+
+    if (SRC_RESET_NETWORK) begin : src_copy
+        reset_copy copy (.clk(src_clk), .rst_n(src_rst_n), .copy_n(src_gate_n));
+    end else begin : src_direct
+        assign src_gate_n = src_rst_n;
+    end
+
+    if (DST_RESET_NETWORK) begin : dst_copy
+        reset_copy copy (.clk(dst_clk), .rst_n(dst_rst_n), .copy_n(dst_gate_n));
+    end else begin : dst_direct
+        assign dst_gate_n = dst_rst_n;
+    end
+
+    reset_sync src_reset (.clk(src_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n(src_rst_all_n));
+    reset_sync dst_reset (.clk(dst_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n(dst_rst_all_n));
 
     // source side
     sync_bit ack_sync (.clk(src_clk), .rst_n(src_rst_all_n), .d(ack_toggle), .q(ack_seen));

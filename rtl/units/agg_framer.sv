@@ -46,8 +46,11 @@ module agg_framer
     // FIFOs' own write-side reset, so a frame cut by a clk_atx reset is
     // always caught and dropped instead of resuming on the wrong lane.
     logic atx_alive;
+    logic core_copy_n;
 
-    reset_sync atx_alive_sync (.clk(clk_core), .arst_n(rst_core_n & rst_atx_n), .rst_n(atx_alive));
+    reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
+
+    reset_sync atx_alive_sync (.clk(clk_core), .arst_n(core_copy_n & rst_atx_n), .rst_n(atx_alive));
 
     // frame plan
     phase_t                 phase;
@@ -263,7 +266,7 @@ module agg_framer
         assign fifo_wr_valid[l] = out_valid && !discard && (out_lane == 3'(l));
 
         /* verilator lint_off PINCONNECTEMPTY */
-        async_fifo #(.WIDTH(66), .ADDR_BITS(4)) lane_fifo (
+        async_fifo #(.WIDTH(66), .ADDR_BITS(4), .WR_RESET_NETWORK(1'b1)) lane_fifo (
             .wr_clk   (clk_core),
             .wr_rst_n (rst_core_n),
             .wr_valid (fifo_wr_valid[l]),

@@ -246,8 +246,10 @@ module client_demapper
 
     // Each bank is inferred as its own 1024 x 72 memory, four DP16KD of
     // 1024 x 18, so that both banks are read in the same cycle without a
-    // second read port. The bank outputs are registered once more in fabric
-    // because the RAM's clock-to-out takes most of a clk_ctx cycle.
+    // second read port. The RAM's clock-to-out takes most of a clk_ctx
+    // cycle, so the bank outputs are registered once more, and
+    // flow/bram_outreg.py makes that register the RAM's own output register
+    // after synthesis.
     logic [71:0] ram_q [2];
 
     for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
@@ -315,8 +317,12 @@ module client_demapper
     logic [SEQ_BITS-1:0]  rd_stable;
     logic                 rd_known;
 
-    reset_sync ctx_cross_reset (.clk(clk_ctx), .arst_n(rst_core_n & rst_ctx_n), .rst_n(cross_ctx_rst_n));
-    reset_sync core_cross_reset (.clk(clk_core), .arst_n(rst_core_n & rst_ctx_n), .rst_n(cross_core_rst_n));
+    logic                 core_copy_n;
+
+    reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
+
+    reset_sync ctx_cross_reset (.clk(clk_ctx), .arst_n(core_copy_n & rst_ctx_n), .rst_n(cross_ctx_rst_n));
+    reset_sync core_cross_reset (.clk(clk_core), .arst_n(core_copy_n & rst_ctx_n), .rst_n(cross_core_rst_n));
 
     // a read misses until the sweep has ended
     sync_bit cleared_sync (.clk(clk_ctx), .rst_n(cross_ctx_rst_n), .d(cleared), .q(cleared_ctx));

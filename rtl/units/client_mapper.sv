@@ -42,8 +42,13 @@ module client_mapper
     logic rx_link_rst_n;
     logic core_link_rst_n;
 
-    reset_sync rx_reset (.clk(clk_rx), .arst_n(rst_rx_n & rst_core_n), .rst_n(rx_link_rst_n));
-    reset_sync core_reset (.clk(clk_core), .arst_n(rst_rx_n & rst_core_n), .rst_n(core_link_rst_n));
+    logic core_copy_n;
+
+    // the same gate as the word FIFO's own bridges
+    reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
+
+    reset_sync rx_reset (.clk(clk_rx), .arst_n(rst_rx_n & core_copy_n), .rst_n(rx_link_rst_n));
+    reset_sync core_reset (.clk(clk_core), .arst_n(rst_rx_n & core_copy_n), .rst_n(core_link_rst_n));
 
     // The write is registered here, next to the FIFO, so that the FIFO's
     // pointer and full logic never waits on a net from line_rx. word_data
@@ -63,7 +68,7 @@ module client_mapper
     logic                 pop;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(72), .ADDR_BITS(ADDR_BITS)) word_fifo (
+    async_fifo #(.WIDTH(72), .ADDR_BITS(ADDR_BITS), .RD_RESET_NETWORK(1'b1)) word_fifo (
         .wr_clk   (clk_rx),
         .wr_rst_n (rst_rx_n),
         .wr_valid (word_write),

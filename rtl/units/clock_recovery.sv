@@ -100,14 +100,14 @@ module clock_recovery
     logic      result_valid;
     meas_t     result;
 
-    cdc_handshake #(.WIDTH($bits(tx_ctl_t))) ctl_crossing (
+    cdc_handshake #(.WIDTH($bits(tx_ctl_t)), .SRC_RESET_NETWORK(1'b1)) ctl_crossing (
         .src_clk(clk_core), .src_rst_n(rst_core_n),
         .src_valid(ctl_send), .src_data(ctl_hold), .src_ready(ctl_ready),
         .dst_clk(clk_ctx), .dst_rst_n(rst_ctx_n),
         .dst_valid(tx_ctl_valid), .dst_data(tx_ctl)
     );
 
-    cdc_handshake #(.WIDTH($bits(meas_req_t))) req_crossing (
+    cdc_handshake #(.WIDTH($bits(meas_req_t)), .SRC_RESET_NETWORK(1'b1)) req_crossing (
         .src_clk(clk_core), .src_rst_n(rst_core_n),
         .src_valid(req_send), .src_data(req_data), .src_ready(req_ready),
         .dst_clk(clk_ctx), .dst_rst_n(rst_ctx_n),
@@ -115,7 +115,7 @@ module clock_recovery
     );
 
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_handshake #(.WIDTH($bits(meas_t))) meas_crossing (
+    cdc_handshake #(.WIDTH($bits(meas_t)), .DST_RESET_NETWORK(1'b1)) meas_crossing (
         .src_clk(clk_ctx), .src_rst_n(rst_ctx_n),
         .src_valid(meas_valid), .src_data(meas), .src_ready(),
         .dst_clk(clk_core), .dst_rst_n(rst_core_n),

@@ -6,7 +6,7 @@ module host_regs
     import fh_pkg::*;
 #(
     parameter logic [31:0] CARD_ID           = 32'h464D_4331,
-    parameter logic [31:0] VERSION           = 32'h0001_0003,
+    parameter logic [31:0] VERSION           = 32'h0001_0004,
     parameter logic [4:0]  ACQ_KP_RESET      = 5'd12,
     parameter logic [4:0]  ACQ_KI_RESET      = 5'd6,
     parameter logic [4:0]  TRK_KP_RESET      = 5'd8,
@@ -175,10 +175,15 @@ module host_regs
     // clk_core reset seen in clk_host
     // It asserts at once and releases two cycles after the handshakes' own
     // reset bridges, so a request is never sent into a crossing that is
-    // still held.
+    // still held. Its gate takes the core reset through a copy, as theirs
+    // does.
+    logic core_copy_n;
+
+    reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
+
     reset_sync core_reset_bridge (
         .clk    (clk_host),
-        .arst_n (rst_core_n & rst_host_n),
+        .arst_n (core_copy_n & rst_host_n),
         .rst_n  (core_reset_bridge_n)
     );
 
@@ -279,7 +284,7 @@ module host_regs
     logic [RESPONSE_BITS-1:0] core_response;
     logic                     core_response_ready;
 
-    cdc_handshake #(.WIDTH(REQUEST_BITS)) request_crossing (
+    cdc_handshake #(.WIDTH(REQUEST_BITS), .DST_RESET_NETWORK(1'b1)) request_crossing (
         .src_clk   (clk_host),
         .src_rst_n (rst_host_n),
         .src_valid (request_valid),
@@ -291,7 +296,7 @@ module host_regs
         .dst_data  (core_request)
     );
 
-    cdc_handshake #(.WIDTH(RESPONSE_BITS)) response_crossing (
+    cdc_handshake #(.WIDTH(RESPONSE_BITS), .SRC_RESET_NETWORK(1'b1)) response_crossing (
         .src_clk   (clk_core),
         .src_rst_n (rst_core_n),
         .src_valid (core_response_valid),

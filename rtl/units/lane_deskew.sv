@@ -69,7 +69,7 @@ module lane_deskew (
         end
 
         /* verilator lint_off PINCONNECTEMPTY */
-        async_fifo #(.WIDTH(66), .ADDR_BITS(9)) lane_fifo (
+        async_fifo #(.WIDTH(66), .ADDR_BITS(9), .RD_RESET_NETWORK(1'b1)) lane_fifo (
             .wr_clk   (clk_arx),
             .wr_rst_n (fifo_rst_arx_n),
             .wr_valid (in_valid[l]),

@@ -162,7 +162,6 @@ module line_tx
     assign started[1] = state[R1_LONG];
     assign started[3] = state[R0_SHORT];
     assign started[2] = !started[1] && !started[3];
-    assign bit_count  = {!started[1], !started[2]};
 
     always_comb begin
         starts = '0;
@@ -243,11 +242,15 @@ module line_tx
     logic                 start_next;
     (* keep *) logic      start_window;
     (* keep *) logic      start_line;
-    logic                 start_last;
     logic [XW-1:0]        start_debt;
     // The lateness decode reads its own copy of the low bits of to_start,
     // so that it can sit beside the pacer rather than beside the compare
     (* keep *) logic [5:0] debt_index;
+    // allow is low in a start cycle and the cycle after it. It is
+    // registered from the start decision, so the pacing's choice waits on no
+    // gate of start_next. In those two cycles the choice is plain, which is
+    // also the state and adjustment that a start sets, so only the debt
+    // needs start_next.
     logic                 allow;
     logic                 start_due;
 
@@ -258,7 +261,6 @@ module line_tx
             if (index == 6'(tu - 60)) lateness_debt |= XW'(64'(tu) * 64'sd429_496_730);
     endfunction
 
-    assign allow = !start_next && !start_last;
     assign start_due = pending && !command_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
 
     (* keep *)
@@ -269,7 +271,7 @@ module line_tx
             start_next   <= 1'b0;
             start_window <= 1'b0;
             start_line   <= 1'b0;
-            start_last   <= 1'b0;
+            allow        <= 1'b1;
             debt_index   <= '0;
             start_debt   <= '0;
         end else begin
@@ -277,7 +279,7 @@ module line_tx
             start_next   <= start_due && !start_next;
             start_window <= start_due && !start_window;
             start_line   <= start_due && !start_next && !pattern_on;
-            start_last   <= start_next;
+            allow        <= !(start_due && !start_next) && !start_next;
             if (command_valid || !pending)
                 compare_age <= '0;
             else if (compare_age != 3'd7)
@@ -362,6 +364,7 @@ module line_tx
     // Keep stops synthesis from merging the copies.
     (* keep *) logic [1:0] line_adjust;
     (* keep *) logic [1:0] window_adjust;
+    (* keep *) logic [1:0] count_adjust;
     (* keep *) logic [1:0] window_lag;
     logic [3:1]            window_started;
 
@@ -370,19 +373,26 @@ module line_tx
         if (!rst_tx_n) begin
             line_adjust    <= '0;
             pattern_adjust <= '0;
+            count_adjust   <= '0;
             window_adjust  <= '0;
             window_lag    <= '0;
             line_lag      <= '0;
         end else begin
-            line_adjust   <= start_next ? 2'b00 : {state_next[R0_SHORT], state_next[R1_LONG]};
-            pattern_adjust <= start_next ? 2'b00 : {state_next[R0_SHORT], state_next[R1_LONG]};
-            window_adjust <= start_next ? 2'b00 : {state_next[R0_SHORT], state_next[R1_LONG]};
+            line_adjust   <= {state_next[R0_SHORT], state_next[R1_LONG]};
+            pattern_adjust <= {state_next[R0_SHORT], state_next[R1_LONG]};
+            count_adjust  <= {state_next[R0_SHORT], state_next[R1_LONG]};
+            window_adjust <= {state_next[R0_SHORT], state_next[R1_LONG]};
             window_lag    <= start_window ? 2'b00 : window_adjust;
             line_lag      <= start_next ? 2'b00 : window_adjust;
         end
     end
 
     assign window_started = {window_lag[1], window_lag == 2'b00, window_lag[0]};
+
+    // bits started this cycle, for the position count, from a copy of the
+    // adjustment beside the counter rather than from the pacing state
+    // (count_adjust is this cycle's {R0_SHORT, R1_LONG})
+    assign bit_count = {!count_adjust[0], count_adjust[0] | count_adjust[1]};
 
     // pacing state
     logic [XW-1:0]       debt_step;
@@ -406,13 +416,8 @@ module line_tx
             line       <= '1;
             tx_samples <= 4'b1111;
         end else begin
-            if (start_next) begin
-                state <= (pair[1] || pair[2]) ? 6'(1 << R1_PLAIN) : 6'(1 << R0_PLAIN);
-                debt  <= start_debt;
-            end else begin
-                state <= state_next;
-                debt  <= debt + debt_step;
-            end
+            state <= state_next;
+            debt  <= start_next ? start_debt : debt + debt_step;
 
             for (int i = OLDEST; i <= AHEAD; i++) line[i] <= shifted[i];
 
@@ -622,7 +627,9 @@ module line_tx
                 at_14      <= ready_after && (window_started[1] ? count_is[15] : window_started[2] ? count_is[16] : count_is[17]);
             end
 
-            if (playing) position <= position + POS_BITS'(bit_count);
+            // playing gates the step ahead of the adder, so that only the
+            // command's load follows the carry chain
+            position <= position + POS_BITS'(playing ? bit_count : 2'd0);
 
             if (start_window) begin
                 pending <= 1'b0;

@@ -40,8 +40,11 @@ module time_base
     logic align_core_rst_n;
     logic align_sent;
     logic align_ready;
+    logic core_copy_n;
 
-    reset_sync align_core_reset (.clk(clk_core), .arst_n(rst_core_n & rst_ctx_n), .rst_n(align_core_rst_n));
+    reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
+
+    reset_sync align_core_reset (.clk(clk_core), .arst_n(core_copy_n & rst_ctx_n), .rst_n(align_core_rst_n));
 
     always_ff @(posedge clk_core or negedge align_core_rst_n) begin
         if (!align_core_rst_n)  align_sent <= 1'b0;
@@ -51,7 +54,7 @@ module time_base
     logic                 align_valid;
     logic [TIME_BITS-1:0] align_time;
 
-    cdc_handshake #(.WIDTH(TIME_BITS)) align_handshake (
+    cdc_handshake #(.WIDTH(TIME_BITS), .SRC_RESET_NETWORK(1'b1)) align_handshake (
         .src_clk   (clk_core),
         .src_rst_n (rst_core_n),
         .src_valid (!align_sent),
@@ -66,7 +69,7 @@ module time_base
     // sample time
     logic align_ctx_rst_n;
 
-    reset_sync align_ctx_reset (.clk(clk_ctx), .arst_n(rst_core_n & rst_ctx_n), .rst_n(align_ctx_rst_n));
+    reset_sync align_ctx_reset (.clk(clk_ctx), .arst_n(core_copy_n & rst_ctx_n), .rst_n(align_ctx_rst_n));
 
     always_ff @(posedge clk_ctx or negedge align_ctx_rst_n) begin
         if (!align_ctx_rst_n) begin
