@@ -502,6 +502,7 @@ module perf_monitor
     logic        host_cycle;
     logic [7:0]  slot;
     logic [7:0]  slot_next;
+    logic [RECORD_WORDS-1:0] slot_word;
     logic        slot_is_counter;
     logic [6:0]  slot_store;
     logic [5:0]  slot_counter;
@@ -522,23 +523,32 @@ module perf_monitor
     assign slot_counter    = 6'(slot - 8'(RECORD_WORDS));
     assign spare           = head == 5'(RING - 1) ? '0 : head + 5'd1;
 
+    logic [RECORD_WORDS-1:0] next_word;
+
+    always_comb begin
+        for (int store = 0; store < RECORD_WORDS; store++) next_word[store] = slot_next[6:0] == 7'(store);
+    end
+
     // A take coincides with the interval end only at a host-cycle edge; that
     // slot's word then belongs to the closing rotation, which starts with it.
     assign redo = host_cycle && take_all && !slot_is_counter && !closing;
 
     always_comb begin
         take_word = '0;
-        if (host_cycle && !slot_is_counter) take_word[slot_store] = 1'b1;
+        if (host_cycle && !slot_is_counter) take_word = slot_word;
     end
 
     // taken value of the slot's word
     logic [16:0] taken_word;
     logic [31:0] taken_value;
 
+    // The word is picked as an AND-OR with slot_word, a one-hot copy of
+    // slot_store. A mux on slot_store was eight LUTs deep into taken_hold and
+    // missed 100 MHz out of context, and the AND-OR maps to six.
     always_comb begin
         taken_word = '0;
         for (int store = 0; store < RECORD_WORDS; store++)
-            if (slot_store == 7'(store)) taken_word = taken_view[store];
+            taken_word = taken_word | (slot_word[store] ? taken_view[store] : 17'd0);
     end
 
     assign taken_value = record_value(slot_store[3:0], taken_word[16], taken_word[15:0]);
@@ -650,6 +660,7 @@ module perf_monitor
         if (!rst_core_n) begin
             host_cycle          <= 1'b1;
             slot                <= '0;
+            slot_word           <= RECORD_WORDS'(1);
             head                <= '0;
             fresh               <= 1'b1;
             fresh_limit         <= '0;
@@ -707,8 +718,10 @@ module perf_monitor
                     closing         <= 1'b1;
                     closing_first   <= (abandoned || redo) ? slot : slot_next;
                     slot            <= (abandoned || redo) ? slot : slot_next;
+                    if (!abandoned && !redo) slot_word <= next_word;
                 end else begin
-                    slot <= slot_next;
+                    slot      <= slot_next;
+                    slot_word <= next_word;
                     if (closing && slot_next == closing_first) begin
                         closing      <= 1'b0;
                         rollover_due <= 1'b1;
