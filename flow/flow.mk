@@ -157,9 +157,10 @@ full: $(NETLIST)
 	$(PYTHON) flow/report.py --nextpnr $(NEXTPNR) --release --out $(RUN_DIR)/timing.txt \
 	    $(foreach seed,$(FULL_SEEDS),$(PNR_DIR)/seed-$(seed))
 
-# Out-of-context timing of one unit: make ooc UNIT=line_rx
+# Out-of-context timing of one unit: make ooc UNIT=line_rx. The demapper's
+# eight RAMs take their output registers as in the card's netlist.
 OOC_FREQ ?= $(if $(filter line_rx line_tx agg_rx_lane,$(UNIT)),120,75)
-OOC_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB),$(UNIT) $(OOC_FREQ))
+OOC_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/bram_outreg.py,$(UNIT) $(OOC_FREQ))
 OOC_DIR  := $(BUILD)/ooc/$(UNIT)-$(OOC_HASH)
 
 ooc: $(OOC_DIR)/status
@@ -170,6 +171,7 @@ $(OOC_DIR)/status: | $(FLOW_RTL) $(CELLS_BB)
 	test -n "$(UNIT)" || { echo "make ooc needs UNIT=<module>"; exit 1; }
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(@D)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top $(UNIT); synth_ecp5 -nowidelut -top $(UNIT) -json $(@D)/$(UNIT).json"
+	$(if $(filter client_demapper,$(UNIT)),$(PYTHON) flow/bram_outreg.py --top $(UNIT) --scope gen_bank --expect 8 $(@D)/$(UNIT).json)
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --out-of-context --freq $(OOC_FREQ) \
 	    --json $(@D)/$(UNIT).json --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; \
 	echo $$? > $@.partial
