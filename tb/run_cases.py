@@ -96,7 +96,7 @@ class WrapBuild:
         return None
 
 
-def run_case(name, build, coverage, timeout, wrap_build):
+def run_case(name, build, coverage, timeout, wrap_build, full_build):
     args, full_length, wrap, reason, planted = read_case(name)
     if wrap and not coverage:
         failure = wrap_build.wait()
@@ -109,6 +109,8 @@ def run_case(name, build, coverage, timeout, wrap_build):
         binary = os.path.join(build, "obj_cov", "Vtb_top")
         os.makedirs(os.path.join(build, "coverage"), exist_ok=True)
         args = args + [f"+verilator+coverage+file+{build}/coverage/{name}.dat"]
+    elif full_length and full_build:
+        binary = os.path.join(full_build, "Vtb_top")
     else:
         binary = os.path.join(build, "obj_wrap" if wrap else "obj", "Vtb_top")
     log_path = os.path.join(build, "logs", name + ".log")
@@ -198,6 +200,7 @@ def main():
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds per case")
     parser.add_argument("--wrap-build", help="command that builds the wrap simulator, run beside the cases")
+    parser.add_argument("--full-build", help="folder of the simulator for the full-length cases (make sim-build-full)")
     options = parser.parse_args()
 
     cases = list(options.cases)
@@ -219,7 +222,8 @@ def main():
     known = 0
     total_wall = 0.0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_case, name, options.build, options.coverage, options.timeout, wrap_build)
+        futures = [pool.submit(run_case, name, options.build, options.coverage, options.timeout, wrap_build,
+                               options.full_build)
                    for name in cases]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail, wall, simulated = future.result()

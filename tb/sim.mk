@@ -21,10 +21,11 @@ SIM_FLAGS := --cc --exe --main --timing -O2 --top-module tb_top --timescale 1ns/
              --x-assign unique --x-initial unique
 
 # Verilate into $(1) with the extra flags $(2), then compile with the
-# settings of tb/sim_opt.mk. make is called by name with its own job count.
+# settings of tb/sim_opt.mk, or of the file $(3). make is called by name with
+# its own job count.
 define sim_verilate
 	verilator $(SIM_FLAGS) $(2) -Mdir $(1) $(SIM_SOURCES)
-	make --no-print-directory -C $(1) -f Vtb_top.mk -f $(abspath tb/sim_opt.mk) -j$(SIM_JOBS) Vtb_top
+	make --no-print-directory -C $(1) -f Vtb_top.mk -f $(abspath $(or $(3),tb/sim_opt.mk)) -j$(SIM_JOBS) Vtb_top
 endef
 
 # Wrap case: core time starts 3.6e6 tu (1.5 ms) below 2^32
@@ -36,7 +37,12 @@ SIM_STAMP := $(SIM_DIR)/stamp-main-$(SIM_HASH)
 SIM_WRAP_STAMP := $(SIM_DIR)/stamp-wrap-$(SIM_HASH)
 SIM_COV_STAMP := $(SIM_DIR)/stamp-cov-$(SIM_HASH)
 
-.PHONY: sim-build sim-build-wrap sim sim-ci sim-lint coverage
+# The full-length build has its own hash, so that its compiler settings
+# can change without rebuilding the CI simulator.
+SIM_FULL_HASH := $(shell cat $(wildcard $(SIM_SOURCES) $(SIM_INCLUDES)) tb/sim.mk tb/sim_full_opt.mk | sha256sum | cut -c1-16)
+SIM_FULL_STAMP := $(SIM_DIR)/stamp-full-$(SIM_FULL_HASH)
+
+.PHONY: sim-build sim-build-wrap sim-build-full sim sim-ci sim-full sim-lint coverage
 
 sim-check-sources:
 	@if [ -n "$(SIM_MISSING)" ]; then echo "sim: missing sources: $(SIM_MISSING)"; exit 1; fi
@@ -60,9 +66,17 @@ $(SIM_COV_STAMP): | sim-check-sources
 	$(call sim_verilate,$(SIM_DIR)/obj_cov,--coverage-line)
 	touch $@
 
+$(SIM_FULL_STAMP): | sim-check-sources
+	mkdir -p $(SIM_DIR)
+	rm -f $(SIM_DIR)/stamp-full-*
+	$(call sim_verilate,$(SIM_DIR)/obj_full,,tb/sim_full_opt.mk)
+	touch $@
+
 sim-build: $(SIM_STAMP)
 
 sim-build-wrap: $(SIM_WRAP_STAMP)
+
+sim-build-full: $(SIM_FULL_STAMP)
 
 CASE ?= smoke
 sim: $(SIM_STAMP) $(if $(shell grep -l '^# build: wrap' tests/cases/$(CASE).args 2>/dev/null),$(SIM_WRAP_STAMP))
@@ -75,6 +89,13 @@ sim-ci: | sim-check-sources
 	$(MAKE) --no-print-directory $(SIM_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --ci \
 	    --wrap-build "$(MAKE) --no-print-directory $(SIM_WRAP_STAMP)"
+
+# Full-length cases, outside CI, on their own faster build. No full-length
+# case uses the wrap simulator.
+FULL_CASES := $(basename $(notdir $(shell grep -lx '# full-length' tests/cases/*.args)))
+FULL_JOBS ?= 9
+sim-full: $(SIM_FULL_STAMP)
+	python3 tb/run_cases.py --build $(SIM_DIR) --full-build $(SIM_DIR)/obj_full --jobs $(FULL_JOBS) $(FULL_CASES)
 
 coverage: $(SIM_COV_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --ci --coverage
