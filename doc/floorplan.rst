@@ -261,6 +261,24 @@ its ``line_tx``, which sits toward the left edge where the
 outputs are. The read path from block RAM to fabric has a full cycle of its
 own (the bank output register), which is what lets it stand a longer route.
 
+Demapper read
+~~~~~~~~~~~~~
+
+That cycle holds the RAM's 5.05 ns clock-to-output, so only about 3 ns are
+left for the route to the fabric register, and the placer has put that
+register up to 24 columns from its RAM (seed 4 of 89c28e3, 7.77 ns). The
+RAM's own output register would take the path to 0.84 ns. Twice it stopped
+the static placer at full size. At f298ef7 the buffer's DP16KD were written
+out by hand with the register, and the RAM overlap stayed at 35 % after
+40 minutes. After 89c28e3 a script moved the inferred RAMs' fabric register
+into ``REGMODE_B`` ``OUTREG`` after synthesis, with no other change to the
+cells. The demapper alone then placed at once with 0 % overlap and reached
+204.29 MHz in ``clk_ctx`` out of context against 162.73, but on all four
+seeds of the card (c39d895) the RAM overlap stood at 20 to 33 % after 2,050
+iterations while the penalty grew, as before, and the run was stopped. The
+buffer therefore keeps its register in fabric, and this path stays the
+card's third ``clk_ctx`` limiter (``runs/20261223-89c28e3-paths``).
+
 Time bus copies
 ---------------
 

@@ -558,15 +558,11 @@ its clearing sweep and the Gray crossing of the read sequence number.
 
 
 The buffer's two banks are read in the same ``clk_ctx`` cycle, and each
-bank's output is registered once more before the word is chosen, because a
-DP16KD read without its output register takes 5.05 ns of the 8.33 ns cycle.
-Yosys maps that register into fabric flops, which the placer pulled up to 24
-columns from the RAM at 89c28e3, so ``flow/bram_outreg.py`` moves it into
-the RAM's own output register (``REGMODE_B`` ``OUTREG``, 0.84 ns) after
-synthesis, in the card's flow and in the netlist run alike. The script stops
-the flow unless all 64 of the card's demapper RAMs are converted, and it
-refuses a read port whose register has an enable, a reset or a second load.
-The data keep their cycle.
+bank's output is registered once more in fabric before the word is chosen,
+because a DP16KD read without its output register takes 5.05 ns of the
+8.33 ns cycle. The RAM's own output register (0.84 ns) would serve better,
+but with it the static placer does not settle at full size (floorplan,
+Demapper read).
 
 The demapper's registers that still have a reset are all control, pointer,
 status or handshake state (``wr_seq``, ``cn``, the clearing sweep, ``fill``

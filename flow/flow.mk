@@ -28,11 +28,8 @@ lint: | $(FLOW_RTL) $(CELLS_BB)
 # The elaborated registers are listed before synthesis renames them, for the
 # crossing check.
 SYNTH_OPTS ?= -nowidelut
-SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py flow/bram_outreg.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
+SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
 SYNTH_DIR  := $(FLOW_DIR)/synth-$(SYNTH_HASH)
-# Each link's elastic buffer reads through eight DP16KD in clk_ctx, whose
-# fabric output register flow/bram_outreg.py moves into the RAM
-DEMAPPER_RAMS := 64
 NETLIST    := $(SYNTH_DIR)/fh_top.json
 
 synth: $(NETLIST)
@@ -44,7 +41,6 @@ $(NETLIST): | $(FLOW_RTL) $(CELLS_BB)
 	    tee -q -o $(SYNTH_DIR)/registers.il dump c:\$$driver\$$*; \
 	    synth_ecp5 $(SYNTH_OPTS) -top fh_top -json $@.partial; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
 	$(PYTHON) flow/reset_loads.py --max-gates 0 $@.partial > $(SYNTH_DIR)/reset_loads.txt
-	$(PYTHON) flow/bram_outreg.py --scope client_demapper --expect $(DEMAPPER_RAMS) $@.partial > $(SYNTH_DIR)/bram_outreg.txt
 	$(PYTHON) flow/reset_fanout.py $@.partial > $(SYNTH_DIR)/reset_fanout.txt
 	mv $@.partial $@
 
@@ -133,7 +129,7 @@ full: $(NETLIST)
 	mkdir -p $(RUN_DIR)
 	awk '/=== fh_top ===/ {on = 1} on && /^$$/ && seen {exit} on {print; seen = seen || /cells/}' \
 	    $(SYNTH_DIR)/utilization.txt > $(RUN_DIR)/synth_utilization.txt
-	cp $(SYNTH_DIR)/reset_loads.txt $(SYNTH_DIR)/reset_fanout.txt $(SYNTH_DIR)/bram_outreg.txt $(RUN_DIR)/
+	cp $(SYNTH_DIR)/reset_loads.txt $(SYNTH_DIR)/reset_fanout.txt $(RUN_DIR)/
 	for seed in $(FULL_SEEDS); do \
 	    echo "seed $$seed: $$(cat $(PNR_DIR)/seed-$$seed/seconds) s, nextpnr exit $$(cat $(PNR_DIR)/seed-$$seed/status)," \
 	        "$$(grep -o 'SA placement time [0-9.]*s' $(PNR_DIR)/seed-$$seed/pnr.log || echo 'placement not finished')," \
@@ -157,10 +153,9 @@ full: $(NETLIST)
 	$(PYTHON) flow/report.py --nextpnr $(NEXTPNR) --release --out $(RUN_DIR)/timing.txt \
 	    $(foreach seed,$(FULL_SEEDS),$(PNR_DIR)/seed-$(seed))
 
-# Out-of-context timing of one unit: make ooc UNIT=line_rx. The demapper's
-# eight RAMs take their output registers as in the card's netlist.
+# Out-of-context timing of one unit: make ooc UNIT=line_rx
 OOC_FREQ ?= $(if $(filter line_rx line_tx agg_rx_lane,$(UNIT)),120,75)
-OOC_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/bram_outreg.py,$(UNIT) $(OOC_FREQ))
+OOC_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB),$(UNIT) $(OOC_FREQ))
 OOC_DIR  := $(BUILD)/ooc/$(UNIT)-$(OOC_HASH)
 
 ooc: $(OOC_DIR)/status
@@ -171,7 +166,6 @@ $(OOC_DIR)/status: | $(FLOW_RTL) $(CELLS_BB)
 	test -n "$(UNIT)" || { echo "make ooc needs UNIT=<module>"; exit 1; }
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(@D)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top $(UNIT); synth_ecp5 -nowidelut -top $(UNIT) -json $(@D)/$(UNIT).json"
-	$(if $(filter client_demapper,$(UNIT)),$(PYTHON) flow/bram_outreg.py --top $(UNIT) --scope gen_bank --expect 8 $(@D)/$(UNIT).json)
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --out-of-context --freq $(OOC_FREQ) \
 	    --json $(@D)/$(UNIT).json --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; \
 	echo $$? > $@.partial

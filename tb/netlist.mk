@@ -1,5 +1,4 @@
-# Smoke case of the top-level testbench on the synthesized netlist, with the
-# demapper's block RAM output registers taken in as in the card's flow
+# Smoke case of the top-level testbench on the synthesized netlist
 
 NETLIST_DIR    := $(BUILD)/netlist
 NETLIST_RTL    := $(shell cat rtl/files.f)
@@ -34,7 +33,7 @@ NETLIST_FLAGS := --binary --timing -O2 --top-module tb_top --timescale 1ns/1fs -
 NETLIST_CASE     ?= smoke
 NETLIST_OVERRIDE ?=
 
-NETLIST_SYNTH_HASH := $(shell cat $(wildcard $(NETLIST_RTL)) flow/bram_outreg.py | sha256sum | cut -c1-16)
+NETLIST_SYNTH_HASH := $(shell cat $(wildcard $(NETLIST_RTL)) | sha256sum | cut -c1-16)
 NETLIST_SYNTH_STAMP := $(NETLIST_DIR)/synth-$(NETLIST_SYNTH_HASH)
 NETLIST_BUILD_HASH := $(shell cat $(wildcard $(NETLIST_SOURCES) $(SIM_INCLUDES)) tb/netlist.mk | sha256sum | cut -c1-16)
 NETLIST_BUILD_STAMP := $(NETLIST_DIR)/build-$(NETLIST_SYNTH_HASH)-$(NETLIST_BUILD_HASH)
@@ -65,10 +64,7 @@ $(NETLIST_SYNTH_STAMP):
 	start=$$(date +%s); \
 	yosys -q -l $(NETLIST_DIR)/synth.log -p "read_slang -v $(NETLIST_DATDIR)/ecp5/cells_bb.v $(NETLIST_RTL) --top fh_top; \
 	    setattr -set keep 1 $(NETLIST_KEEP); synth_ecp5 -top fh_top; tee -q -o $(NETLIST_DIR)/utilization.txt stat; \
-	    write_json $(NETLIST_DIR)/fh_top_netlist.json" && \
-	python3 flow/bram_outreg.py --scope client_demapper --expect $(DEMAPPER_RAMS) $(NETLIST_DIR)/fh_top_netlist.json && \
-	yosys -q -p "read_json $(NETLIST_DIR)/fh_top_netlist.json; techmap -map +/simcells.v t:\$$_TBUF_; \
-	    write_verilog -noattr $(NETLIST_V)" && \
+	    techmap -map +/simcells.v t:\$$_TBUF_; write_verilog -noattr $(NETLIST_V)" && \
 	echo "netlist: synthesis took $$(( $$(date +%s) - start )) s"
 	touch $@
 

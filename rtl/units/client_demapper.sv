@@ -246,10 +246,8 @@ module client_demapper
 
     // Each bank is inferred as its own 1024 x 72 memory, four DP16KD of
     // 1024 x 18, so that both banks are read in the same cycle without a
-    // second read port. The RAM's clock-to-out takes most of a clk_ctx
-    // cycle, so the bank outputs are registered once more, and
-    // flow/bram_outreg.py makes that register the RAM's own output register
-    // after synthesis.
+    // second read port. The bank outputs are registered once more in fabric
+    // because the RAM's clock-to-out takes most of a clk_ctx cycle.
     logic [71:0] ram_q [2];
 
     for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
