@@ -5,7 +5,7 @@ XCHECK_RTL      := $(shell cat rtl/files.f)
 XCHECK_CELLS_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 XCHECK_PRIMS    := $(filter-out tb/prims/EHXPLLL.sv tb/prims/USRMCLK.sv,$(sort $(wildcard tb/prims/*.sv))) \
                    $(sort $(wildcard tb/xcheck/prims/*.sv)) tb/netlist/DP16KD.sv
-XCHECK_ARGS     ?=
+XCHECK_ARGS     ?= +phase_fixed=0
 
 # Icarus 13 does not parse every SystemVerilog construct of the RTL (struct
 # assignment patterns with member names, unpacked array parameters, package
@@ -19,18 +19,18 @@ xcheck_flow = \
 	python3 tb/xcheck/gen_probes.py --table tb/xcheck/probes.txt --netlist $(2)/fh_top_elab.v --out $(2)/probes.vh && \
 	iverilog -g2012 -DDP16KD_UNKNOWN_START -I $(2) -o $(2)/xcheck.vvp -s xcheck_tb tb/xcheck/xcheck_tb.sv $(2)/fh_top_elab.v $(XCHECK_PRIMS) && \
 	start=$$(date +%s) && \
-	{ stdbuf -oL vvp -n $(2)/xcheck.vvp $(XCHECK_ARGS) > $(2)/xcheck.log 2>&1; echo "vvp exit $$?" >> $(2)/xcheck.log; } && \
+	{ stdbuf -oL vvp -n $(2)/xcheck.vvp $(3) > $(2)/xcheck.log 2>&1; echo "vvp exit $$?" >> $(2)/xcheck.log; } && \
 	echo "run took $$(( $$(date +%s) - start )) s" && \
 	grep -E "^ *[0-9.]+ ns (X|FAIL)|^FAIL|^simulated" $(2)/xcheck.log | head -60; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2)/xcheck.log | tail -1
 
-.PHONY: xcheck xcheck-fault
+.PHONY: xcheck xcheck-fault xcheck-late xcheck-late-fault
 
 xcheck:
 	@for tool in yosys iverilog vvp python3 stdbuf; do \
 	    command -v $$tool >/dev/null || { echo "xcheck: $$tool not found"; exit 1; }; done
 	@test -f $(XCHECK_CELLS_BB) || { echo "xcheck: no $(XCHECK_CELLS_BB)"; exit 1; }
-	$(call xcheck_flow,$(XCHECK_RTL),$(XCHECK_DIR))
+	$(call xcheck_flow,$(XCHECK_RTL),$(XCHECK_DIR),$(XCHECK_ARGS))
 	@grep -q "^vvp exit 0$$" $(XCHECK_DIR)/xcheck.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(XCHECK_DIR)/xcheck.log
 
@@ -43,9 +43,38 @@ xcheck-fault:
 	rm -rf $(XCHECK_FAULT_DIR) && mkdir -p $(XCHECK_FAULT_DIR)
 	cp -r rtl $(XCHECK_FAULT_DIR)/rtl
 	python3 tb/xcheck/drop_reset.py $(XCHECK_FAULT_DIR)/rtl/units/clock_recovery.sv state
-	-$(call xcheck_flow,$(XCHECK_FAULT_RTL),$(XCHECK_FAULT_DIR))
+	-$(call xcheck_flow,$(XCHECK_FAULT_RTL),$(XCHECK_FAULT_DIR),$(XCHECK_ARGS))
 	@if grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(XCHECK_FAULT_DIR)/xcheck.log; then \
 	    echo "xcheck-fault: the run missed the dropped reset"; exit 1; fi
 	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XCHECK_FAULT_DIR)/xcheck.log || \
 	    { echo "xcheck-fault: the run did not finish"; exit 1; }
 	@echo "xcheck-fault: the dropped reset was caught"
+
+# The same testbench with every clock starting late: the board clocks after
+# the board reset has released, each radio after its link is enabled
+XCHECK_LATE_DIR  := $(BUILD)/xcheck-late
+XCHECK_LATE_ARGS := +late_clocks $(XCHECK_ARGS)
+
+xcheck-late:
+	@for tool in yosys iverilog vvp python3 stdbuf; do \
+	    command -v $$tool >/dev/null || { echo "xcheck-late: $$tool not found"; exit 1; }; done
+	@test -f $(XCHECK_CELLS_BB) || { echo "xcheck-late: no $(XCHECK_CELLS_BB)"; exit 1; }
+	$(call xcheck_flow,$(XCHECK_RTL),$(XCHECK_LATE_DIR),$(XCHECK_LATE_ARGS))
+	@grep -q "^vvp exit 0$$" $(XCHECK_LATE_DIR)/xcheck.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(XCHECK_LATE_DIR)/xcheck.log
+
+# The late run on the fault copy of xcheck-fault. It passes only when the
+# run fails.
+XCHECK_LATE_FAULT_DIR := $(XCHECK_LATE_DIR)/fault
+XCHECK_LATE_FAULT_RTL := $(patsubst rtl/%,$(XCHECK_LATE_FAULT_DIR)/rtl/%,$(XCHECK_RTL))
+
+xcheck-late-fault:
+	rm -rf $(XCHECK_LATE_FAULT_DIR) && mkdir -p $(XCHECK_LATE_FAULT_DIR)
+	cp -r rtl $(XCHECK_LATE_FAULT_DIR)/rtl
+	python3 tb/xcheck/drop_reset.py $(XCHECK_LATE_FAULT_DIR)/rtl/units/clock_recovery.sv state
+	-$(call xcheck_flow,$(XCHECK_LATE_FAULT_RTL),$(XCHECK_LATE_FAULT_DIR),$(XCHECK_LATE_ARGS))
+	@if grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(XCHECK_LATE_FAULT_DIR)/xcheck.log; then \
+	    echo "xcheck-late-fault: the run missed the dropped reset"; exit 1; fi
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XCHECK_LATE_FAULT_DIR)/xcheck.log || \
+	    { echo "xcheck-late-fault: the run did not finish"; exit 1; }
+	@echo "xcheck-late-fault: the dropped reset was caught"

@@ -16,11 +16,28 @@ module xcheck_tb;
     reg clk_host_in = 1'b0;
     reg board_rst_n;
 
+    // With +late_clocks each board clock starts only after the board reset
+    // has released, host first, then core, then the looped-back aggregate
+    // clock, and each radio 1 us after its link is enabled.
+    localparam real HOST_START_US = 1.0;
+    localparam real CORE_START_US = 5.0;
+    localparam real ARX_START_US  = 12.0;
+
+    reg late_clocks = 1'b0;
+
     initial begin
-        wait (board_rst_n === 1'b0);
+        late_clocks = $test$plusargs("late_clocks");
+        if (late_clocks) wait (board_rst_n === 1'b1);
+        else             wait (board_rst_n === 1'b0);
         fork
-            forever #(500.0 / 75.0) clk_core_in = ~clk_core_in;
-            forever #(500.0 / 50.0) clk_host_in = ~clk_host_in;
+            begin
+                if (late_clocks) #(CORE_START_US * 1000.0);
+                forever #(500.0 / 75.0) clk_core_in = ~clk_core_in;
+            end
+            begin
+                if (late_clocks) #(HOST_START_US * 1000.0);
+                forever #(500.0 / 50.0) clk_host_in = ~clk_host_in;
+            end
         join
     end
 
@@ -29,6 +46,7 @@ module xcheck_tb;
     wire [7:0] rx_clk;
     wire [7:0] rx_data;
     reg  [7:0] radio_stop = 8'd0;
+    reg  [7:0] link_enabled = 8'd0;
 
     genvar i;
     generate
@@ -53,6 +71,16 @@ module xcheck_tb;
                 data = lfsr[0];
             end
 
+            initial begin
+                #(0.01);
+                if (late_clocks) begin
+                    radio_stop[i] = 1'b1;
+                    wait (link_enabled[i]);
+                    #(1000.0);
+                    radio_stop[i] = 1'b0;
+                end
+            end
+
             assign rx_clk[i]  = clock;
             assign rx_data[i] = data;
         end
@@ -73,18 +101,35 @@ module xcheck_tb;
     pullup qspi_pull[3:0] (qspi_io);
     pullup flash_pull[3:0] (flash_io);
 
+    // late aggregate clock, opened while atx_clk is low
+    reg arx_open = 1'b0;
+    wire arx_clk_pin;
+
+    initial begin
+        #(1.0);
+        if (late_clocks) begin
+            wait (board_rst_n === 1'b1);
+            #(ARX_START_US * 1000.0);
+            @(negedge atx_clk);
+        end
+        arx_open = 1'b1;
+    end
+
+    assign arx_clk_pin = atx_clk & arx_open;
+
     fh_top dut (
         .clk_core_in(clk_core_in), .clk_host_in(clk_host_in), .board_rst_n(board_rst_n),
         .rx_clk(rx_clk), .rx_data(rx_data), .tx_data(tx_data),
-        .arx_clk(atx_clk), .arx_data(atx_data), .atx_clk(atx_clk), .atx_data(atx_data),
+        .arx_clk(arx_clk_pin), .arx_data(atx_data), .atx_clk(atx_clk), .atx_data(atx_data),
         .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io(qspi_io), .host_irq_n(host_irq_n),
         .reload_n(reload_n), .flash_cs_n(flash_cs_n), .flash_io(flash_io)
     );
 
     // Domain arming: 0 core, 1 host, 2 arx, 3 atx, 4 ctx, 5 to 12 rx, 13 all
-    localparam ARM_EDGES = 8;
-
+    integer arm_edges = 8;
     integer k;
+
+    initial if (!$value$plusargs("arm_edges=%d", arm_edges)) arm_edges = 8;
 
     reg [13:0] armed = 14'd0;
     reg [3:0]  armed_edges [0:12];
@@ -95,7 +140,7 @@ module xcheck_tb;
                 armed_edges[index] = 4'd0;
             end else if (!armed[index]) begin
                 armed_edges[index] = armed_edges[index] + 4'd1;
-                if (armed_edges[index] == ARM_EDGES) begin
+                if (armed_edges[index] == arm_edges) begin
                     armed[index] = 1'b1;
                     $display("%t NOTE  domain %0s checked from here", $realtime, domain_name(index));
                 end
@@ -159,6 +204,96 @@ module xcheck_tb;
 
 `include "probes.vh"
 
+    // Release edges, counted from each bridge's reset input (+late_clocks)
+    release_check #(.NAME("core")) core_release (.clk(dut.clk_core), .arst_n(dut.\core_reset.arst_n ), .rst_n(dut.rst_core_n));
+    release_check #(.NAME("host")) host_release (.clk(dut.clk_host), .arst_n(dut.\host_reset.arst_n ), .rst_n(dut.rst_host_n));
+    release_check #(.NAME("arx")) arx_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_n));
+    release_check #(.NAME("atx")) atx_release (.clk(dut.clk_atx), .arst_n(dut.\atx_reset.arst_n ), .rst_n(dut.rst_atx_n));
+    release_check #(.NAME("ctx")) ctx_release (.clk(dut.clk_ctx), .arst_n(dut.\ctx_reset.arst_n ), .rst_n(dut.rst_ctx_n));
+    release_check #(.NAME("rx0")) rx0_release (.clk(rx_clk[0]), .arst_n(dut.\rx_reset[0].bridge.arst_n ), .rst_n(dut.rst_rx_n[0]));
+    release_check #(.NAME("rx1")) rx1_release (.clk(rx_clk[1]), .arst_n(dut.\rx_reset[1].bridge.arst_n ), .rst_n(dut.rst_rx_n[1]));
+    release_check #(.NAME("rx2")) rx2_release (.clk(rx_clk[2]), .arst_n(dut.\rx_reset[2].bridge.arst_n ), .rst_n(dut.rst_rx_n[2]));
+    release_check #(.NAME("rx3")) rx3_release (.clk(rx_clk[3]), .arst_n(dut.\rx_reset[3].bridge.arst_n ), .rst_n(dut.rst_rx_n[3]));
+    release_check #(.NAME("rx4")) rx4_release (.clk(rx_clk[4]), .arst_n(dut.\rx_reset[4].bridge.arst_n ), .rst_n(dut.rst_rx_n[4]));
+    release_check #(.NAME("rx5")) rx5_release (.clk(rx_clk[5]), .arst_n(dut.\rx_reset[5].bridge.arst_n ), .rst_n(dut.rst_rx_n[5]));
+    release_check #(.NAME("rx6")) rx6_release (.clk(rx_clk[6]), .arst_n(dut.\rx_reset[6].bridge.arst_n ), .rst_n(dut.rst_rx_n[6]));
+    release_check #(.NAME("rx7")) rx7_release (.clk(rx_clk[7]), .arst_n(dut.\rx_reset[7].bridge.arst_n ), .rst_n(dut.rst_rx_n[7]));
+
+    // First client word after each receive release (+late_clocks)
+    first_word_check #(.LINK(0)) rx0_first_word (
+        .clock(rx_clk[0]), .data(rx_data[0]), .rst_n(dut.rst_rx_n[0]),
+        .write(dut.\link[0].client_mapper.word_write ), .ready(dut.\link[0].client_mapper.wr_ready ),
+        .word(dut.\link[0].client_mapper.word_data ), .seq(dut.\link[0].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(1)) rx1_first_word (
+        .clock(rx_clk[1]), .data(rx_data[1]), .rst_n(dut.rst_rx_n[1]),
+        .write(dut.\link[1].client_mapper.word_write ), .ready(dut.\link[1].client_mapper.wr_ready ),
+        .word(dut.\link[1].client_mapper.word_data ), .seq(dut.\link[1].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(2)) rx2_first_word (
+        .clock(rx_clk[2]), .data(rx_data[2]), .rst_n(dut.rst_rx_n[2]),
+        .write(dut.\link[2].client_mapper.word_write ), .ready(dut.\link[2].client_mapper.wr_ready ),
+        .word(dut.\link[2].client_mapper.word_data ), .seq(dut.\link[2].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(3)) rx3_first_word (
+        .clock(rx_clk[3]), .data(rx_data[3]), .rst_n(dut.rst_rx_n[3]),
+        .write(dut.\link[3].client_mapper.word_write ), .ready(dut.\link[3].client_mapper.wr_ready ),
+        .word(dut.\link[3].client_mapper.word_data ), .seq(dut.\link[3].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(4)) rx4_first_word (
+        .clock(rx_clk[4]), .data(rx_data[4]), .rst_n(dut.rst_rx_n[4]),
+        .write(dut.\link[4].client_mapper.word_write ), .ready(dut.\link[4].client_mapper.wr_ready ),
+        .word(dut.\link[4].client_mapper.word_data ), .seq(dut.\link[4].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(5)) rx5_first_word (
+        .clock(rx_clk[5]), .data(rx_data[5]), .rst_n(dut.rst_rx_n[5]),
+        .write(dut.\link[5].client_mapper.word_write ), .ready(dut.\link[5].client_mapper.wr_ready ),
+        .word(dut.\link[5].client_mapper.word_data ), .seq(dut.\link[5].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(6)) rx6_first_word (
+        .clock(rx_clk[6]), .data(rx_data[6]), .rst_n(dut.rst_rx_n[6]),
+        .write(dut.\link[6].client_mapper.word_write ), .ready(dut.\link[6].client_mapper.wr_ready ),
+        .word(dut.\link[6].client_mapper.word_data ), .seq(dut.\link[6].client_mapper.word_seq )
+    );
+    first_word_check #(.LINK(7)) rx7_first_word (
+        .clock(rx_clk[7]), .data(rx_data[7]), .rst_n(dut.rst_rx_n[7]),
+        .write(dut.\link[7].client_mapper.word_write ), .ready(dut.\link[7].client_mapper.wr_ready ),
+        .word(dut.\link[7].client_mapper.word_data ), .seq(dut.\link[7].client_mapper.word_seq )
+    );
+
+    // First output samples after each clk_ctx release (+late_clocks). The
+    // outputs must be high while the reset is held and from E + 1. Each
+    // window looks at eight points of one clk_ctx cycle, because the
+    // ODDRX2F sends four samples per cycle.
+    reg ctx_held_high;
+    reg ctx_first_high;
+
+    task high_window(output ok);
+        integer n;
+        begin
+            ok = 1'b1;
+            for (n = 0; n < 8; n = n + 1) begin
+                #(n == 0 ? 0.3 : 1000.0 / 120.0 / 8.0);
+                if (tx_data !== 8'hFF) ok = 1'b0;
+            end
+        end
+    endtask
+
+    always @(posedge dut.rst_ctx_n)
+        if (late_clocks) begin
+            high_window(ctx_held_high);
+            @(posedge dut.clk_ctx);
+            high_window(ctx_first_high);
+            if (ctx_held_high && ctx_first_high) begin
+                passed = passed + 1;
+                $display("%t NOTE  ctx outputs high at the release and at E + 1", $realtime);
+            end else begin
+                failed = failed + 1;
+                $display("%t FAIL  ctx outputs high at the release %b, at E + 1 %b, expected both",
+                         $realtime, ctx_held_high, ctx_first_high);
+            end
+        end
+
     // QSPI host, SPI mode 0 at 10 MHz
     localparam real SCK_HALF = 50.0;
 
@@ -190,6 +325,10 @@ module xcheck_tb;
     endtask
 
     task reg_write(input [15:0] addr, input [31:0] data);
+        reg_write_status(addr, data, 8'hA0);
+    endtask
+
+    task reg_write_status(input [15:0] addr, input [31:0] data, input [7:0] expected);
         integer n;
         reg [3:0] nibble;
         reg [7:0] status;
@@ -205,11 +344,39 @@ module xcheck_tb;
             #(SCK_HALF);
             qspi_cs_n = 1'b1;
             #(2.0 * SCK_HALF);
-            if (status === 8'hA0) begin
+            if (status === expected) begin
                 passed = passed + 1;
             end else begin
                 failed = failed + 1;
-                $display("%t FAIL  write 0x%04h = 0x%08h, status 0x%02h", $realtime, addr, data, status);
+                $display("%t FAIL  write 0x%04h = 0x%08h, status 0x%02h, expected 0x%02h",
+                         $realtime, addr, data, status, expected);
+            end
+        end
+    endtask
+
+    task reg_read(input [15:0] addr, input [7:0] expected_status, input [31:0] expected_data);
+        integer n;
+        reg [3:0]  nibble;
+        reg [7:0]  status;
+        reg [31:0] data;
+        begin
+            qspi_cs_n = 1'b0;
+            send_nibble(4'h0);
+            send_nibble(4'hB);
+            for (n = 3; n >= 0; n = n - 1) send_nibble(addr[4 * n +: 4]);
+            for (n = 0; n < 10; n = n + 1) receive_nibble(nibble);
+            receive_nibble(status[7:4]);
+            receive_nibble(status[3:0]);
+            for (n = 7; n >= 0; n = n - 1) receive_nibble(data[4 * n +: 4]);
+            #(SCK_HALF);
+            qspi_cs_n = 1'b1;
+            #(2.0 * SCK_HALF);
+            if (status === expected_status && data === expected_data) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("%t FAIL  read 0x%04h gave status 0x%02h data 0x%08h, expected 0x%02h 0x%08h",
+                         $realtime, addr, status, data, expected_status, expected_data);
             end
         end
     endtask
@@ -219,6 +386,15 @@ module xcheck_tb;
     localparam [15:0] LINK_CTRL     = 16'h0100;
     localparam [15:0] LINK_SETPOINT = 16'h0104;
     localparam [15:0] PATTERN_CTRL  = 16'h0080;
+    localparam [15:0] PHASE_CONTROL = 16'h0030;
+
+    // A receive phase search takes 7.7 ms, far longer than the run, and the
+    // aggregate stays down until it ends. +phase_fixed=P holds the phase at
+    // position P by the host override instead, so the demappers and line_tx
+    // see traffic.
+    integer phase_fixed;
+
+    initial if (!$value$plusargs("phase_fixed=%d", phase_fixed)) phase_fixed = -1;
 
     // Every link enabled, one record per centering window and a setpoint
     // of 128 words, so the loops start within the run
@@ -228,6 +404,7 @@ module xcheck_tb;
             for (link = 0; link < 8; link = link + 1) begin
                 reg_write(LINK_SETPOINT + 16'h0040 * link, 32'd128);
                 reg_write(LINK_CTRL + 16'h0040 * link, 32'h0000_0001);
+                link_enabled[link] = 1'b1;
             end
 
             // pattern generator on the even links, PRBS-7 on link 2 and
@@ -235,6 +412,7 @@ module xcheck_tb;
             for (link = 0; link < 8; link = link + 1)
                 reg_write(PATTERN_CTRL + 16'h0010 * link,
                           {27'd0, link[0], 2'd0, link == 2, !link[0]});
+            if (phase_fixed >= 0) reg_write(PHASE_CONTROL, 32'h2 | (phase_fixed << 8));
             reg_write(REG_CONTROL, 32'h3);
         end
     endtask
@@ -304,8 +482,20 @@ module xcheck_tb;
         board_rst_n = 1'b0;
         wait_us(2.0);
         board_rst_n = 1'b1;
+
+        // With the core clock not yet started, a select that falls in the
+        // first clk_host cycle after rst_host_n rises is served with status
+        // 1 and changes nothing.
+        if (late_clocks) begin
+            wait (dut.rst_host_n === 1'b1);
+            #(1.0);
+            $display("%t NOTE  write to LINK_CTRL of link 0 in the first clk_host cycle", $realtime);
+            reg_write_status(LINK_CTRL, 32'h0000_0001, 8'hA1);
+        end
+
         wait (dut.rst_host_n === 1'b1 && dut.rst_core_n === 1'b1);
         wait_us(0.5);
+        if (late_clocks) reg_read(LINK_CTRL, 8'hA0, 32'h0000_4000);
         configure();
         wait (&armed[12:0]);
         $display("%t NOTE  configured and every domain running, %.0f us of traffic", $realtime, traffic_us);
@@ -361,6 +551,14 @@ module xcheck_tb;
         wait_us(50.0);
         traffic_note;
 
+        rx0_first_word.finish;
+        rx1_first_word.finish;
+        rx2_first_word.finish;
+        rx3_first_word.finish;
+        rx4_first_word.finish;
+        rx5_first_word.finish;
+        rx6_first_word.finish;
+        rx7_first_word.finish;
         probe_summary;
         $display("simulated %.1f us", $realtime / 1000.0);
         $display("%0d passed, %0d failed", passed, failed);
@@ -376,11 +574,119 @@ module xcheck_tb;
             end
 
     // time limit
+    real limit_us;
+
     initial begin
-        wait_us(2000.0);
+        if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 2000.0;
+        wait_us(limit_us);
         $display("%t FAIL  time limit reached", $realtime);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
     end
+
+endmodule
+
+// Reset release edge count. The bridge must release on the third edge of
+// its clock after its reset input rises.
+module release_check #(
+    parameter NAME = "core"
+) (
+    input wire clk,
+    input wire arst_n,
+    input wire rst_n
+);
+
+    integer since_input = 0;
+    integer held = 0;
+
+    always @(posedge clk or negedge arst_n)
+        if (arst_n !== 1'b1)   since_input = 0;
+        else if (rst_n !== 1'b1) since_input = since_input + 1;
+
+    always @(posedge clk) if (rst_n !== 1'b1) held = held + 1;
+    always @(negedge rst_n) held = 0;
+
+    always @(posedge rst_n)
+        if (xcheck_tb.late_clocks) begin
+            $display("%t NOTE  %0s released on edge %0d after its reset input, %0d edges under reset",
+                     $realtime, NAME, since_input, held);
+            if (since_input == 3 && rst_n === 1'b1) begin
+                xcheck_tb.passed = xcheck_tb.passed + 1;
+            end else begin
+                xcheck_tb.failed = xcheck_tb.failed + 1;
+                $display("%t FAIL  %0s released on edge %0d, expected 3", $realtime, NAME, since_input);
+            end
+        end
+
+endmodule
+
+// First client word after a receive release. Word 0 holds the bits from
+// rising edge E - 1 on, the first in bit 63, and is written at E + 34.
+module first_word_check #(
+    parameter integer LINK = 0
+) (
+    input wire        clock,
+    input wire        data,
+    input wire        rst_n,
+    input wire        write,
+    input wire        ready,
+    input wire [63:0] word,
+    input wire [15:0] seq
+);
+
+    reg [127:0] history = 128'd0;
+    reg [63:0]  expected;
+    integer     bits = 0;
+    integer     mark = 0;
+    integer     rises = 0;
+    integer     offset;
+    reg         waiting = 1'b0;
+
+    always @(clock) begin
+        history = {history[126:0], data};
+        bits = bits + 1;
+    end
+
+    always @(posedge clock) if (waiting) rises = rises + 1;
+
+    always @(posedge rst_n) begin
+        mark = bits;
+        rises = 0;
+        waiting = xcheck_tb.late_clocks;
+    end
+
+    always @(negedge rst_n) begin
+        if (waiting) begin
+            xcheck_tb.failed = xcheck_tb.failed + 1;
+            $display("%t FAIL  link %0d reset again before its first word", $realtime, LINK);
+        end
+        waiting = 1'b0;
+    end
+
+    task finish;
+        if (waiting) begin
+            xcheck_tb.failed = xcheck_tb.failed + 1;
+            $display("%t FAIL  link %0d wrote no word after its last release", $realtime, LINK);
+        end
+    endtask
+
+    // sampled half a nanosecond after the falling edge, before the data moves
+    always @(negedge clock)
+        if (waiting) begin
+            #(0.5);
+            if (waiting && write === 1'b1 && ready === 1'b1) begin
+                waiting = 1'b0;
+                offset = bits - mark + 2;
+                expected = history[offset -: 64];
+                if (rises + 1 == 34 && word === expected && seq[7:0] === 8'd0) begin
+                    xcheck_tb.passed = xcheck_tb.passed + 1;
+                    $display("%t NOTE  link %0d word 0 written at E + 34, %h", $realtime, LINK, word);
+                end else begin
+                    xcheck_tb.failed = xcheck_tb.failed + 1;
+                    $display("%t FAIL  link %0d first word at E + %0d, sequence %0d, data %h, expected E + 34, 0, %h",
+                             $realtime, LINK, rises + 1, seq, word, expected);
+                end
+            end
+        end
 
 endmodule
