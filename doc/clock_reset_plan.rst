@@ -337,10 +337,10 @@ unit's section of ``doc/units.rst`` lists its registers without reset and
 says why they need none.
 
 A register without reset is either written before anything reads it, or
-copied from a reset register every cycle. Clocks run while a reset is held,
-so such a copy is already known when the reset releases. The four-state run
-(``make xcheck``) checks that no control signal or output pin is unknown
-after any reset.
+copied from a reset register every cycle. A copy is known when the reset
+releases as long as the clock has run for one edge per register of the chain
+while the reset was held. The four-state run (``make xcheck``) checks that no
+control signal or output pin is unknown after any reset.
 
 The table gives the LSR loads of each reset net in the synthesized netlist
 at eb66767, before the change, and after it. The crossings' own bridges
@@ -381,6 +381,74 @@ to 38,761. Synthesis now puts some of the synchronous clears of registers
 without reset on their LSR pins (``next_word`` in ``line_tx`` is cleared on
 a miss, for example), so the LSR loads of local logic nets rise from about
 3,100 to about 5,000. Those nets stay inside their units.
+
+Clocks that start late
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clock can start after the asynchronous input of its bridge has released,
+when a radio is powered after the card, say, or a board clock comes up after
+the board reset. The domain then sees only the three edges that its bridge
+takes. The flops with reset hold their reset values through all three,
+because the reset rises after the third, so a copy chain of up to three
+registers is known in the first cycle after the release.
+
+The deepest chain is in ``clk_core``. ``fh_top`` copies the group master's
+``D`` into ``group_d`` every cycle from ``d_out`` and ``master_of``, both
+reset, and ``clock_recovery`` copies that into ``group_d_q``, which the reset
+register ``group_bytes_differ`` compares in the first cycle after the
+release. That takes two edges. The fields of ``plan_record`` in
+``client_mapper`` take one. In ``clk_host`` the select watch in front of
+``host_port`` copies ``qspi_cs_n`` from the pin through the two flops of
+``qspi_watch_sync`` into ``qspi_clocked``, which ``qspi_armed`` reads from
+the first cycle after the release while the select is low. In the four-state
+run, where those flops start unknown, the chain is known after the third
+edge with no edge to spare. On the device they leave configuration at zero.
+The other domains have no register that is copied every cycle and read
+before a valid, so each domain needs the three edges of its bridge and no
+more. The last column comes from the late-clock run at 87b2005.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Deepest copy
+     - Edges needed
+     - Edges seen at power-up
+   * - ``clk_core``
+     - 2 (``group_d``, ``group_d_q``)
+     - 3
+     - 3
+   * - ``clk_host``
+     - 3 from the pin (``qspi_watch_sync``, ``qspi_clocked``)
+     - 3
+     - 3
+   * - ``clk_rx[i]``
+     - none
+     - 3
+     - 139 to 141
+   * - ``clk_arx``
+     - none
+     - 3
+     - 141
+   * - ``clk_atx``
+     - none
+     - 3
+     - 16
+   * - ``clk_ctx``
+     - none
+     - 3
+     - 16
+
+Only ``clk_core`` and ``clk_host`` can really start late. The other holds
+need the clock itself. ``rx_run`` waits for the clock monitor to count 32
+toggles of the divided clock, the receive gearing waits for ``arx_alive`` in
+the same way, and the transmit gearings run their clocks for at least eight
+``clk_core`` cycles in the start step before ``gear_ready`` rises. The
+late-clock run (``make xcheck-late``, described in ``tb/xcheck/README.rst``)
+starts the board clocks after the board reset and each radio after its link
+is enabled, and finds no unknown probe. A register added later that is
+copied every cycle through more than three stages from a reset register, and
+read before a valid, needs a reset of its own.
 
 Clock crossings
 ---------------
