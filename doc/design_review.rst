@@ -10,7 +10,7 @@ afterwards, rows 14 to 23 from the review of the performance monitor,
 the receive phase search, the receive delay and the commanded resets, and
 row 24 from a full-length run, rows 28 to 33 from the review of the test
 pattern generator and checker, and rows 34 to 39 from the review of its
-first release. A status stays "not yet run" until the named
+first release, and rows 45 to 50 from the runs of release 1.3. A status stays "not yet run" until the named
 test or run has been run.
 
 .. list-table::
@@ -676,6 +676,65 @@ test or run has been run.
      - the four-state run passed with 1,617 checks at 3886ba6 and a reset
        removed by mistake fails 8 of them. The ``clk_core`` reset has
        7,921 loads and ``clk_arx``'s 135 (1,460 before)
+   * - 45
+     - On seed 1 of 89c28e3 the release of link 0's command handshake
+       bridge missed ``clk_ctx`` (117.66 MHz, 7.47 ns of routing). Its gate
+       joined the core reset with ``rst_ctx_n`` and had been moved onto the
+       DCCA's input in the centre of the die, which pulled the bridge 34
+       columns from its registers. All 24 such gates did the same.
+     - high
+     - Every gate takes a copy of the core reset from a ``clk_core`` flop
+       on the network (``reset_copy``), and ``reset_loads.py`` stops
+       synthesis on any gate found on the network.
+     - ``make global-clocks-check``, reset cases, four-seed run
+     - not yet run at the release commit
+   * - 46
+     - On seed 3 of 89c28e3 ``start_next`` reached ``line_tx``'s pacing
+       state through six LUTs after a 2.80 ns route and missed by 8 ps.
+     - medium
+     - ``allow`` is registered from the start decision, and the muxes that
+       forced the pacing state and adjustments at a start are gone, since
+       the choice is plain in those cycles. No cycle moves.
+     - every CI case (bit-exact), four-seed run
+     - CI cases pass at fcf961a; four-seed run not yet run
+   * - 47
+     - The ten latest ``clk_ctx`` endpoints of every seed of 89c28e3 showed
+       three recurring causes besides rows 45 and 46: ``line_tx``'s
+       position count (up to 8.23 ns), the demapper's block RAM read into
+       fabric (up to 7.96 ns) and the start compare (up to 7.32 ns).
+     - medium
+     - The position count takes its step from a local copy of the
+       adjustment and gates it ahead of the adder. The RAM's output
+       register stalled the static placer at full size (floorplan,
+       Demapper read), so that path is left. The start compare is within
+       the period on every seed.
+     - ``worst_endpoints.txt`` of each run, four-seed run
+     - read at 89c28e3 (``runs/20261223-89c28e3-paths``)
+   * - 48
+     - ``perf_monitor`` reached 98.55 MHz out of context, short of a third
+       above ``clk_core``.
+     - low
+     - The sweep picks the slot's word with a one-hot copy of the slot
+       instead of a 128-way mux.
+     - ``make ooc``, monitor cases
+     - 113.39 to 117.04 MHz on four seeds (``runs/20261223-6e0454d-perf-monitor``)
+   * - 49
+     - A domain whose clock starts after its reset's input released sees
+       only its bridge's three edges under reset, which the four-state run
+       never tried.
+     - medium
+     - None needed. The late-clock run found no unknown, and the clock plan
+       gives the edges each domain needs.
+     - ``make xcheck-late``
+     - 1,674 checks on the RTL of 87b2005 (``runs/20261224-87b2005-xcheck-late``)
+   * - 50
+     - The four-state run had not carried traffic since the receive phase
+       search was added, because the search takes 7.7 ms and the run
+       ends before the aggregate comes up.
+     - medium
+     - Both four-state runs hold the receive phase by the host override.
+     - ``make xcheck``, ``make xcheck-late``
+     - every link aligned and every ``line_tx`` running (same record)
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
