@@ -368,11 +368,20 @@ def classify(design, sink, origin, source_bit, direct, where):
         for held in HELD_BUSES:
             if sink_file != held["destination"] or design.file(source_cell) != held["source"]:
                 continue
+            # Synthesis may name a bus register only after nets of another
+            # unit, so that its instance cannot be read. The toggle must then
+            # come from the source module on the bus register's own clock.
+            source_clock = design.clock(design.cells[source_cell]["connections"]["CLK"][0]) \
+                if "CLK" in design.cells[source_cell]["connections"] else None
             for toggle, meta in design.request_synchronizers(sink_cell):
                 names = design.register_names(design.cells[toggle]["connections"]["Q"][0])
-                if source_scope and design.scope(toggle) == source_scope \
-                        and any(name.rsplit(".", 1)[-1] == held["toggle"] for name in names):
+                if not any(name.rsplit(".", 1)[-1] == held["toggle"] for name in names):
+                    continue
+                if source_scope and design.scope(toggle) == source_scope:
                     return "held", source_scope, {"request_cell": toggle, "request_sync_cell": meta}
+                if source_scope is None and design.file(toggle) == held["source"] \
+                        and design.clock(design.cells[toggle]["connections"]["CLK"][0]) == source_clock:
+                    return "held", design.scope(toggle), {"request_cell": toggle, "request_sync_cell": meta}
             raise NetlistError(f"{held['name']} bus register {sink_cell} is not loaded by the "
                                f"synchronized {held['toggle']} of its source {source_scope}: {where}")
 
