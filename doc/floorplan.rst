@@ -159,6 +159,30 @@ search in ``fh_top`` on every seed, 2 to 6 % inside the period, and
 minutes of router time on a machine that routed seed 1 of c9609b6 in 67
 minutes, so the raised target did not visibly slow routing.
 
+clk_ctx after 89c28e3
+---------------------
+
+nextpnr aims at 126.4 MHz for ``clk_ctx`` (the log's ``Derived frequency
+constraint of 126.4 MHz for net clk_ctx``), because it derives the clock
+from the raised ``clk_core_in`` through the client transmit PLL and the
+divider. The misses of 89c28e3 and after came 5 to 13 % below that aim,
+from placement and route rather than from a low target.
+
+The ten latest ``clk_ctx`` endpoints of each seed of 89c28e3 named five
+causes (``runs/20261223-89c28e3-paths``). For the release after it, the
+reset release was fixed by the core reset's copies, ``start_next`` by a
+registered ``allow``, and the position count by a local copy of the
+adjustment with its enable ahead of the adder, all without a cycle moved.
+The block RAM read kept its fabric register (Demapper read, above). On the
+four seeds of fcf961a none of the three fixed paths is among the ten
+latest endpoints, the core reset has no gate left, and the committed seed
+reaches 125.99 MHz, but the others miss at 119.32, 118.33 and 110.50 MHz.
+Seeds 2 and 4 on the demapper's block RAM read, whose fabric register the
+placer put 33 and 34 columns from its RAM (3.34 and 4.00 ns of route after
+the RAM's 5.05 ns), and seed 3 on ``line_tx``'s word fetch into
+``fetch_seq``, two 2.5 ns routes across the 42 columns that ``line_tx``
+spans between its buffer and its pins.
+
 Clocking resources
 ------------------
 

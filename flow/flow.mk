@@ -147,7 +147,7 @@ full: $(NETLIST)
 	    fi; \
 	done > $(RUN_DIR)/bitstreams.txt
 	for clock in $(WORST_CLOCKS); do \
-	    $(PYTHON) flow/worst_paths.py --clock $$clock --crossings $(CROSSINGS) \
+	    $(PYTHON) flow/worst_paths.py --clock $$clock --crossings $(CROSSINGS) --netlist $(NETLIST) \
 	        $(foreach seed,$(FULL_SEEDS),$(PNR_DIR)/seed-$(seed)/report.json) || echo "worst_paths: $$clock incomplete"; \
 	done > $(RUN_DIR)/worst_endpoints.txt
 	$(PYTHON) flow/report.py --nextpnr $(NEXTPNR) --release --out $(RUN_DIR)/timing.txt \
