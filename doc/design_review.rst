@@ -687,7 +687,10 @@ test or run has been run.
        on the network (``reset_copy``), and ``reset_loads.py`` stops
        synthesis on any gate found on the network.
      - ``make global-clocks-check``, reset cases, four-seed run
-     - not yet run at the release commit
+     - reset cases pass at fcf961a. At 4a47b9c no gate takes the network
+       and no reset release is among the ten latest ``clk_ctx`` endpoints
+       of any seed, but seed 3 misses ``clk_rx[6]`` on a receive bridge's
+       own release (``runs/20261224-4a47b9c``)
    * - 46
      - On seed 3 of 89c28e3 ``start_next`` reached ``line_tx``'s pacing
        state through six LUTs after a 2.80 ns route and missed by 8 ps.
@@ -696,7 +699,8 @@ test or run has been run.
        forced the pacing state and adjustments at a start are gone, since
        the choice is plain in those cycles. No cycle moves.
      - every CI case (bit-exact), four-seed run
-     - CI cases pass at fcf961a; four-seed run not yet run
+     - all 50 CI cases pass at fcf961a. The pacing state is among no
+       seed's ten latest endpoints at 4a47b9c
    * - 47
      - The ten latest ``clk_ctx`` endpoints of every seed of 89c28e3 showed
        three recurring causes besides rows 45 and 46: ``line_tx``'s
@@ -709,7 +713,9 @@ test or run has been run.
        Demapper read), so that path is left. The start compare is within
        the period on every seed.
      - ``worst_endpoints.txt`` of each run, four-seed run
-     - read at 89c28e3 (``runs/20261223-89c28e3-paths``)
+     - the position count is among no seed's ten latest endpoints at
+       4a47b9c. The RAM read misses on seeds 2 and 4 and the word fetch on
+       seed 3 (``runs/20261224-4a47b9c``)
    * - 48
      - ``perf_monitor`` reached 98.55 MHz out of context, short of a third
        above ``clk_core``.
@@ -726,7 +732,7 @@ test or run has been run.
      - None needed. The late-clock run found no unknown, and the clock plan
        gives the edges each domain needs.
      - ``make xcheck-late``
-     - 1,674 checks on the RTL of 87b2005 (``runs/20261224-87b2005-xcheck-late``)
+     - 1,738 checks at fcf961a (``runs/20261224-fcf961a-checks``)
    * - 50
      - The four-state run had not carried traffic since the receive phase
        search was added, because the search takes 7.7 ms and the run
