@@ -166,7 +166,10 @@ nextpnr aims at 126.4 MHz for ``clk_ctx`` (the log's ``Derived frequency
 constraint of 126.4 MHz for net clk_ctx``), because it derives the clock
 from the raised ``clk_core_in`` through the client transmit PLL and the
 divider. The misses of 89c28e3 and after came 5 to 13 % below that aim,
-from placement and route rather than from a low target.
+from placement and route rather than from a low target. A trial with
+``clk_core_in`` at 84 MHz, an aim of 134.4 MHz, gave all four bitstreams of
+4a47b9c bit for bit, so with the static placer and router1 the target does
+not steer this design's placement or routing at all.
 
 The ten latest ``clk_ctx`` endpoints of each seed of 89c28e3 named five
 causes (``runs/20261223-89c28e3-paths``). For the release after it, the
@@ -181,7 +184,8 @@ Seeds 2 and 4 on the demapper's block RAM read, whose fabric register the
 placer put 33 and 34 columns from its RAM (3.34 and 4.00 ns of route after
 the RAM's 5.05 ns), and seed 3 on ``line_tx``'s word fetch into
 ``fetch_seq``, two 2.5 ns routes across the 42 columns that ``line_tx``
-spans between its buffer and its pins.
+spans between its buffer and its pins. 4a47b9c changes only the crossing
+check and routes to the same bitstreams (``runs/20261224-4a47b9c``).
 
 Clocking resources
 ------------------
