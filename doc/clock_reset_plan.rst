@@ -405,7 +405,11 @@ run, where those flops start unknown, the chain is known after the third
 edge with no edge to spare. On the device they leave configuration at zero.
 The other domains have no register that is copied every cycle and read
 before a valid, so each domain needs the three edges of its bridge and no
-more. The last column comes from the late-clock run at 87b2005.
+more. The core reset's copies in front of the crossings' gates are flops
+with reset, which release on the edge after ``rst_core_n``, so a crossing
+with the core leaves reset one ``clk_core`` edge later but needs no edge
+under reset beyond the bridge's. The last column comes from the late-clock
+runs at 87b2005 and fcf961a, which saw the same counts.
 
 .. list-table::
    :header-rows: 1
