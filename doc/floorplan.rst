@@ -187,6 +187,17 @@ the RAM's 5.05 ns), and seed 3 on ``line_tx``'s word fetch into
 spans between its buffer and its pins. 4a47b9c changes only the crossing
 check and routes to the same bitstreams (``runs/20261224-4a47b9c``).
 
+A trial after 4a47b9c fixed each link's eight buffer RAMs side by side in
+one block RAM row at the left edge (two links to each of the rows at Y22,
+Y46, Y70 and Y82, X4 to X37) and the 1,136 flops of their read registers in
+the logic tiles just above and below each RAM, in ``flow/pre_place.py``.
+The block RAM read left every seed's ten latest endpoints, and seeds 2 and
+3 met ``clk_ctx`` (124.22 and 122.29 MHz), but the committed seed fell to
+116.14 MHz on the start compare, seed 4 to 104.93 MHz on a handshake's
+data into ``line_tx``, and three seeds missed ``clk_rx[6]`` (107.81 to
+110.62 MHz) and two ``clk_core`` by a few percent. Only seed 3 met every
+clock, so the sites were not kept.
+
 Clocking resources
 ------------------
 
