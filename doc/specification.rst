@@ -462,8 +462,9 @@ aggregate losses.
 Elastic buffer
 --------------
 
-Each link's elastic buffer holds 2,048 words of 72 bits in eight block RAMs,
-two banks of 1,024 words, each made of four 1,024 x 18 blocks side by side.
+Each link's elastic buffer holds 2,048 words of 72 bits in eight block RAMs
+of 2,048 x 9, each holding nine bits of every word, so all eight are read at
+the same address and no multiplexer follows them.
 It is written in ``clk_core`` by the demapper and read in ``clk_ctx`` by
 ``line_tx``. A word with sequence number ``q`` is always written at address
 ``q mod 2048``.
@@ -494,12 +495,51 @@ that frame's data blocks, the demapper adopts ``first_seq`` and counts a
 sequence slip. A slot whose header disagrees with ``Cn`` (data above ``Cn``,
 stuff below it) is counted as a header error and handled by its header.
 
-``line_tx`` reads by sequence number. The read returns the word and a hit flag
-four ``clk_ctx`` cycles later, because the RAM output is registered twice and
-the entry is checked in a cycle of its own. A read hits when the entry is
-marked written, its lap tag matches the requested sequence number and the
-parity is good. On a miss ``line_tx`` sends
-zeros in place of the word and counts an underrun.
+``line_tx`` reads by sequence number. The demapper answers with the word and
+a hit flag four ``clk_ctx`` cycles after the request reaches it: the block
+RAMs latch the address, their own output registers (``REGMODE_B`` ``OUTREG``)
+hold the word a cycle later, a fabric register takes it, and the entry is
+checked in a cycle of its own. A read hits when the entry is marked written,
+its lap tag matches the requested sequence number and the parity is good. On
+a miss ``line_tx`` sends zeros in place of the word and counts an underrun.
+
+The requests and the answers pass through two plain register stages each
+way, with no logic between them, because the buffer's RAMs sit on fixed
+sites away from the output pin (``doc/floorplan.rst``) while ``line_tx``
+stays beside it.
+
+.. list-table:: Word fetch, in ``clk_ctx`` cycles after the fetch decision
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``line_tx`` decides the fetch from registered state (register ``fetch``)
+   * - 1
+     - ``rd_en`` and ``rd_seq`` leave ``line_tx``
+   * - 2, 3
+     - request stages
+   * - 4
+     - request at the demapper, address latched by the RAMs at the end of
+       the cycle
+   * - 5
+     - word in the RAMs' output registers
+   * - 6
+     - word in the fabric register
+   * - 7
+     - hit flag registered, answer leaves the demapper
+   * - 8, 9
+     - answer stages
+   * - 10
+     - answer registered on entry to ``line_tx`` and taken as the next word
+
+A link takes one 64-bit word about every 32 cycles, and ``line_tx`` keeps one
+word ready beside the 76-bit data window. After a merge or a start the next
+fetch is decided within two cycles, so the word is ready 13 cycles later.
+The window holds at least 73 bits after a merge and 59 after a start, and
+the line takes at most three bits a cycle, so the window runs down to 12
+bits, where the next word is merged, no sooner than 16 cycles after a start
+and 21 after a merge.
 
 The fill is the write sequence number minus the read sequence number, in
 words. The read sequence number reaches ``clk_core`` as a Gray code.
@@ -581,7 +621,9 @@ Modes
    * - run
      - buffer words from the read sequence number on, paced by ``F``
 
-A new start command is taken in any mode. A change of ``F`` takes effect from
+A start plays no sooner than 13 ``clk_ctx`` cycles after its command, the
+time to fetch the start word, which the loop's lead of at least 64 words
+always covers. A new start command is taken in any mode. A change of ``F`` takes effect from
 the next ``clk_ctx`` cycle, and at most one bit per cycle is shortened or
 stretched.
 

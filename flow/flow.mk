@@ -20,7 +20,7 @@ flow_hash = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16
 # Lint
 lint: | $(FLOW_RTL) $(CELLS_BB)
 	mkdir -p $(FLOW_DIR)
-	$(VERILATOR) --lint-only -Wall --top-module fh_top flow/lint.vlt $(CELLS_BB) $(FLOW_RTL)
+	$(VERILATOR) --lint-only -Wall -DSYNTHESIS --top-module fh_top flow/lint.vlt $(CELLS_BB) $(FLOW_RTL)
 	$(YOSYS) -q -l $(FLOW_DIR)/lint-slang.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top fh_top; hierarchy -check -top fh_top"
 
 # Synthesis. -nowidelut is kept because the netlist with PFU muxes did not

@@ -10,3 +10,9 @@ lint_off -rule SYNCASYNCNET -file "*rtl/fh_top.sv" -match "*rst_ctx_n*"
 
 // line_tx decodes the command code into registers of its own on arrival
 lint_off -rule UNUSEDSIGNAL -file "*rtl/units/line_tx.sv" -match "*'command'*"
+
+// The block RAM's port list is the vendor cell's, and the buffer leaves its
+// port A outputs and the upper half of port B open
+lint_off -file "*rtl/lib/ecp5_cells.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/units/client_demapper.sv" -match "*'DOA*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/units/client_demapper.sv" -match "*'block_out'*"

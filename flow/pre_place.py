@@ -1,4 +1,5 @@
-# Run by nextpnr-ecp5 --pre-place: fixed sites for the time bus.
+# Run by nextpnr-ecp5 --pre-place: fixed sites for the time bus and the
+# elastic buffer RAMs.
 #
 # Each link's clk_core copy of the time bus and the first flop of its
 # synchronizer in line_rx go into two neighbouring columns of four logic
@@ -70,13 +71,57 @@ for (link, bit), (copy, sync) in sorted(copies.items()):
             raise PrePlaceError(f"{cell.name} is not legal at {bel}")
         placed += 1
 
-summary = f"pre_place: {placed} time bus flip-flops fixed for {LINKS} links"
+# Elastic buffer RAMs
+# Each link's eight buffer RAMs take eight neighbouring sites of the block
+# RAM row nearest its output pin, from the left edge inwards: links 0 to 3
+# (pins on rows 56 to 77) in row 70, links 4 to 7 (rows 80 to 89) in row
+# 82. line_tx stays beside its pin and reaches the RAMs through register
+# stages, and the demapper's write side follows them. The static placer
+# legalises block RAMs only once their overlap is under 15 %, which the
+# 1.4 netlist reached at iteration 580 and the netlist with the buffer's
+# output register in the RAM never did, so the buffer RAMs are not left to
+# it.
+BUFFER_ROWS = [70, 70, 70, 70, 82, 82, 82, 82]
+BUFFER_NAME = re.compile(r"link\[(\d)\]\.client_demapper\.gen_block\[(\d)\]\.buffer$")
+
+ram_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        column, row = (int(part[1:]) for part in str(bel).split("/")[:2])
+        ram_sites.setdefault(row, []).append((column, str(bel)))
+
+buffers = {}
+for name, cell in ctx.cells:
+    match = BUFFER_NAME.match(name)
+    if match is not None:
+        if cell.type != "DP16KD":
+            raise PrePlaceError(f"{name} is a {cell.type}, not a DP16KD")
+        buffers[(int(match.group(1)), int(match.group(2)))] = cell
+if len(buffers) != LINKS * 8:
+    raise PrePlaceError(f"{len(buffers)} elastic buffer RAMs found, {LINKS * 8} expected")
+
+buffer_sites = []
+for (link, block), cell in sorted(buffers.items()):
+    row = BUFFER_ROWS[link]
+    index = BUFFER_ROWS[:link].count(row) * 8 + block
+    bel = sorted(ram_sites[row], key=lambda site: site[0])[index][1]
+    if not ctx.checkBelAvail(bel):
+        raise PrePlaceError(f"{bel} is taken")
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    if not ctx.isBelLocationValid(bel, False):
+        raise PrePlaceError(f"{cell.name} is not legal at {bel}")
+    buffer_sites.append((link, block, bel))
+
+summary = f"pre_place: {placed} time bus flip-flops fixed for {LINKS} links, {len(buffer_sites)} buffer RAMs"
 print(summary)
 if os.environ.get("FLOW_PRE_PLACE_REPORT"):
     with open(os.environ["FLOW_PRE_PLACE_REPORT"], "w") as report:
         report.write("link  bit  copy_site  synchronizer_site\n")
         for (link, bit), (copy, sync) in sorted(copies.items()):
             report.write(f"{link}  {bit}  {copy.bel}  {sync.bel}\n")
+        report.write("link  block  buffer_ram_site\n")
+        for link, block, bel in buffer_sites:
+            report.write(f"{link}  {block}  {bel}\n")
         report.write(summary + "\n")
     if os.environ.get("FLOW_PRE_PLACE_STOP"):
         os._exit(0)

@@ -32,6 +32,9 @@ package fh_pkg;
     // elastic buffer
     localparam int EB_ADDR_BITS    = 11;   // 2,048 words of 72 bits
     localparam int EB_SETPOINT_DEFAULT = 1024;
+    // register stages between line_tx and the buffer, each way
+    localparam int READ_REQUEST_STAGES = 2;
+    localparam int READ_RETURN_STAGES  = 2;
 
     // NCO word: output bits per sample, 32 fraction bits
     localparam logic [31:0] NCO_NOMINAL = 32'h8000_0000;

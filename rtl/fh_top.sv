@@ -572,6 +572,11 @@ module fh_top #(
         logic                 rd_valid;
         logic [63:0]          rd_data;
         logic                 rd_hit;
+        logic                 buffer_rd_en;
+        logic [SEQ_BITS-1:0]  buffer_rd_seq;
+        logic                 buffer_rd_valid;
+        logic [63:0]          buffer_rd_data;
+        logic                 buffer_rd_hit;
         link_status_t         loop_status;
         logic                 holdover_event;
         logic                 recenter_event;
@@ -644,8 +649,20 @@ module fh_top #(
             .wr_seq(wr_seq), .fill(fill),
             .seq_slip(seq_slip), .header_error(header_error), .client_idle(client_idle),
             .clk_ctx(clk_ctx), .rst_ctx_n(link_rst_ctx_n),
-            .rd_en(rd_en), .rd_seq(rd_seq),
-            .rd_valid(rd_valid), .rd_data(rd_data), .rd_hit(rd_hit)
+            .rd_en(buffer_rd_en), .rd_seq(buffer_rd_seq),
+            .rd_valid(buffer_rd_valid), .rd_data(buffer_rd_data), .rd_hit(buffer_rd_hit)
+        );
+
+        // The buffer's block RAMs sit where the floorplan puts them and
+        // line_tx beside its pin, so reads go both ways through plain stages.
+        register_stages #(.WIDTH(1 + SEQ_BITS), .STAGES(READ_REQUEST_STAGES)) read_request (
+            .clk(clk_ctx), .d({rd_en, rd_seq}), .q({buffer_rd_en, buffer_rd_seq})
+        );
+
+        register_stages #(.WIDTH(2 + 64), .STAGES(READ_RETURN_STAGES)) read_return (
+            .clk(clk_ctx),
+            .d({buffer_rd_valid, buffer_rd_hit, buffer_rd_data}),
+            .q({rd_valid, rd_hit, rd_data})
         );
 
         clock_recovery #(.LINK(i)) clock_recovery (

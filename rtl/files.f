@@ -1,10 +1,12 @@
 rtl/fh_pkg.sv
+rtl/lib/ecp5_cells.sv
 rtl/lib/sync_bit.sv
 rtl/lib/reset_sync.sv
 rtl/lib/reset_copy.sv
 rtl/lib/reset_global.sv
 rtl/lib/cdc_handshake.sv
 rtl/lib/async_fifo.sv
+rtl/lib/register_stages.sv
 rtl/units/clock_monitor.sv
 rtl/units/time_base.sv
 rtl/units/line_rx.sv

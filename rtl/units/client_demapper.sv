@@ -4,8 +4,9 @@
 // and even parity. After a reset and whenever the link is enabled, every entry
 // is first written as unwritten. The first good record after that sweep or an
 // aggregate loss sets the write sequence number, later records check it.
-// line_tx reads by sequence number in clk_ctx and gets the word and a hit flag
-// four cycles later.
+// line_tx reads by sequence number in clk_ctx, through register stages in
+// both directions, and the demapper answers with the word and a hit flag
+// four cycles after the request reaches it.
 
 module client_demapper
     import fh_pkg::*;
@@ -236,39 +237,69 @@ module client_demapper
     end
 
     // elastic buffer, eight DP16KD
-    logic [71:0]             wr_word;
-    logic [71:0]             bank_out [2];
-    logic [1:0]              bank_at;
+    // Each block holds nine bits of every word, 2,048 x 9, so all eight are
+    // read at the same address and no bank multiplexer follows them. The
+    // read takes the block's own output register (REGMODE_B OUTREG), whose
+    // clock-to-output is 0.84 ns against 5.05 ns without it, so the route to
+    // the fabric register behind it can be long. Port B reads every cycle,
+    // and rd_pending says which of its words were asked for.
+    logic [71:0] wr_word;
+    logic [71:0] ram_q;
 
     // Bit 70 marks a written entry, so an entry not written since the last
     // sweep misses instead of matching its lap tag.
     assign wr_word = {^{mem_mark, mem_lap, mem_data}, mem_mark, 1'b0, mem_lap, mem_data};
 
-    // Each bank is inferred as its own 1024 x 72 memory, four DP16KD of
-    // 1024 x 18, so that both banks are read in the same cycle without a
-    // second read port. The bank outputs are registered once more in fabric
-    // because the RAM's clock-to-out takes most of a clk_ctx cycle.
-    logic [71:0] ram_q [2];
+    for (genvar block = 0; block < 8; block++) begin : gen_block
+        logic [17:0] block_out;
 
-    for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-        logic [71:0] buffer [1 << (EB_ADDR_BITS - 1)];
+        DP16KD #(
+            .DATA_WIDTH_A(9), .DATA_WIDTH_B(9),
+            .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+            .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+            .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+            .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+            .CLKAMUX("CLKA"), .CLKBMUX("CLKB"),
+            .GSR("DISABLED")
+        ) buffer (
+            .CLKA(clk_core), .CEA(1'b1), .OCEA(1'b1), .WEA(mem_we), .RSTA(1'b0),
+            .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+            .ADA13(mem_addr[10]), .ADA12(mem_addr[9]), .ADA11(mem_addr[8]), .ADA10(mem_addr[7]),
+            .ADA9(mem_addr[6]), .ADA8(mem_addr[5]), .ADA7(mem_addr[4]), .ADA6(mem_addr[3]),
+            .ADA5(mem_addr[2]), .ADA4(mem_addr[1]), .ADA3(mem_addr[0]),
+            .ADA2(1'b0), .ADA1(1'b0), .ADA0(1'b0),
+            .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0),
+            .DIA12(1'b0), .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0),
+            .DIA8(wr_word[9 * block + 8]), .DIA7(wr_word[9 * block + 7]), .DIA6(wr_word[9 * block + 6]),
+            .DIA5(wr_word[9 * block + 5]), .DIA4(wr_word[9 * block + 4]), .DIA3(wr_word[9 * block + 3]),
+            .DIA2(wr_word[9 * block + 2]), .DIA1(wr_word[9 * block + 1]), .DIA0(wr_word[9 * block]),
+            .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+            .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+            .CLKB(clk_ctx), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+            .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+            .ADB13(rd_seq[10]), .ADB12(rd_seq[9]), .ADB11(rd_seq[8]), .ADB10(rd_seq[7]),
+            .ADB9(rd_seq[6]), .ADB8(rd_seq[5]), .ADB7(rd_seq[4]), .ADB6(rd_seq[3]),
+            .ADB5(rd_seq[2]), .ADB4(rd_seq[1]), .ADB3(rd_seq[0]),
+            .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+            .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0),
+            .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0),
+            .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0),
+            .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+            .DOB17(block_out[17]), .DOB16(block_out[16]), .DOB15(block_out[15]), .DOB14(block_out[14]),
+            .DOB13(block_out[13]), .DOB12(block_out[12]), .DOB11(block_out[11]), .DOB10(block_out[10]),
+            .DOB9(block_out[9]), .DOB8(block_out[8]), .DOB7(block_out[7]), .DOB6(block_out[6]),
+            .DOB5(block_out[5]), .DOB4(block_out[4]), .DOB3(block_out[3]), .DOB2(block_out[2]),
+            .DOB1(block_out[1]), .DOB0(block_out[0])
+        );
 
-        always_ff @(posedge clk_core) begin
-            if (mem_we && mem_addr[EB_ADDR_BITS-1] == 1'(bank))
-                buffer[mem_addr[EB_ADDR_BITS-2:0]] <= wr_word;
-        end
-
-        always_ff @(posedge clk_ctx) begin
-            if (rd_en) ram_q[bank] <= buffer[rd_seq[EB_ADDR_BITS-2:0]];
-        end
+        assign ram_q[9 * block +: 9] = block_out[8:0];
     end
 
-    always_ff @(posedge clk_ctx) bank_out <= ram_q;
-
     // read check
-    // The parity of a word is checked a cycle after the word is registered,
-    // to keep the check off the RAM output path, so rd_valid comes four
-    // cycles after rd_en.
+    // The block latches the address at the end of the rd_en cycle and its
+    // output register holds the word a cycle later. The word is registered
+    // once more in fabric and its parity checked in a cycle of its own, so
+    // rd_valid comes four cycles after rd_en.
     logic [2:0]           rd_pending;
     logic [LAP_BITS-1:0]  rd_lap [3];
     logic [2:0]           rd_allowed;
@@ -289,13 +320,11 @@ module client_demapper
         if (rd_en) begin
             rd_lap[0]     <= rd_seq[SEQ_BITS-1:EB_ADDR_BITS];
             rd_allowed[0] <= cleared_ctx;
-            bank_at[0]    <= rd_seq[EB_ADDR_BITS-1];
         end
         rd_lap[1]     <= rd_lap[0];
         rd_allowed[1] <= rd_allowed[0];
-        bank_at[1]    <= bank_at[0];
         if (rd_pending[1]) begin
-            rd_word       <= bank_out[bank_at[1]];
+            rd_word       <= ram_q;
             rd_lap[2]     <= rd_lap[1];
             rd_allowed[2] <= rd_allowed[1];
         end

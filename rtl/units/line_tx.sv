@@ -47,6 +47,11 @@ module line_tx
     localparam int AHEAD    = 7;
     localparam int OLDEST   = -57;
     localparam int DATA_W   = 76;
+    // A fetch decided in one cycle is taken FETCH_CYCLES later: one to
+    // rd_en, the request stages, four cycles in the demapper, the return
+    // stages and one on entry.
+    localparam int FETCH_CYCLES = 6 + READ_REQUEST_STAGES + READ_RETURN_STAGES;
+    localparam logic [3:0] START_AGE = 4'(FETCH_CYCLES + 1);
     localparam logic [TW-1:0] QUARTER = TW'(64);
     localparam logic [5:0]    SAMPLE_TU [4] = '{6'd0, 6'd5, 6'd10, 6'd15};
 
@@ -230,15 +235,16 @@ module line_tx
     // We start on the first cycle whose sample 0 is at most 10 tu early and
     // load the debt with that lateness in bits. The decision and the debt
     // are registered, because both fan out across the whole pacer. A start
-    // waits at least nine cycles after its command so that to_start and the
-    // prefetched start word are fresh: the word is fetched the cycle after
-    // the command and ready seven cycles later.
+    // waits at least START_AGE + 2 cycles after its command so that to_start
+    // and the prefetched start word are fresh: the fetch is decided the
+    // cycle after the command and the word is ready FETCH_CYCLES + 2 cycles
+    // after that.
     logic [TIME_BITS-1:0] start_time;
     logic [TIME_BITS-1:0] to_start;
     // start_window is a copy of start_next for the data window and the word
     // fetch, which sit towards the buffer, so that start_next only reaches
     // the pacing. Keep stops synthesis from merging the two.
-    logic [2:0]           compare_age;
+    logic [3:0]           compare_age;
     logic                 start_next;
     (* keep *) logic      start_window;
     (* keep *) logic      start_line;
@@ -261,7 +267,7 @@ module line_tx
             if (index == 6'(tu - 60)) lateness_debt |= XW'(64'(tu) * 64'sd429_496_730);
     endfunction
 
-    assign start_due = pending && !command_valid && compare_age == 3'd7 && $signed(to_start) >= -32'sd70;
+    assign start_due = pending && !command_valid && compare_age == START_AGE && $signed(to_start) >= -32'sd70;
 
     (* keep *)
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
@@ -282,7 +288,7 @@ module line_tx
             allow        <= !(start_due && !start_next) && !start_next;
             if (command_valid || !pending)
                 compare_age <= '0;
-            else if (compare_age != 3'd7)
+            else if (compare_age != START_AGE)
                 compare_age <= compare_age + 1'b1;
 
             debt_index   <= 6'(sample_time - start_time);
@@ -508,10 +514,12 @@ module line_tx
     // The window shifts by last cycle's adjustment (window_lag), so
     // data_bits[0] is the data bit of the first line bit scrambled last
     // cycle, and the line's next bits are read past the ones it took. The
-    // window never runs below 12 bits while playing, because a new word is
-    // fetched within nine cycles of the last merge and takes over 20 cycles
-    // to be needed, so a merge always lands at bit 9, 10 or 11. at_k says
-    // that the window holds k bits while playing and the next word is ready.
+    // window never runs below 12 bits while playing, because the next word
+    // is ready FETCH_CYCLES + 3 cycles (13) after a merge or a start, and
+    // the window takes at least 16 cycles to run from 59 bits down to 12 at
+    // three bits a cycle, so a merge always lands at bit 9, 10 or 11. at_k
+    // says that the window holds k bits while playing and the next word is
+    // ready.
     logic [6:0]           data_count;
     logic                 at_12;
     logic                 at_13;
@@ -553,19 +561,27 @@ module line_tx
 
     // word fetch
     // The read request leaves and the demapper's answer enters through
-    // registers, because the buffer's block RAM can sit across the die from
-    // this unit. A word is taken six cycles after its fetch: one to rd_en,
-    // four in the demapper and one on entry.
-    logic                 fetch;
-    logic [SEQ_BITS-1:0]  fetch_seq;
-    logic [5:0]           in_flight;
-    logic                 take;
-    logic                 ready_after;
-    logic [POS_BITS-1:0]  position;
-    logic [3:0]           data_starts;
-    logic                 rd_valid_q;
-    logic                 rd_hit_q;
-    logic [63:0]          rd_data_q;
+    // registers, with plain stages between them in fh_top, because the
+    // buffer's block RAMs sit away from this unit. The fetch is decided a
+    // cycle ahead from registers, so that fetch is a register beside
+    // fetch_seq. The decision excludes the cycle after its own fetch, which
+    // in_flight does not show yet.
+    logic                     fetch;
+    logic [SEQ_BITS-1:0]      fetch_seq;
+    logic [FETCH_CYCLES-1:0]  in_flight;
+    logic                     take;
+    logic                     ready_after;
+    logic [POS_BITS-1:0]      position;
+    logic [3:0]               data_starts;
+    logic                     rd_valid_q;
+    logic                     rd_hit_q;
+    logic [63:0]              rd_data_q;
+
+    // copies of playing for the fetch decision, the position count and the
+    // data window, each beside its loads (keep stops synthesis merging them)
+    (* keep *) logic playing_fetch;
+    (* keep *) logic playing_count;
+    (* keep *) logic playing_window;
 
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
         if (!rst_tx_n) begin
@@ -583,15 +599,28 @@ module line_tx
         rd_seq    <= fetch_seq;
     end
 
-    assign take        = rd_valid_q && in_flight[5];
+    (* keep *)
+    always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
+        if (!rst_tx_n) begin
+            playing_fetch  <= 1'b0;
+            playing_count  <= 1'b0;
+            playing_window <= 1'b0;
+        end else begin
+            playing_fetch  <= playing_next;
+            playing_count  <= playing_next;
+            playing_window <= playing_next;
+        end
+    end
+
+    assign take        = rd_valid_q && in_flight[FETCH_CYCLES-1];
     assign ready_after = !merge && (take || next_ready);
-    assign fetch       = (pending || playing) && !command_valid && !next_ready && in_flight == '0;
-    assign data_starts = playing ? starts : 4'b0000;
+    assign data_starts = playing_window ? starts : 4'b0000;
 
     always_ff @(posedge clk_ctx or negedge rst_tx_n) begin
         if (!rst_tx_n) begin
             pending    <= 1'b0;
             playing    <= 1'b0;
+            fetch      <= 1'b0;
             start_time <= '0;
             fetch_seq  <= '0;
             in_flight  <= '0;
@@ -610,7 +639,8 @@ module line_tx
             else if (merge || start_window)
                 next_ready <= 1'b0;
 
-            in_flight <= {in_flight[4:0], fetch};
+            fetch     <= (pending || playing_fetch) && !command_valid && !next_ready && in_flight == '0 && !fetch;
+            in_flight <= {in_flight[FETCH_CYCLES-2:0], fetch};
             if (fetch) fetch_seq <= fetch_seq + 1'b1;
 
             // two fill bits lead the word, standing for the two bits that the
@@ -620,7 +650,7 @@ module line_tx
                 at_12      <= 1'b0;
                 at_13      <= 1'b0;
                 at_14      <= 1'b0;
-            end else if (playing) begin
+            end else if (playing_window) begin
                 data_count <= count_shifted;
                 at_12      <= ready_after && (window_started[1] ? count_is[13] : window_started[2] ? count_is[14] : count_is[15]);
                 at_13      <= ready_after && (window_started[1] ? count_is[14] : window_started[2] ? count_is[15] : count_is[16]);
@@ -629,7 +659,7 @@ module line_tx
 
             // playing gates the step ahead of the adder, so that only the
             // command's load follows the carry chain
-            position <= position + POS_BITS'(playing ? bit_count : 2'd0);
+            position <= position + POS_BITS'(playing_count ? bit_count : 2'd0);
 
             if (start_window) begin
                 pending <= 1'b0;
@@ -645,6 +675,7 @@ module line_tx
                 at_14      <= 1'b0;
                 data_count <= '0;
                 playing    <= 1'b0;
+                fetch      <= 1'b0;
                 pending    <= command_start;
                 if (command_start) begin
                     start_time <= command.start_time;
@@ -665,7 +696,7 @@ module line_tx
         end else if (start_window) begin
             for (int i = 0; i < DATA_W; i++)
                 data_bits[i] <= i >= 2 && i <= 65 - AHEAD && next_word[(65 - AHEAD - i) % 64];
-        end else if (playing) begin
+        end else if (playing_window) begin
             data_bits <= data_shifted;
         end
     end
