@@ -40,7 +40,7 @@ included, must be written again after every board reset.
 
 The first access should be a read of ``ID`` (0x0000), which gives
 0x464D_4331, and of ``VERSION`` (0x0004). ``VERSION`` and the JTAG usercode
-of the bitstream both give the release, 1.4 for this image. Both registers
+of the bitstream both give the release, 1.5 for this image. Both registers
 answer in ``clk_host``, so they work even while ``clk_core`` is missing.
 
 The status byte of each access says a good deal about the board before any

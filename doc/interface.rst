@@ -296,7 +296,7 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x0001_0004
+     - 0x0001_0005
      - image version
    * - 0x0008
      - ``CONTROL``
@@ -855,9 +855,9 @@ options:
      -
      - the card's bitstream shrinks to 1.43 MB and loads in less time
    * - ``--usercode``
-     - 0x0001_0004
+     - 0x0001_0005
      - the release number, the same word as ``VERSION`` (major 1 in bits
-       31:16, minor 4 in bits 15:0), so that the loaded release can be
+       31:16, minor 5 in bits 15:0), so that the loaded release can be
        read over JTAG without the host port. The flow reads it from
        ``host_regs``, so the two cannot differ.
    * - ``--spimode``

@@ -557,12 +557,15 @@ its clearing sweep and the Gray crossing of the read sequence number.
      - entry written since the last sweep, lap tag matched and parity good
 
 
-The buffer's two banks are read in the same ``clk_ctx`` cycle, and each
-bank's output is registered once more in fabric before the word is chosen,
-because a DP16KD read without its output register takes 5.05 ns of the
-8.33 ns cycle. The RAM's own output register (0.84 ns) would serve better,
-but with it the static placer does not settle at full size (floorplan,
-Demapper read).
+The buffer's eight DP16KD (2,048 x 9) are read at one address every
+``clk_ctx`` cycle through their own output registers (``REGMODE_B``
+``OUTREG``, 0.84 ns from the clock against 5.05 ns without), and
+``rd_pending`` marks the cycles that were asked for. A fabric register takes
+the word behind the RAMs and the entry is checked a cycle later. The RAMs
+sit on sites that ``flow/pre_place.py`` gives them (floorplan, Demapper
+read). In ``fh_top`` the ports ``rd_en``/``rd_seq`` and ``rd_valid``/
+``rd_data``/``rd_hit`` reach ``line_tx`` through two plain register stages
+each way (``register_stages``, no reset).
 
 The demapper's registers that still have a reset are all control, pointer,
 status or handshake state (``wr_seq``, ``cn``, the clearing sweep, ``fill``
@@ -746,8 +749,9 @@ One per link, parameter ``LINK``.
      - in
      - 1, 64, 1
      - ``clk_ctx``
-     - from the demapper, registered on entry (the word is taken five cycles
-       after ``rd_en``)
+     - from the demapper through the return stages, registered on entry
+       (the word is taken nine cycles after ``rd_en``, ten after the fetch
+       decision)
    * - ``tx_samples``
      - out
      - 4

@@ -924,7 +924,7 @@ module tb_top;
         int status;
 
         host.reg_read(REG_VERSION, value, status);
-        tb_check(status == STATUS_DONE && value == 32'h0001_0004, "qspi.version",
+        tb_check(status == STATUS_DONE && value == 32'h0001_0005, "qspi.version",
                  $sformatf("status %0d, 0x%08h", status, value));
 
         host.reg_write(REG_ID, 32'h0, status);

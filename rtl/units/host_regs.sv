@@ -6,7 +6,7 @@ module host_regs
     import fh_pkg::*;
 #(
     parameter logic [31:0] CARD_ID           = 32'h464D_4331,
-    parameter logic [31:0] VERSION           = 32'h0001_0004,
+    parameter logic [31:0] VERSION           = 32'h0001_0005,
     parameter logic [4:0]  ACQ_KP_RESET      = 5'd12,
     parameter logic [4:0]  ACQ_KI_RESET      = 5'd6,
     parameter logic [4:0]  TRK_KP_RESET      = 5'd8,
