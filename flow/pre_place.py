@@ -72,16 +72,17 @@ for (link, bit), (copy, sync) in sorted(copies.items()):
         placed += 1
 
 # Elastic buffer RAMs
-# Each link's eight buffer RAMs take eight neighbouring sites of the block
-# RAM row nearest its output pin, from the left edge inwards: links 0 to 3
-# (pins on rows 56 to 77) in row 70, links 4 to 7 (rows 80 to 89) in row
-# 82. line_tx stays beside its pin and reaches the RAMs through register
-# stages, and the demapper's write side follows them. The static placer
-# legalises block RAMs only once their overlap is under 15 %, which the
-# 1.4 netlist reached at iteration 580 and the netlist with the buffer's
-# output register in the RAM never did, so the buffer RAMs are not left to
-# it.
+# Each link's eight buffer RAMs take eight neighbouring sites of a block RAM
+# row between its output pin on the left edge and the deframer at about
+# X93: links 0 to 3 (pins on rows 56 to 77) in row 70 and links 4 to 7
+# (rows 80 to 89) in row 82, four links side by side from X22 to X93. The
+# eight sites nearest the left edge stay free for line_tx and the read
+# stages, and those right of X93 for the lane FIFOs. The static placer
+# legalises block RAMs only once their overlap is under 15 %, which the 1.4
+# netlist reached at iteration 580 and a netlist with the buffer's output
+# register in the RAM never did, so the buffer RAMs are not left to it.
 BUFFER_ROWS = [70, 70, 70, 70, 82, 82, 82, 82]
+BUFFER_FIRST_SITE = 8
 BUFFER_NAME = re.compile(r"link\[(\d)\]\.client_demapper\.gen_block\[(\d)\]\.buffer$")
 
 ram_sites = {}
@@ -103,7 +104,7 @@ if len(buffers) != LINKS * 8:
 buffer_sites = []
 for (link, block), cell in sorted(buffers.items()):
     row = BUFFER_ROWS[link]
-    index = BUFFER_ROWS[:link].count(row) * 8 + block
+    index = BUFFER_FIRST_SITE + BUFFER_ROWS[:link].count(row) * 8 + block
     bel = sorted(ram_sites[row], key=lambda site: site[0])[index][1]
     if not ctx.checkBelAvail(bel):
         raise PrePlaceError(f"{bel} is taken")

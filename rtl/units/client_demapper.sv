@@ -298,12 +298,17 @@ module client_demapper
     // read check
     // The block latches the address at the end of the rd_en cycle and its
     // output register holds the word a cycle later. The word is registered
-    // once more in fabric and its parity checked in a cycle of its own, so
-    // rd_valid comes four cycles after rd_en.
+    // once more in fabric, with the parity of each block's nine bits beside
+    // it, and the entry is checked in a cycle of its own, so rd_valid comes
+    // four cycles after rd_en. The check then reads eight parity bits and
+    // the tag instead of all 72 bits, which span the eight blocks.
     logic [2:0]           rd_pending;
     logic [LAP_BITS-1:0]  rd_lap [3];
     logic [2:0]           rd_allowed;
-    logic [71:0]          rd_word;
+    logic [63:0]          rd_word;
+    logic                 rd_mark;
+    logic [LAP_BITS-1:0]  rd_tag;
+    logic [7:0]           rd_parity;
     logic                 cleared_ctx;
 
     always_ff @(posedge clk_ctx or negedge rst_ctx_n) begin
@@ -324,15 +329,18 @@ module client_demapper
         rd_lap[1]     <= rd_lap[0];
         rd_allowed[1] <= rd_allowed[0];
         if (rd_pending[1]) begin
-            rd_word       <= ram_q;
+            rd_word       <= ram_q[63:0];
+            rd_tag        <= ram_q[68:64];
+            rd_mark       <= ram_q[70];
+            for (int block = 0; block < 8; block++) rd_parity[block] <= ^ram_q[9 * block +: 9];
             rd_lap[2]     <= rd_lap[1];
             rd_allowed[2] <= rd_allowed[1];
         end
         if (rd_pending[2])
-            rd_hit <= rd_allowed[2] && rd_word[70] && rd_word[68:64] == rd_lap[2] && !(^rd_word);
+            rd_hit <= rd_allowed[2] && rd_mark && rd_tag == rd_lap[2] && !(^rd_parity);
     end
 
-    assign rd_data = rd_word[63:0];
+    assign rd_data = rd_word;
 
     // read sequence number to clk_core
     logic                 cross_ctx_rst_n;

@@ -240,6 +240,12 @@ module line_tx
     // cycle after the command and the word is ready FETCH_CYCLES + 2 cycles
     // after that.
     logic [TIME_BITS-1:0] start_time;
+    // The start compare reads a local copy of sample_time, a cycle old, and
+    // start_time is loaded a cycle early to match, so that the long route
+    // from time_base ends in a register instead of in the subtractor.
+    // sample_time only jumps at its alignment after a reset, before any
+    // start can be pending.
+    (* keep *) logic [TIME_BITS-1:0] local_time;
     logic [TIME_BITS-1:0] to_start;
     // start_window is a copy of start_next for the data window and the word
     // fetch, which sit towards the buffer, so that start_next only reaches
@@ -267,6 +273,9 @@ module line_tx
             if (index == 6'(tu - 60)) lateness_debt |= XW'(64'(tu) * 64'sd429_496_730);
     endfunction
 
+    (* keep *)
+    always_ff @(posedge clk_ctx) local_time <= sample_time;
+
     assign start_due = pending && !command_valid && compare_age == START_AGE && $signed(to_start) >= -32'sd70;
 
     (* keep *)
@@ -281,7 +290,7 @@ module line_tx
             debt_index   <= '0;
             start_debt   <= '0;
         end else begin
-            to_start     <= sample_time - start_time;
+            to_start     <= local_time - start_time;
             start_next   <= start_due && !start_next;
             start_window <= start_due && !start_window;
             start_line   <= start_due && !start_next && !pattern_on;
@@ -291,7 +300,7 @@ module line_tx
             else if (compare_age != START_AGE)
                 compare_age <= compare_age + 1'b1;
 
-            debt_index   <= 6'(sample_time - start_time);
+            debt_index   <= 6'(local_time - start_time);
             start_debt   <= lateness_debt(debt_index);
         end
     end
@@ -678,7 +687,7 @@ module line_tx
                 fetch      <= 1'b0;
                 pending    <= command_start;
                 if (command_start) begin
-                    start_time <= command.start_time;
+                    start_time <= command.start_time - TIME_BITS'(UNITS_PER_CYCLE);
                     fetch_seq  <= command.start_seq;
                     position   <= {command.start_seq, 6'd0};
                 end
