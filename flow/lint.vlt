@@ -7,6 +7,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/fh_pkg.sv"
 
 // The loops take rst_ctx_n into clk_core through sync_bit on purpose
 lint_off -rule SYNCASYNCNET -file "*rtl/fh_top.sv" -match "*rst_ctx_n*"
+lint_off -rule SYNCASYNCNET -file "*rtl/lib/reset_sync.sv" -match "*ctx_link_reset*"
 
 // line_tx decodes the command code into registers of its own on arrival
 lint_off -rule UNUSEDSIGNAL -file "*rtl/units/line_tx.sv" -match "*'command'*"

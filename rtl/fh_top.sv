@@ -70,18 +70,27 @@ module fh_top #(
     assign clk_core = clk_core_in;
     assign clk_host = clk_host_in;
 
-    // Resets
+    // Resets, one bridge output for each group of loads
     logic rst_core_n;
     logic rst_host_n;
+    logic rst_host_regs_n;
+    logic rst_image_n;
     logic rst_arx_n;
+    logic [LANES-1:0] rst_arx_lane_n;
     logic rst_atx_n;
+    logic rst_atx_fifo_n;
     logic rst_ctx_n;
+    logic rst_ctx_copy_n;
     logic [LINKS-1:0] rst_rx_n;
+    logic [LINKS-1:0] rst_rx_time_n;
+    logic [LINKS-1:0] rst_rx_mapper_n;
 
     // The core reset reaches some 14,000 flops, so it runs on a primary
     // network of its own (flow/global_routes.py)
     reset_global core_reset (.clk(clk_core), .arst_n(board_rst_n), .rst_n(rst_core_n));
-    reset_sync host_reset (.clk(clk_host), .arst_n(board_rst_n), .rst_n(rst_host_n));
+    reset_sync #(.OUTPUTS(3)) host_reset (
+        .clk(clk_host), .arst_n(board_rst_n), .rst_n({rst_image_n, rst_host_regs_n, rst_host_n})
+    );
 
     // Configuration from the host registers
     logic                     agg_tx_enable;
@@ -356,17 +365,19 @@ module fh_top #(
         else             domain_hold <= domain_reset_hold[HOLD_RX-1:0];
     end
 
-    reset_sync arx_reset (
-        .clk(clk_arx), .arst_n(board_rst_n & gear_ready[GEAR_ARX] & !domain_hold[HOLD_ARX]), .rst_n(rst_arx_n)
+    reset_sync #(.OUTPUTS(LANES + 1)) arx_reset (
+        .clk(clk_arx), .arst_n(board_rst_n & gear_ready[GEAR_ARX] & !domain_hold[HOLD_ARX]),
+        .rst_n({rst_arx_lane_n, rst_arx_n})
     );
-    reset_sync atx_reset (
-        .clk(clk_atx), .arst_n(board_rst_n & gear_ready[GEAR_ATX] & !domain_hold[HOLD_ATX]), .rst_n(rst_atx_n)
+    reset_sync #(.OUTPUTS(2)) atx_reset (
+        .clk(clk_atx), .arst_n(board_rst_n & gear_ready[GEAR_ATX] & !domain_hold[HOLD_ATX]),
+        .rst_n({rst_atx_fifo_n, rst_atx_n})
     );
     logic ctx_reset_source_n;
 
     assign ctx_reset_source_n = board_rst_n & gear_ready[GEAR_CTX] & !domain_hold[HOLD_CTX];
 
-    reset_sync ctx_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n(rst_ctx_n));
+    reset_sync #(.OUTPUTS(2)) ctx_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n({rst_ctx_copy_n, rst_ctx_n}));
 
     // Client receive resets, held while a link is disabled, its clock is gone
     // or the host holds it
@@ -382,7 +393,10 @@ module fh_top #(
     end
 
     for (genvar i = 0; i < LINKS; i++) begin : rx_reset
-        reset_sync bridge (.clk(rx_clk[i]), .arst_n(board_rst_n & rx_run[i]), .rst_n(rst_rx_n[i]));
+        reset_sync #(.OUTPUTS(3)) bridge (
+            .clk(rx_clk[i]), .arst_n(board_rst_n & rx_run[i]),
+            .rst_n({rst_rx_mapper_n[i], rst_rx_time_n[i], rst_rx_n[i]})
+        );
     end
 
     // Pattern checker resets, held only by the board reset and the host's
@@ -418,7 +432,7 @@ module fh_top #(
             assign rst_domain_n = rst_atx_n;
         end else if (d == HOLD_CTX) begin : ctx
             assign clk_domain   = clk_ctx;
-            assign rst_domain_n = rst_ctx_n;
+            assign rst_domain_n = rst_ctx_copy_n;
         end else begin : rx
             assign clk_domain   = rx_clk[d - HOLD_RX];
             assign rst_domain_n = rst_rx_n[d - HOLD_RX];
@@ -605,7 +619,7 @@ module fh_top #(
         end
 
         line_rx #(.LINK(i)) line_rx (
-            .clk_rx(rx_clk[i]), .rst_rx_n(rst_rx_n[i]),
+            .clk_rx(rx_clk[i]), .rst_rx_n(rst_rx_n[i]), .rst_time_n(rst_rx_time_n[i]),
             .rx_bits(rx_bits), .time_gray(time_gray_copy),
             .word_valid(word_valid), .word_data(word_data), .word_seq(word_seq),
             .stamp_toggle(stamp_toggle), .stamp(stamp),
@@ -614,7 +628,7 @@ module fh_top #(
         );
 
         client_mapper #(.LINK(i)) client_mapper (
-            .clk_rx(rx_clk[i]), .rst_rx_n(rst_rx_n[i]),
+            .clk_rx(rx_clk[i]), .rst_rx_n(rst_rx_mapper_n[i]),
             .word_valid(word_valid), .word_data(word_data), .word_seq(word_seq),
             .stamp_toggle(stamp_toggle), .stamp(stamp),
             .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -728,7 +742,7 @@ module fh_top #(
         .frame_start(frame_start), .frame_number(),
         .plan_cn(plan_cn), .plan_record(plan_record),
         .blk_pop(blk_pop), .blk_data(blk_data),
-        .clk_atx(clk_atx), .rst_atx_n(rst_atx_n),
+        .clk_atx(clk_atx), .rst_atx_n(rst_atx_n), .rst_atx_fifo_n(rst_atx_fifo_n),
         .lane_tx_bits(lane_tx_bits)
     );
 
@@ -773,7 +787,7 @@ module fh_top #(
         );
 
         agg_rx_lane #(.LANE(l)) rx_lane (
-            .clk_arx(clk_arx), .rst_arx_n(rst_arx_n),
+            .clk_arx(clk_arx), .rst_arx_n(rst_arx_lane_n[l]),
             .rx_bits(rx_bits), .rehunt_core(lane_rehunt[l]),
             .blk_valid(lane_blk_valid[l]), .blk(lane_blk[l]), .block_lock(lane_block_lock[l])
         );
@@ -904,7 +918,7 @@ module fh_top #(
     end
 
     host_regs host_regs (
-        .clk_host(clk_host), .rst_host_n(rst_host_n),
+        .clk_host(clk_host), .rst_host_n(rst_host_regs_n),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_status(reg_status),
         .irq_n(host_irq_n),
@@ -948,7 +962,7 @@ module fh_top #(
     logic [3:0] flash_oe;
 
     image_ctrl image_ctrl (
-        .clk_host(clk_host), .rst_host_n(rst_host_n),
+        .clk_host(clk_host), .rst_host_n(rst_image_n),
         .img_req(img_req), .img_write(img_write), .img_addr(img_addr), .img_wdata(img_wdata),
         .img_ack(img_ack), .img_rdata(img_rdata), .img_status(img_status),
         .flash_clk(flash_clock), .flash_cs_n(flash_cs_n),

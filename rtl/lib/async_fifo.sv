@@ -38,6 +38,7 @@ module async_fifo #(
 
     logic wr_rst_all_n;
     logic rd_rst_all_n;
+    logic rd_head_rst_n;
 
     // a reset on a primary network reaches the gate through a copy, as in
     // cdc_handshake
@@ -57,7 +58,11 @@ module async_fifo #(
     end
 
     reset_sync wr_reset (.clk(wr_clk), .arst_n(wr_gate_n & rd_gate_n), .rst_n(wr_rst_all_n));
-    reset_sync rd_reset (.clk(rd_clk), .arst_n(wr_gate_n & rd_gate_n), .rst_n(rd_rst_all_n));
+    // The head register is placed by the logic that reads it, often in
+    // another unit, so it is released by a flop of its own
+    reset_sync #(.OUTPUTS(2)) rd_reset (
+        .clk(rd_clk), .arst_n(wr_gate_n & rd_gate_n), .rst_n({rd_head_rst_n, rd_rst_all_n})
+    );
 
     logic [WIDTH-1:0] mem [DEPTH];
 
@@ -154,7 +159,6 @@ module async_fifo #(
             rd_ptr_gray <= '0;
             ram_valid   <= 1'b0;
             head_valid  <= 1'b0;
-            head        <= '0;
         end else begin
             if (fetch) begin
                 rd_ptr      <= rd_ptr + 1'b1;
@@ -163,12 +167,16 @@ module async_fifo #(
 
             if (!head_valid || rd_ready) begin
                 head_valid <= ram_valid;
-                if (ram_valid) head <= ram_q;
-                ram_valid <= fetch;
+                ram_valid  <= fetch;
             end else if (fetch) begin
                 ram_valid <= 1'b1;
             end
         end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_head_rst_n) begin
+        if (!rd_head_rst_n)                          head <= '0;
+        else if ((!head_valid || rd_ready) && ram_valid) head <= ram_q;
     end
 
     assign rd_valid = head_valid;

@@ -23,6 +23,8 @@ module cdc_handshake #(
 
     logic             src_rst_all_n;
     logic             dst_rst_all_n;
+    logic             hold_rst_n;
+    logic             dst_data_rst_n;
     logic             req_toggle;
     logic             ack_toggle;
     logic             ack_seen;
@@ -49,8 +51,14 @@ module cdc_handshake #(
         assign dst_gate_n = dst_rst_n;
     end
 
-    reset_sync src_reset (.clk(src_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n(src_rst_all_n));
-    reset_sync dst_reset (.clk(dst_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n(dst_rst_all_n));
+    // The bus registers are placed by the logic that loads or reads them,
+    // often in another unit, so each is released by a flop of its own
+    reset_sync #(.OUTPUTS(2)) src_reset (
+        .clk(src_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n({hold_rst_n, src_rst_all_n})
+    );
+    reset_sync #(.OUTPUTS(2)) dst_reset (
+        .clk(dst_clk), .arst_n(src_gate_n & dst_gate_n), .rst_n({dst_data_rst_n, dst_rst_all_n})
+    );
 
     // source side
     sync_bit ack_sync (.clk(src_clk), .rst_n(src_rst_all_n), .d(ack_toggle), .q(ack_seen));
@@ -58,13 +66,13 @@ module cdc_handshake #(
     assign src_ready = src_rst_all_n && (req_toggle == ack_seen);
 
     always_ff @(posedge src_clk or negedge src_rst_all_n) begin
-        if (!src_rst_all_n) begin
-            req_toggle <= 1'b0;
-            hold       <= '0;
-        end else if (src_valid && src_ready) begin
-            req_toggle <= ~req_toggle;
-            hold       <= src_data;
-        end
+        if (!src_rst_all_n)               req_toggle <= 1'b0;
+        else if (src_valid && src_ready) req_toggle <= ~req_toggle;
+    end
+
+    always_ff @(posedge src_clk or negedge hold_rst_n) begin
+        if (!hold_rst_n)                  hold <= '0;
+        else if (src_valid && src_ready) hold <= src_data;
     end
 
     // destination side
@@ -75,16 +83,19 @@ module cdc_handshake #(
             req_last   <= 1'b0;
             ack_toggle <= 1'b0;
             dst_valid  <= 1'b0;
-            dst_data   <= '0;
         end else begin
             dst_valid <= 1'b0;
             if (req_seen != req_last) begin
                 req_last   <= req_seen;
                 ack_toggle <= req_seen;
                 dst_valid  <= 1'b1;
-                dst_data   <= hold;
             end
         end
+    end
+
+    always_ff @(posedge dst_clk or negedge dst_data_rst_n) begin
+        if (!dst_data_rst_n)          dst_data <= '0;
+        else if (req_seen != req_last) dst_data <= hold;
     end
 
 endmodule

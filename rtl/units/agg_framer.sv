@@ -19,6 +19,7 @@ module agg_framer
 
     input  logic                    clk_atx,
     input  logic                    rst_atx_n,
+    input  logic                    rst_atx_fifo_n,
     output logic [4:0][3:0]         lane_tx_bits
 );
 
@@ -42,15 +43,17 @@ module agg_framer
     } kind_t;
 
     // transmit domain seen from the core
-    // The bridge output asserts as soon as rst_atx_n does, like the lane
-    // FIFOs' own write-side reset, so a frame cut by a clk_atx reset is
-    // always caught and dropped instead of resuming on the wrong lane.
+    // The bridge output asserts as soon as the clk_atx reset does, like the
+    // lane FIFOs' own write-side reset, so a frame cut by a clk_atx reset is
+    // always caught and dropped instead of resuming on the wrong lane. The
+    // lane FIFOs and this bridge take their clk_atx reset from one release
+    // flop and the gearboxes from another, so each sits by its own loads.
     logic atx_alive;
     logic core_copy_n;
 
     reset_copy core_copy (.clk(clk_core), .rst_n(rst_core_n), .copy_n(core_copy_n));
 
-    reset_sync atx_alive_sync (.clk(clk_core), .arst_n(core_copy_n & rst_atx_n), .rst_n(atx_alive));
+    reset_sync atx_alive_sync (.clk(clk_core), .arst_n(core_copy_n & rst_atx_fifo_n), .rst_n(atx_alive));
 
     // frame plan
     phase_t                 phase;
@@ -274,7 +277,7 @@ module agg_framer
             .wr_ready (fifo_wr_ready[l]),
             .wr_fill  (),
             .rd_clk   (clk_atx),
-            .rd_rst_n (rst_atx_n),
+            .rd_rst_n (rst_atx_fifo_n),
             .rd_valid (head_valid[l]),
             .rd_data  (head[l]),
             .rd_ready (gear_pop),

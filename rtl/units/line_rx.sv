@@ -13,6 +13,7 @@ module line_rx
 ) (
     input  logic                 clk_rx,
     input  logic                 rst_rx_n,
+    input  logic                 rst_time_n,
     input  logic [1:0]           rx_bits,
     input  logic [TICK_BITS-1:0] time_gray,
 
@@ -29,11 +30,13 @@ module line_rx
     output logic [7:0]           check_report
 );
 
-    // core time in this domain, Gray coded
+    // Core time in this domain, Gray coded. The synchronizer sits on fixed
+    // sites beside the pins, far from the rest of the unit, so it takes its
+    // reset from a release flop of its own.
     logic [TICK_BITS-1:0] time_gray_rx;
 
     sync_bit #(.WIDTH(TICK_BITS)) time_sync (
-        .clk(clk_rx), .rst_n(rst_rx_n), .d(time_gray), .q(time_gray_rx)
+        .clk(clk_rx), .rst_n(rst_time_n), .d(time_gray), .q(time_gray_rx)
     );
 
     // word assembly
