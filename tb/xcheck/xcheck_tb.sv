@@ -219,6 +219,33 @@ module xcheck_tb;
     release_check #(.NAME("rx6")) rx6_release (.clk(rx_clk[6]), .arst_n(dut.\rx_reset[6].bridge.arst_n ), .rst_n(dut.rst_rx_n[6]));
     release_check #(.NAME("rx7")) rx7_release (.clk(rx_clk[7]), .arst_n(dut.\rx_reset[7].bridge.arst_n ), .rst_n(dut.rst_rx_n[7]));
 
+    // the other release flops of the same bridges
+    release_check #(.NAME("host regs")) host_regs_release (.clk(dut.clk_host), .arst_n(dut.\host_reset.arst_n ), .rst_n(dut.rst_host_regs_n));
+    release_check #(.NAME("image")) image_release (.clk(dut.clk_host), .arst_n(dut.\host_reset.arst_n ), .rst_n(dut.rst_image_n));
+    release_check #(.NAME("arx lane0")) arx_lane0_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_lane_n[0]));
+    release_check #(.NAME("arx lane1")) arx_lane1_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_lane_n[1]));
+    release_check #(.NAME("arx lane2")) arx_lane2_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_lane_n[2]));
+    release_check #(.NAME("arx lane3")) arx_lane3_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_lane_n[3]));
+    release_check #(.NAME("arx lane4")) arx_lane4_release (.clk(dut.clk_arx), .arst_n(dut.\arx_reset.arst_n ), .rst_n(dut.rst_arx_lane_n[4]));
+    release_check #(.NAME("atx fifo")) atx_fifo_release (.clk(dut.clk_atx), .arst_n(dut.\atx_reset.arst_n ), .rst_n(dut.rst_atx_fifo_n));
+    release_check #(.NAME("ctx copy")) ctx_copy_release (.clk(dut.clk_ctx), .arst_n(dut.\ctx_reset.arst_n ), .rst_n(dut.rst_ctx_copy_n));
+    release_check #(.NAME("rx0 time")) rx0_time_release (.clk(rx_clk[0]), .arst_n(dut.\rx_reset[0].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[0]));
+    release_check #(.NAME("rx1 time")) rx1_time_release (.clk(rx_clk[1]), .arst_n(dut.\rx_reset[1].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[1]));
+    release_check #(.NAME("rx2 time")) rx2_time_release (.clk(rx_clk[2]), .arst_n(dut.\rx_reset[2].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[2]));
+    release_check #(.NAME("rx3 time")) rx3_time_release (.clk(rx_clk[3]), .arst_n(dut.\rx_reset[3].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[3]));
+    release_check #(.NAME("rx4 time")) rx4_time_release (.clk(rx_clk[4]), .arst_n(dut.\rx_reset[4].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[4]));
+    release_check #(.NAME("rx5 time")) rx5_time_release (.clk(rx_clk[5]), .arst_n(dut.\rx_reset[5].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[5]));
+    release_check #(.NAME("rx6 time")) rx6_time_release (.clk(rx_clk[6]), .arst_n(dut.\rx_reset[6].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[6]));
+    release_check #(.NAME("rx7 time")) rx7_time_release (.clk(rx_clk[7]), .arst_n(dut.\rx_reset[7].bridge.arst_n ), .rst_n(dut.rst_rx_time_n[7]));
+    release_check #(.NAME("rx0 mapper")) rx0_mapper_release (.clk(rx_clk[0]), .arst_n(dut.\rx_reset[0].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[0]));
+    release_check #(.NAME("rx1 mapper")) rx1_mapper_release (.clk(rx_clk[1]), .arst_n(dut.\rx_reset[1].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[1]));
+    release_check #(.NAME("rx2 mapper")) rx2_mapper_release (.clk(rx_clk[2]), .arst_n(dut.\rx_reset[2].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[2]));
+    release_check #(.NAME("rx3 mapper")) rx3_mapper_release (.clk(rx_clk[3]), .arst_n(dut.\rx_reset[3].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[3]));
+    release_check #(.NAME("rx4 mapper")) rx4_mapper_release (.clk(rx_clk[4]), .arst_n(dut.\rx_reset[4].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[4]));
+    release_check #(.NAME("rx5 mapper")) rx5_mapper_release (.clk(rx_clk[5]), .arst_n(dut.\rx_reset[5].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[5]));
+    release_check #(.NAME("rx6 mapper")) rx6_mapper_release (.clk(rx_clk[6]), .arst_n(dut.\rx_reset[6].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[6]));
+    release_check #(.NAME("rx7 mapper")) rx7_mapper_release (.clk(rx_clk[7]), .arst_n(dut.\rx_reset[7].bridge.arst_n ), .rst_n(dut.rst_rx_mapper_n[7]));
+
     // First client word after each receive release (+late_clocks)
     first_word_check #(.LINK(0)) rx0_first_word (
         .clock(rx_clk[0]), .data(rx_data[0]), .rst_n(dut.rst_rx_n[0]),
