@@ -641,10 +641,11 @@ module fh_top #(
 
         // Each link's clk_ctx logic takes its reset from a bridge of its own.
         // One bridge for all eight outputs put its release on an 8.8 ns
-        // route across the die, longer than the clk_ctx period.
+        // route across the die, longer than the clk_ctx period. It stays
+        // active low, because the loop samples it into clk_core.
         logic link_rst_ctx_n;
 
-        reset_sync ctx_link_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n(link_rst_ctx_n));
+        reset_sync #(.ACTIVE_LOW(1'b1)) ctx_link_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n(link_rst_ctx_n));
 
         // return path
         client_demapper #(.LINK(i)) client_demapper (

@@ -78,3 +78,22 @@ xcheck-late-fault:
 	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XCHECK_LATE_FAULT_DIR)/xcheck.log || \
 	    { echo "xcheck-late-fault: the run did not finish"; exit 1; }
 	@echo "xcheck-late-fault: the dropped reset was caught"
+
+# The late run with the last release flop of every bridge that has several
+# taken from the first stage instead of the second, so those outputs release
+# on the second edge. It passes only when the release check reports that.
+XCHECK_RELEASE_FAULT_DIR := $(XCHECK_LATE_DIR)/release-fault
+XCHECK_RELEASE_FAULT_RTL := $(patsubst rtl/%,$(XCHECK_RELEASE_FAULT_DIR)/rtl/%,$(XCHECK_RTL))
+
+.PHONY: xcheck-late-release-fault
+
+xcheck-late-release-fault:
+	rm -rf $(XCHECK_RELEASE_FAULT_DIR) && mkdir -p $(XCHECK_RELEASE_FAULT_DIR)
+	cp -r rtl $(XCHECK_RELEASE_FAULT_DIR)/rtl
+	sed -i 's/else         reset <= !stages\[1\];/else         reset <= (OUTPUTS > 1 \&\& g == OUTPUTS - 1) ? !stages[0] : !stages[1];/' \
+	    $(XCHECK_RELEASE_FAULT_DIR)/rtl/lib/reset_sync.sv
+	grep -q '!stages\[0\] : !stages\[1\]' $(XCHECK_RELEASE_FAULT_DIR)/rtl/lib/reset_sync.sv
+	-$(call xcheck_flow,$(XCHECK_RELEASE_FAULT_RTL),$(XCHECK_RELEASE_FAULT_DIR),$(XCHECK_LATE_ARGS))
+	@grep -Eq 'FAIL  .* released on edge 2, expected 3' $(XCHECK_RELEASE_FAULT_DIR)/xcheck.log || \
+	    { echo "xcheck-late-release-fault: no early release reported"; exit 1; }
+	@echo "xcheck-late-release-fault: the early release was caught"
