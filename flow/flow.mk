@@ -173,5 +173,7 @@ $(OOC_DIR)/status: | $(FLOW_RTL) $(CELLS_BB)
 
 # Logic cells and block RAMs of every unit, each synthesized and packed alone,
 # against the unit table
+UNIT_JOBS ?= 8
+
 unit-report: | $(FLOW_RTL) $(CELLS_BB)
-	$(PYTHON) flow/unit_report.py --out $(BUILD)/units
+	$(PYTHON) flow/unit_report.py --out $(BUILD)/units --jobs $(UNIT_JOBS)

@@ -5,7 +5,9 @@ Each module is synthesized alone and packed out of context by nextpnr, whose
 TRELLIS_COMB count is the LUT figure (carry and distributed RAM included)."""
 
 import argparse
+import collections
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -25,17 +27,30 @@ ROWS = [
      [("host_regs", 1), ("host_port", 1), ("image_ctrl", 1), ("pattern_count", 1)]),
 ]
 
-# Release 1.0 (8d0e53b, runs/20261222-8d0e53b-units) had no test pattern
-# logic. Per link, the generator and checker with their counts may add a
-# tenth of that release's line interface: the growth of line_rx and line_tx
-# plus an eighth of the count engine that serves all links. The register
-# file's growth is shown beside it.
+# Test pattern logic. Per link, the generator and checker with their counts
+# may add a tenth of the line interface built without them (PATTERN = 0):
+# the difference of line_rx and line_tx built with and without them, plus an
+# eighth of the count engine that serves all links. The register file's
+# growth over release 1.0 (8d0e53b, runs/20261222-8d0e53b-units), which had
+# no test pattern logic, is shown beside it, and so is the growth of the line
+# interface over that release.
 LINE_ROW = "client line interface"
+LINE_MODULES = ("line_rx", "line_tx")
+WITHOUT_PATTERN = "PATTERN=0"
 COUNT_MODULE = "pattern_count"
 HOST_MODULES = ("host_regs", "host_port", "image_ctrl")
 RELEASE_LINE = {"LUT": 1681, "FF": 1339}
 RELEASE_HOST = {"LUT": 3419, "FF": 2392, "RAM": 1}
 LINKS = 8
+
+# Pattern registers that keep their names through synthesis. Each must be in
+# the full build and gone from the build without the pattern logic.
+PATTERN_REGISTERS = {
+    "line_rx": ("check_reset.stages", "seven_sync.meta", "reference", "check_locked", "check_toggle", "check_report"),
+    "line_tx": ("enable_sync.meta", "enable_sync.q", "seven_sync.meta", "seven_sync.q", "insert_sync.meta",
+                "insert_sync.q", "pattern_wanted", "seven_wanted", "insert_seen", "pattern_settled", "pattern_on",
+                "pattern_window", "pattern", "pattern_lag", "pattern_adjust"),
+}
 
 # host_regs contains perf_monitor, which has its own row
 NESTED = {"host_regs": "perf_monitor"}
@@ -47,13 +62,15 @@ class ReportError(Exception):
     pass
 
 
-def run_unit(module, rtl, cells_bb, out_dir):
-    work = os.path.join(out_dir, module)
+def run_unit(build, rtl, cells_bb, out_dir):
+    module, parameter = build
+    work = os.path.join(out_dir, module + (f"-{parameter}" if parameter else ""))
     os.makedirs(work, exist_ok=True)
     netlist = os.path.join(work, module + ".json")
+    override = f" -G {parameter}" if parameter else ""
     synth = subprocess.run(
         ["yosys", "-q", "-l", os.path.join(work, "synth.log"), "-p",
-         f"read_slang -v {cells_bb} {' '.join(rtl)} --top {module}; "
+         f"read_slang -v {cells_bb} {' '.join(rtl)} --top {module}{override}; "
          f"synth_ecp5 -nowidelut -top {module} -json {netlist}"],
         capture_output=True, text=True)
     if synth.returncode != 0:
@@ -74,7 +91,22 @@ def run_unit(module, rtl, cells_bb, out_dir):
     for kind in ("TRELLIS_COMB", "DP16KD", "TRELLIS_FF"):
         if kind not in counts:
             raise ReportError(f"{module}: no {kind} line in {pack_log}")
-    return module, counts
+    return build, counts, netlist
+
+
+def register_names(netlist, module):
+    """Every net name, without its index, on the output of a flip-flop."""
+    with open(netlist) as handle:
+        cells_and_nets = json.load(handle)["modules"][module]
+    names = collections.defaultdict(set)
+    for name, net in cells_and_nets["netnames"].items():
+        for bit in net["bits"]:
+            names[bit].add(name)
+    found = set()
+    for cell in cells_and_nets["cells"].values():
+        if cell["type"] == "TRELLIS_FF":
+            found |= names[cell["connections"]["Q"][0]]
+    return found
 
 
 def main():
@@ -91,10 +123,14 @@ def main():
         raise ReportError(f"{cells_bb} missing")
 
     modules = sorted({module for row in ROWS for module, _ in row[4]})
+    builds = [(module, "") for module in modules] + [(module, WITHOUT_PATTERN) for module in LINE_MODULES]
     results = {}
+    reduced = {}
+    netlists = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for module, counts in pool.map(lambda m: run_unit(m, rtl, cells_bb, args.out), modules):
-            results[module] = counts
+        for (module, parameter), counts, netlist in pool.map(lambda b: run_unit(b, rtl, cells_bb, args.out), builds):
+            (reduced if parameter else results)[module] = counts
+            netlists[(module, parameter)] = netlist
 
     for outer, inner in NESTED.items():
         for kind in results[outer]:
@@ -114,26 +150,42 @@ def main():
     print(f"{'total':42} {'':>2} {total_luts:>9} {51200:>6} {total_rams:>9} {110:>5}")
     print("modules: " + ", ".join(f"{m} {results[m]['TRELLIS_COMB']}/{results[m]['DP16KD']}" for m in modules))
 
-    # test pattern growth over release 1.0
+    # pattern registers gone without the pattern logic
+    for module, expected in PATTERN_REGISTERS.items():
+        full = register_names(netlists[(module, "")], module)
+        without = register_names(netlists[(module, WITHOUT_PATTERN)], module)
+        missing = sorted(name for name in expected if name not in full)
+        if missing:
+            raise ReportError(f"{module}: pattern registers {', '.join(missing)} not found in the full build")
+        left = sorted(name for name in expected if name in without)
+        if left:
+            raise ReportError(f"{module} {WITHOUT_PATTERN} still holds pattern registers {', '.join(left)}")
+
+    # test pattern logic against a tenth of the line interface without it
+    cells = (("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("RAM", "DP16KD"))
     line = sizes[LINE_ROW]
-    count = {"LUT": results[COUNT_MODULE]["TRELLIS_COMB"], "FF": results[COUNT_MODULE]["TRELLIS_FF"],
-             "RAM": results[COUNT_MODULE]["DP16KD"]}
-    host = {kind: sum(results[m][cell] for m in HOST_MODULES)
-            for kind, cell in (("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("RAM", "DP16KD"))}
-    growth = {kind: line[kind] - RELEASE_LINE[kind] + count[kind] / LINKS for kind in ("LUT", "FF")}
-    limit = {kind: RELEASE_LINE[kind] // 10 for kind in ("LUT", "FF")}
-    ok = all(growth[kind] <= limit[kind] for kind in ("LUT", "FF")) and line["RAM"] == 0 and count["RAM"] == 0
+    base = {kind: sum(reduced[m][cell] for m in LINE_MODULES) for kind, cell in cells}
+    count = {kind: results[COUNT_MODULE][cell] for kind, cell in cells}
+    host = {kind: sum(results[m][cell] for m in HOST_MODULES) for kind, cell in cells}
+    pattern = {kind: line[kind] - base[kind] + count[kind] / LINKS for kind in ("LUT", "FF")}
+    limit = {kind: base[kind] / 10 for kind in ("LUT", "FF")}
+    ok = all(pattern[kind] <= limit[kind] for kind in ("LUT", "FF")) and line["RAM"] == 0 and count["RAM"] == 0
     print()
-    print(f"{'test pattern growth, per link':42} {'LUT':>7} {'limit':>6} {'FF':>7} {'limit':>6} {'RAM':>4}")
-    print(f"{'line_rx and line_tx over release 1.0':42} {line['LUT'] - RELEASE_LINE['LUT']:>7} {'':>6}"
-          f" {line['FF'] - RELEASE_LINE['FF']:>7} {'':>6} {line['RAM']:>4}")
-    print(f"{'count engine, an eighth of ' + str(count['LUT']) + ' LUT, ' + str(count['FF']) + ' FF':42}"
+    print(f"{'test pattern logic, per link':50} {'LUT':>7} {'limit':>6} {'FF':>7} {'limit':>6} {'RAM':>4}")
+    print(f"{'line_rx and line_tx without it (' + WITHOUT_PATTERN + ')':50} {base['LUT']:>7} {'':>6}"
+          f" {base['FF']:>7} {'':>6} {base['RAM']:>4}")
+    print(f"{'line_rx and line_tx, difference':50} {line['LUT'] - base['LUT']:>7} {'':>6}"
+          f" {line['FF'] - base['FF']:>7} {'':>6} {line['RAM'] - base['RAM']:>4}")
+    print(f"{'count engine, an eighth of ' + str(count['LUT']) + ' LUT, ' + str(count['FF']) + ' FF':50}"
           f" {count['LUT'] / LINKS:>7.1f} {'':>6} {count['FF'] / LINKS:>7.1f} {'':>6} {count['RAM']:>4}")
-    print(f"{'whole checker and generator':42} {growth['LUT']:>7.1f} {limit['LUT']:>6}"
-          f" {growth['FF']:>7.1f} {limit['FF']:>6} {line['RAM'] + count['RAM']:>4}")
-    print(f"{'register file, all links (beside the bar)':42} {host['LUT'] - RELEASE_HOST['LUT']:>7} {'':>6}"
+    print(f"{'generator, checker and counts':50} {pattern['LUT']:>7.1f} {limit['LUT']:>6.1f}"
+          f" {pattern['FF']:>7.1f} {limit['FF']:>6.1f} {line['RAM'] + count['RAM']:>4}")
+    print(f"{'line interface over release 1.0 (beside the bar)':50} {line['LUT'] - RELEASE_LINE['LUT']:>7} {'':>6}"
+          f" {line['FF'] - RELEASE_LINE['FF']:>7} {'':>6} {line['RAM']:>4}")
+    print(f"{'register file, all links (beside the bar)':50} {host['LUT'] - RELEASE_HOST['LUT']:>7} {'':>6}"
           f" {host['FF'] - RELEASE_HOST['FF']:>7} {'':>6} {host['RAM'] - RELEASE_HOST['RAM']:>4}")
-    print("test pattern growth: " + ("PASS" if ok else "FAIL, over a tenth of release 1.0's line interface or uses block RAM"))
+    print("test pattern logic: " + ("PASS" if ok else
+                                    "FAIL, over a tenth of the line interface without it or uses block RAM"))
     return 0 if ok else 1
 
 

@@ -8,8 +8,10 @@ module line_rx
     import fh_pkg::*;
 #(
     /* verilator lint_off UNUSEDPARAM */
-    parameter int LINK = 0
+    parameter int LINK = 0,
     /* verilator lint_on UNUSEDPARAM */
+    // 0 leaves the test pattern logic out, to size it
+    parameter bit PATTERN = 1'b1
 ) (
     input  logic                 clk_rx,
     input  logic                 rst_rx_n,
@@ -151,7 +153,7 @@ module line_rx
     logic [7:0]  block_sum;
     logic [7:0]  block_errors;
 
-    reset_sync check_reset (.clk(clk_rx), .arst_n(check_arst_n), .rst_n(check_rst_n));
+    reset_sync check_reset (.clk(clk_rx), .arst_n(PATTERN ? check_arst_n : 1'b0), .rst_n(check_rst_n));
 
     sync_bit seven_sync (.clk(clk_rx), .rst_n(check_rst_n), .d(check_seven), .q(seven));
 

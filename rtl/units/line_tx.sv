@@ -9,8 +9,10 @@ module line_tx
     import fh_pkg::*;
 #(
     /* verilator lint_off UNUSEDPARAM */
-    parameter int LINK = 0
+    parameter int LINK = 0,
     /* verilator lint_on UNUSEDPARAM */
+    // 0 leaves the test pattern logic out, to size it
+    parameter bit PATTERN = 1'b1
 ) (
     input  logic                   clk_ctx,
     input  logic                   rst_ctx_n,
@@ -196,9 +198,9 @@ module line_tx
     logic [3:1]  line_taps;
     (* keep *) logic [1:0] pattern_adjust;
 
-    sync_bit enable_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(pattern_enable), .q(pattern_wanted));
-    sync_bit seven_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(pattern_seven), .q(seven_wanted));
-    sync_bit insert_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(pattern_insert), .q(insert_seen));
+    sync_bit enable_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(PATTERN ? pattern_enable : 1'b0), .q(pattern_wanted));
+    sync_bit seven_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(PATTERN ? pattern_seven : 1'b0), .q(seven_wanted));
+    sync_bit insert_sync (.clk(clk_ctx), .rst_n(rst_tx_n), .d(PATTERN ? pattern_insert : 1'b0), .q(insert_seen));
 
     // line bits
     // line[0] is on the line, line[1] to line[AHEAD] come next, and the older
@@ -379,7 +381,7 @@ module line_tx
             line_lag      <= '0;
         end else begin
             line_adjust   <= {state_next[R0_SHORT], state_next[R1_LONG]};
-            pattern_adjust <= {state_next[R0_SHORT], state_next[R1_LONG]};
+            pattern_adjust <= PATTERN ? {state_next[R0_SHORT], state_next[R1_LONG]} : 2'b00;
             count_adjust  <= {state_next[R0_SHORT], state_next[R1_LONG]};
             window_adjust <= {state_next[R0_SHORT], state_next[R1_LONG]};
             window_lag    <= start_window ? 2'b00 : window_adjust;
