@@ -34,12 +34,16 @@ ci-pack: $(NETLIST)
 	grep -q "Promoted 'eclk_ctx' to bank 6" $(CI_PACK_DIR)/pack.log
 	grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|EHXPLLL:|MULT18X18D:" $(CI_PACK_DIR)/pack.log
 
-# Crossings of the card's netlist, and the planted case: the check must pass
-# on the case with its crossing synchronized and fail, naming the register,
-# on the case without.
+# Crossings of the card's netlist, and the planted cases. The check must pass
+# on the first case with its crossing synchronized and fail, naming the
+# register, on the case without. On the pair of handshakes it must pass, and
+# fail once the first handshake's bus registers lose their names, because it
+# cannot tell then which of the two toggles loads them.
 CROSSING_CASE     := tests/cases/unsynchronized_crossing.sv
-CROSSING_CASE_RTL := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv rtl/lib/cdc_handshake.sv $(CROSSING_CASE)
-CROSSING_CASE_DIR := $(FLOW_DIR)/crossing-case-$(call flow_hash,$(CROSSING_CASE_RTL) flow/crossings.py,$(shell $(YOSYS) -V))
+CROSSING_LIB      := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv rtl/lib/cdc_handshake.sv
+CROSSING_CASE_RTL := $(CROSSING_LIB) $(CROSSING_CASE)
+HELD_PAIR_RTL     := $(CROSSING_LIB) tests/cases/held_bus_pair.sv
+CROSSING_CASE_DIR := $(FLOW_DIR)/crossing-case-$(call flow_hash,$(CROSSING_CASE_RTL) $(HELD_PAIR_RTL) flow/crossings.py,$(shell $(YOSYS) -V))
 
 crossings-check: crossings
 	mkdir -p $(CROSSING_CASE_DIR)
@@ -52,6 +56,14 @@ crossings-check: crossings
 	! $(PYTHON) flow/crossings.py $(CROSSING_CASE_DIR)/netlist-1.json $(CROSSING_CASE_DIR)/registers-1.il \
 	    > $(CROSSING_CASE_DIR)/planted.txt
 	grep "unsynchronized crossing planted_count (clk_a) -> flag_b (clk_b)" $(CROSSING_CASE_DIR)/planted.txt
+	$(YOSYS) -q -p "read_slang -v $(CELLS_BB) $(HELD_PAIR_RTL) --top held_bus_pair; \
+	    tee -q -o $(CROSSING_CASE_DIR)/pair-registers.il dump c:\$$driver\$$*; \
+	    synth_ecp5 -top held_bus_pair -json $(CROSSING_CASE_DIR)/pair-named.json; \
+	    rename -hide w:first.hold c:first.hold*; write_json $(CROSSING_CASE_DIR)/pair-unnamed.json"
+	$(PYTHON) flow/crossings.py $(CROSSING_CASE_DIR)/pair-named.json $(CROSSING_CASE_DIR)/pair-registers.il
+	! $(PYTHON) flow/crossings.py $(CROSSING_CASE_DIR)/pair-unnamed.json $(CROSSING_CASE_DIR)/pair-registers.il \
+	    > $(CROSSING_CASE_DIR)/pair.txt
+	grep "no known instance and 2 toggles on clk_a (first.req_toggle, second.req_toggle)" $(CROSSING_CASE_DIR)/pair.txt
 
 # Time bus sites: after packing the card's netlist, flow/pre_place.py must
 # fix every link's copy and first synchronizer flop on its sites, and it

@@ -138,6 +138,7 @@ class Design:
         self.rtl_files = set(scope_file.values())
         self.clock_names = {}
         self.memo = {}
+        self.memo_toggles = {}
 
     def label(self, bit):
         names = self.names[bit]
@@ -289,6 +290,27 @@ class Design:
             return driver[0]
         return None
 
+    def toggles(self, file, name):
+        """Clock of every elaborated register called name in file, by register,
+        from the flip-flops that still carry its name."""
+        key = (file, name)
+        if key not in self.memo_toggles:
+            elaborated = {register for register in self.registers
+                          if register.rsplit(".", 1)[-1] == name and prefixes(register)
+                          and self.scope_file.get(prefixes(register)[0]) == file}
+            clocks = {}
+            for cell in self.cells.values():
+                if cell["type"] != "TRELLIS_FF":
+                    continue
+                for register in self.register_names(cell["connections"]["Q"][0]):
+                    if register in elaborated:
+                        clocks[register] = self.clock(cell["connections"]["CLK"][0])
+            lost = sorted(elaborated - set(clocks))
+            if lost:
+                raise NetlistError(f"{name} registers {', '.join(lost)} of {file} have no flip-flop of that name")
+            self.memo_toggles[key] = clocks
+        return self.memo_toggles[key]
+
     def request_synchronizers(self, cell_name):
         """(toggle, first stage) of every synchronizer whose output reaches the
         enable or data of a flip-flop through logic alone."""
@@ -370,7 +392,9 @@ def classify(design, sink, origin, source_bit, direct, where):
                 continue
             # Synthesis may name a bus register only after nets of another
             # unit, so that its instance cannot be read. The toggle must then
-            # come from the source module on the bus register's own clock.
+            # come from the source module on the bus register's own clock,
+            # and be the only toggle of that module on that clock, since the
+            # handshake of one instance could otherwise pass for another's.
             source_clock = design.clock(design.cells[source_cell]["connections"]["CLK"][0]) \
                 if "CLK" in design.cells[source_cell]["connections"] else None
             for toggle, meta in design.request_synchronizers(sink_cell):
@@ -381,7 +405,14 @@ def classify(design, sink, origin, source_bit, direct, where):
                     return "held", source_scope, {"request_cell": toggle, "request_sync_cell": meta}
                 if source_scope is None and design.file(toggle) == held["source"] \
                         and design.clock(design.cells[toggle]["connections"]["CLK"][0]) == source_clock:
-                    return "held", design.scope(toggle), {"request_cell": toggle, "request_sync_cell": meta}
+                    matching = sorted(register for register, clock in design.toggles(held["source"], held["toggle"]).items()
+                                      if clock == source_clock)
+                    if len(matching) != 1 or matching[0] not in names:
+                        raise NetlistError(f"{held['name']} bus register {sink_cell} has a source in no known instance "
+                                           f"and {len(matching)} toggles on {source_clock} "
+                                           f"({', '.join(matching)}): {where}")
+                    return "held", design.scope(toggle), {"request_cell": toggle, "request_sync_cell": meta,
+                                                          "matched_by_clock": True}
             raise NetlistError(f"{held['name']} bus register {sink_cell} is not loaded by the "
                                f"synchronized {held['toggle']} of its source {source_scope}: {where}")
 
@@ -483,6 +514,10 @@ def main():
         return 2
 
     print("\n".join(summary(connections)))
+    by_clock = sum(1 for c in connections if c.get("matched_by_clock"))
+    if by_clock:
+        print(f"crossings: {by_clock} held-bus connections from a register in no known instance, "
+              f"matched to the only toggle of its module on its clock")
     for error in errors:
         print(f"crossings: {error}")
     passed = not errors and bool(connections)

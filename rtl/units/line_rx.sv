@@ -28,6 +28,9 @@ module line_rx
     input  logic                 check_seven,
     output logic                 check_locked,
     output logic                 check_toggle,
+    // The report keeps its name through synthesis, so that the crossing
+    // check can place it in its link and match it to that link's toggle.
+    (* keep *)
     output logic [7:0]           check_report
 );
 
