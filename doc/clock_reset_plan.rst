@@ -619,6 +619,17 @@ shows that on ``tests/cases/unsynchronized_crossing.sv``. After routing,
 clocks that is not in that list, and writes ``crossings.txt`` with every
 held bus and Gray code against its bound.
 
+The check places a bus register in its instance by the register's name.
+``line_rx`` marks ``check_report`` with ``(* keep *)``, because synthesis
+otherwise names eight of the card's pattern reports only after nets of
+``pattern_count``. A bus register that still has no known instance is
+matched to a toggle of its source module on the register's own clock, and
+only when that module has exactly one such toggle, since with two the check
+cannot tell whose handshake loads it. ``tests/cases/held_bus_pair.sv`` has
+two handshakes between the same two clocks, and ``make crossings-check``
+hides the first one's bus register names after synthesis and requires the
+check to fail on it.
+
 Time bus
 --------
 

@@ -18,7 +18,10 @@ instantiated in ``fh_top``.
 line_rx
 -------
 
-One per link, parameter ``LINK`` (0 to 7).
+One per link, parameters ``LINK`` (0 to 7) and ``PATTERN`` (1). With
+``PATTERN`` at 0 the checker is held in reset and synthesis removes it, which
+``make unit-report`` uses to size the test pattern logic. The card always
+builds it with 1.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +705,9 @@ commands.
 line_tx
 -------
 
-One per link, parameter ``LINK``.
+One per link, parameters ``LINK`` and ``PATTERN`` (1). With ``PATTERN`` at 0
+the generator's controls and its copy of the pacing adjustment are tied to
+zero and synthesis removes the generator, as for ``line_rx``.
 
 .. list-table::
    :header-rows: 1
