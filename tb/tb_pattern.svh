@@ -236,15 +236,19 @@ function automatic void checker_hold_start(int link);
 endfunction
 
 `ifndef NO_INCLUDES
+// A flop that starts at a random value and has not yet seen its first
+// clock edge under the board reset can move before the reset reaches it, so
+// nothing is taken while the board reset is asserted.
 for (genvar i = 0; i < LINKS; i++) begin : checker_watch
     always @(dut.link[i].line_rx.check_toggle)
-        if (dut.link[i].line_rx.check_rst_n === 1'b1)
+        if (board_rst_n === 1'b1 && dut.link[i].line_rx.check_rst_n === 1'b1)
             checker_block_end(i, int'(dut.link[i].line_rx.check_report), dut.link[i].line_rx.check_locked);
 
-    always @(posedge dut.link[i].line_rx.check_locked) checker_lock(i);
+    always @(posedge dut.link[i].line_rx.check_locked)
+        if (board_rst_n === 1'b1) checker_lock(i);
 
     always @(negedge dut.link[i].line_rx.check_locked)
-        if (dut.link[i].line_rx.check_rst_n === 1'b1) checker_unlock(i);
+        if (board_rst_n === 1'b1 && dut.link[i].line_rx.check_rst_n === 1'b1) checker_unlock(i);
 
     always @(negedge dut.check_run[i]) checker_hold_start(i);
 
