@@ -1110,6 +1110,7 @@ module tb_top;
     `include "tb_group.svh"
     `include "tb_image.svh"
     `include "tb_pattern.svh"
+    `include "tb_fetch.svh"
 
     // Test sequence
 
@@ -1181,6 +1182,7 @@ module tb_top;
         rules_final();
         group_final();
         pattern_final();
+        fetch_final();
         tb_check(access_failures == 0 && host.unknown_samples == 0, "host.accesses",
                  $sformatf("%0d failed, %0d unknown samples, %0d transactions",
                            access_failures, host.unknown_samples, host.transactions));
