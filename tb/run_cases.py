@@ -45,7 +45,8 @@ EXPECTED_SECONDS = {
     "pattern_generator": 563, "pattern_checker": 259, "pattern_bringup": 221,
     "pattern_constant": 111, "pattern_bringup_dead": 153, "pattern_restart": 43,
     "boot_page": 162, "boot_page_buffer": 213,
-    "lane_slip": 201, "snapshot_spacing": 16,
+    "lane_slip": 201, "snapshot_spacing": 16, "start_word_late": 77, "answer_foreign": 58,
+    "start_restart": 56,
 }
 
 

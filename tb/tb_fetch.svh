@@ -168,6 +168,30 @@ initial if (plus_flag("foreign_answer")) begin
     release dut.link[0].rd_data;
 end
 
+// +restart_gap=<n> repeats link 0's first start command n cycles after it
+// reached line_tx, with the same start, while the start word's fetch is on
+// its way. line_tx must drop that fetch, fetch the word again and start at
+// the same time. The repeat is forced onto line_tx's command input for one
+// edge, with the command it holds.
+initial begin
+    int              gap;
+    fh_pkg::tx_ctl_t held;
+    gap = int'(plus_int("restart_gap", 0));
+    if (gap > 0) begin
+        wait (dut.rst_ctx_n === 1'b1);
+        do @(negedge dut.clk_ctx);
+        while (dut.link[0].line_tx.command_start !== 1'b1);
+        held = dut.link[0].line_tx.command;
+        repeat (gap - 1) @(negedge dut.clk_ctx);
+        tb_note($sformatf("start command of link 0 repeated %0d cycles after it", gap));
+        force dut.link[0].line_tx.ctl = held;
+        force dut.link[0].line_tx.ctl_valid = 1'b1;
+        @(negedge dut.clk_ctx);
+        release dut.link[0].line_tx.ctl_valid;
+        release dut.link[0].line_tx.ctl;
+    end
+end
+
 // One check for the starts and one for the answers, over all links. A case
 // in which no link starts has nothing to check, and says so.
 task automatic fetch_final();
