@@ -517,11 +517,13 @@ stays beside it.
      - ``line_tx`` decides the fetch from registered state (register ``fetch``)
    * - 1
      - ``rd_en`` and ``rd_seq`` leave ``line_tx``
-   * - 2, 3
-     - request stages
+   * - 2
+     - first request stage
+   * - 3
+     - second request stage, request at the demapper, address latched by
+       the RAMs at the end of the cycle
    * - 4
-     - request at the demapper, address latched by the RAMs at the end of
-       the cycle
+     - word in the RAMs' read latches
    * - 5
      - word in the RAMs' output registers
    * - 6
@@ -1109,7 +1111,8 @@ Checker
 
 The checker takes the two bits of each ``clk_rx`` cycle from the IDDRX1F,
 after the delay line and the input register, in arrival order, and checks
-them a cycle later from the first stage of the word shift register. It only
+them two cycles later from a register of its own behind the first stage of
+the word shift register. It only
 reads them, so the mapper carries the stream unchanged. It runs whether or
 not the link is enabled, from a reset of its own that is held only by the
 board reset and by the host's hold of the link's ``clk_rx`` domain

@@ -2,7 +2,7 @@
 
 // Jump page as the interface gives it: padding, preamble, control register 0
 // cleared, then JUMP with the flash read opcode and the 24-bit target
-function automatic logic [7:0] jump_byte(logic [23:0] target, int index);
+function automatic logic [7:0] jump_page_byte(logic [23:0] target, int index);
     case (index)
         18:      return 8'hBD;
         19:      return 8'hB3;
@@ -20,12 +20,12 @@ endfunction
 task automatic fill_jump_page(logic [23:0] target);
     write_reg(IMG_BUFFER_INDEX, 32'd0);
     for (int w = 0; w < 64; w++)
-        write_reg(IMG_BUFFER_DATA, {jump_byte(target, 4 * w), jump_byte(target, 4 * w + 1),
-                                    jump_byte(target, 4 * w + 2), jump_byte(target, 4 * w + 3)});
+        write_reg(IMG_BUFFER_DATA, {jump_page_byte(target, 4 * w), jump_page_byte(target, 4 * w + 1),
+                                    jump_page_byte(target, 4 * w + 2), jump_page_byte(target, 4 * w + 3)});
 endtask
 
 function automatic bit sector_zero_jumps_to(logic [23:0] target);
-    for (int i = 0; i < 256; i++) if (flash.read_byte(i) != jump_byte(target, i)) return 1'b0;
+    for (int i = 0; i < 256; i++) if (flash.read_byte(i) != jump_page_byte(target, i)) return 1'b0;
     return 1'b1;
 endfunction
 
@@ -155,7 +155,7 @@ function automatic logic [23:0] other_slot(logic [23:0] target);
 endfunction
 
 task automatic make_jump_page(logic [23:0] target, output logic [7:0] page[256]);
-    foreach (page[i]) page[i] = jump_byte(target, i);
+    foreach (page[i]) page[i] = jump_page_byte(target, i);
 endtask
 
 // Every differing byte by index, the first 12 in full

@@ -8,7 +8,7 @@ localparam int CAPTURE_SLOTS = LINKS + LANES;
 int unsigned capture_violations[CAPTURE_SLOTS];
 int unsigned capture_unplaced = 0;
 
-function automatic int index_after(string path, string name);
+function automatic int index_following(string path, string name);
     for (int i = 0; i + name.len() < path.len(); i++)
         if (path.substr(i, i + name.len() - 1) == name) begin
             int value = 0;
@@ -24,9 +24,9 @@ function automatic int index_after(string path, string name);
 endfunction
 
 function automatic int capture_slot(string path);
-    int index = index_after(path, "link[");
+    int index = index_following(path, "link[");
     if (index >= 0 && index < LINKS) return index;
-    index = index_after(path, "arx_lane[");
+    index = index_following(path, "arx_lane[");
     if (index >= 0 && index < LANES) return LINKS + index;
     return -1;
 endfunction

@@ -223,12 +223,16 @@ module client_demapper
 
     always_ff @(posedge clk_core) begin
         if (adopt) rec <= in_record;
+
+        // The write port's registers load every cycle and only mem_we says
+        // whether the RAMs take them, so the write decision reaches one
+        // register instead of the enables of 81 beside the RAMs.
         if (clearing) begin
             mem_addr <= clear_addr;
             mem_lap  <= '0;
             mem_data <= '0;
             mem_mark <= 1'b0;
-        end else if (write) begin
+        end else begin
             mem_addr <= seq_base[EB_ADDR_BITS-1:0];
             mem_lap  <= seq_base[SEQ_BITS-1:EB_ADDR_BITS];
             mem_data <= in_data;

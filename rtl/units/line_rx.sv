@@ -144,9 +144,11 @@ module line_rx
     // 31 good bits. In lock it runs on from its own predictions, so that one
     // wrong bit on the line counts once rather than at each tap. Lock needs
     // both values among the 64 good bits, because a constant line is a fixed
-    // point of both recurrences. The checker takes its bits from the word
-    // shift register, a cycle after the input register, because the I/O
-    // cell can sit far across the die.
+    // point of both recurrences. The checker takes its bits through a
+    // register of its own, two cycles after the input register, because the
+    // checker's logic is drawn toward pattern_count and was placed up to 73
+    // columns from the word shift register. Keep stops synthesis from
+    // taking the next stage of the shift register in its place.
     logic        check_rst_n;
     logic        seven;
     logic [30:0] reference;
@@ -158,6 +160,18 @@ module line_rx
     logic        block_end;
     logic [7:0]  block_sum;
     logic [7:0]  block_errors;
+    logic [1:0]  check_bits;
+
+    if (PATTERN) begin : check_input
+        (* keep *) logic [1:0] bits;
+
+        (* keep *)
+        always_ff @(posedge clk_rx) bits <= shift[1:0];
+
+        assign check_bits = bits;
+    end else begin : no_check_input
+        assign check_bits = 2'b00;
+    end
 
     reset_sync check_reset (.clk(clk_rx), .arst_n(PATTERN ? check_arst_n : 1'b0), .rst_n(check_rst_n));
 
@@ -165,7 +179,7 @@ module line_rx
 
     assign expected[1] = seven ? reference[5] ^ reference[6] : !(reference[27] ^ reference[30]);
     assign expected[0] = seven ? reference[4] ^ reference[5] : !(reference[26] ^ reference[29]);
-    assign wrong       = shift[1:0] ^ expected;
+    assign wrong       = check_bits ^ expected;
     assign block_end   = run == 6'd63;
     assign block_sum   = block_errors + 8'(wrong[1]) + 8'(wrong[0]);
 
@@ -180,7 +194,7 @@ module line_rx
             check_toggle <= 1'b0;
             check_report <= '0;
         end else begin
-            reference <= {reference[28:0], check_locked ? expected : shift[1:0]};
+            reference <= {reference[28:0], check_locked ? expected : check_bits};
 
             if (!check_locked) begin
                 seen_one  <= 1'b0;
@@ -190,11 +204,11 @@ module line_rx
                 end else if (run == 6'd31) begin
                     run          <= '0;
                     block_errors <= '0;
-                    check_locked <= (seen_one || shift[1:0] != 2'b00) && (seen_zero || shift[1:0] != 2'b11);
+                    check_locked <= (seen_one || check_bits != 2'b00) && (seen_zero || check_bits != 2'b11);
                 end else begin
                     run       <= run + 1'b1;
-                    seen_one  <= seen_one || shift[1:0] != 2'b00;
-                    seen_zero <= seen_zero || shift[1:0] != 2'b11;
+                    seen_one  <= seen_one || check_bits != 2'b00;
+                    seen_zero <= seen_zero || check_bits != 2'b11;
                 end
             end else begin
                 seen_one     <= 1'b0;

@@ -6,6 +6,8 @@
 // port A writing and port B reading), chip selects tied to the CSDECODE value
 // and all-zero INITVAL. Any other setting stops the run rather than being
 // modelled wrongly.
+// The string parameters are compared at their own widths
+/* verilator lint_off WIDTHEXPAND */
 module DP16KD #(
     parameter DATA_WIDTH_A = 18,
     parameter DATA_WIDTH_B = 18,
@@ -269,3 +271,4 @@ module DP16KD #(
             DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = OUTREG_B ? out_b : do_b;
 
 endmodule
+/* verilator lint_on WIDTHEXPAND */
