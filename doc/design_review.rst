@@ -10,7 +10,9 @@ afterwards, rows 14 to 23 from the review of the performance monitor,
 the receive phase search, the receive delay and the commanded resets, and
 row 24 from a full-length run, rows 28 to 33 from the review of the test
 pattern generator and checker, and rows 34 to 39 from the review of its
-first release, and rows 45 to 50 from the runs of release 1.3. A status stays "not yet run" until the named
+first release, rows 45 to 50 from the runs of release 1.3, and rows 51
+to 60 from those of release 1.4 and the redesign after them. A status
+stays "not yet run" until the named
 test or run has been run.
 
 .. list-table::
@@ -741,6 +743,126 @@ test or run has been run.
      - Both four-state runs hold the receive phase by the host override.
      - ``make xcheck``, ``make xcheck-late``
      - every link aligned and every ``line_tx`` running (same record)
+   * - 51
+     - The buffer read held the RAM's 5.05 ns clock-to-output in the cycle of
+       its route to a fabric register, which the static placer put 33 and
+       34 columns from its RAM on seeds 2 and 4 of 4a47b9c (``clk_ctx``
+       119.32 and 110.50 MHz). The static placer legalises block RAMs only
+       once their overlap is under 15 %, which the 1.4 netlist reached at
+       iteration 580 and the netlists with the output register in the RAM
+       never did.
+     - high
+     - The buffer is eight DP16KD of 2,048 x 9 read through their own output
+       registers (0.84 ns), and ``flow/pre_place.py`` fixes each link's eight
+       RAMs on sites between its pin and the deframer, so the placer does not
+       spread them.
+     - four-seed runs of d92cb12 and ed063d5 and of the release
+     - the RAM read is among no seed's ten latest endpoints from d92cb12 on
+   * - 52
+     - ``line_tx`` spans 42 columns between the buffer and its pin, and seed
+       3 of 4a47b9c missed on ``playing`` through the fetch decision into
+       ``fetch_seq`` (two 2.5 ns routes).
+     - high
+     - Requests and answers pass two plain register stages each way, the
+       fetch is decided a cycle ahead into a register, ``playing`` has a copy
+       beside each group of its loads, and a start waits for the longer
+       fetch (``START_AGE`` 11). The specification gives the fetch cycle by
+       cycle.
+     - start word and own answer checks in every case, ``start_word_late``,
+       ``answer_foreign``, ``start_restart``, four-seed runs
+     - every case with the checks passes from abc6f5d; ``fetch_seq`` is
+       among no seed's ten latest endpoints at ed063d5
+   * - 53
+     - On seed 3 of 4a47b9c link 6's receive reset bridge sat at X86/Y3 and
+       its release reached ``line_rx`` at X20/Y83 through an inverter at
+       X55/Y14, 7.90 ns of routing (``clk_rx[6]`` 112.11 MHz).
+     - high
+     - Every bridge whose loads lie apart repeats its third stage once per
+       group of loads, each copy active high on the LSR pins with no
+       inverter, so the edge counts are unchanged (clock plan, Release
+       tree).
+     - ``make xcheck-late`` release checks, ``make
+       xcheck-late-release-fault``, reset cases, four-seed runs
+     - no clock's worst path on any seed of ed063d5 ends on an LSR pin
+   * - 54
+     - The test pattern size was measured as the growth of the line
+       interface over release 1.0, so the two ``count_adjust`` flops per link
+       that the position count gained for timing counted as pattern logic
+       (135.0 against 133).
+     - low
+     - The feature is the difference of ``line_rx`` and ``line_tx`` built with
+       and without it (``PATTERN``), plus an eighth of the count engine,
+       against a tenth of the pair without it.
+     - ``make unit-report``
+     - 141.8 LUT4s and 122.0 flip-flops per link against 154.3 and 135.2
+       at aeeb54b
+   * - 55
+     - The crossing check's fallback accepted a held-bus register whose
+       instance it could not read if any toggle of the source module on the
+       same clock synchronized its enable, so it could take one instance's
+       handshake for another's.
+     - medium
+     - The fallback fails when more than one toggle of the module is on the
+       clock or any toggle lost its name, and ``line_rx`` keeps
+       ``check_report``'s name so that the card's reports match by instance.
+     - ``make crossings-check`` (``tests/cases/held_bus_pair.sv``)
+     - the planted pair fails and the card passes with every register
+       matched by instance
+   * - 56
+     - ``line_tx``'s prefetched word rests on a fetch always returning before
+       a start, which nothing checked.
+     - medium
+     - An assertion in every case that each start finds its own start word
+       and that each word taken answers its own request.
+     - every case, ``start_word_late`` (planted)
+     - the planted case fails only ``line_tx.start_word``. A lower
+       ``START_AGE`` changes no start of any case, because the loop's start
+       time is always far ahead (known issues)
+   * - 57
+     - The word fetch table of the specification put the request at the
+       demapper in cycle 4. The stages deliver it in cycle 3, and the
+       RAMs' read latches hold the word in cycle 4.
+     - low
+     - Table corrected. The review of the read and fetch redesign found no
+       RTL fault for underrun, restart, re-centering, a ``clk_ctx`` reset or a
+       board reset in mid-fetch.
+     - ``line_tx.own_answer`` (request at the demapper seven cycles before
+       the take)
+     - passes on every take of the ten cases run
+   * - 58
+     - The first round of the redesign (d92cb12) put all 64 buffer RAMs at
+       the left edge with every ``line_tx``. Link 0's read register landed 60
+       columns from its RAMs (``rd_hit`` 9.24 to 9.54 ns), link 0's write
+       decision took ``clk_core`` to 70.48 MHz, and ``to_start`` ended the
+       route from ``time_base`` in its subtractor.
+     - high
+     - RAM sites from X22 to X93, the entry check on eight per-block parity
+       bits, ``to_start`` from a local copy of ``sample_time`` against a start
+       time loaded a cycle early.
+     - four-seed run of ed063d5
+     - the committed seed and seeds 2 and 4 meet every clock at ed063d5
+   * - 59
+     - On seed 3 of ed063d5 the pattern checker's logic sat 73 columns from
+       the word shift register it reads (``clk_rx[0]`` 111.04 MHz), and the
+       checker is the worst path of most receive clocks. ``clk_core``'s worst
+       path on every seed was the demapper's write decision into 81 register
+       enables beside the RAMs.
+     - medium
+     - The checker takes its bits through a register of its own. The write
+       port registers load every cycle and only ``mem_we`` carries the
+       decision.
+     - four-seed run of the release
+     - not yet run
+   * - 60
+     - At ed063d5 ``smoke`` failed ``pattern.link7.block_rules`` on a checker
+       toggle at 0 ns. The checker's release flop starts at a random value
+       and sees no reset edge before its first clock edge, since the board
+       reset is low from the first instant.
+     - low
+     - The testbench's checker watchers take nothing while the board reset
+       is asserted.
+     - ``smoke``, pattern cases
+     - passes at a8c2a06
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries

@@ -8,10 +8,11 @@ right edges, so the datapath runs between the two sides: client receive
 links 0 to 3 and both aggregate directions enter and leave on the right,
 client receive links 4 to 7 and all eight client outputs on the left.
 
-Apart from the time bus sites below, we place nothing by hand. The units
-carry no region constraints, and nextpnr's static placer spreads the logic
-over the whole die (the design fills about 65 % of the logic cells). What is
-fixed is set by the pins, the clocking resources and the time bus sites, and
+Apart from the time bus sites and the elastic buffer RAMs below, we place
+nothing by hand. The units carry no region constraints, and nextpnr's static
+placer spreads the logic over the whole die (the design fills about 65 % of
+the logic cells). What is fixed is set by the pins, the clocking resources,
+the time bus sites and the buffer RAM sites, and
 the post-route script (``flow/post_route.py``) writes where every unit landed
 into ``unit_sites.txt`` of each run, so the figures in this document come
 from a named run.
@@ -303,20 +304,59 @@ own (the bank output register), which is what lets it stand a longer route.
 Demapper read
 ~~~~~~~~~~~~~
 
-That cycle holds the RAM's 5.05 ns clock-to-output, so only about 3 ns are
-left for the route to the fabric register, and the placer has put that
-register up to 24 columns from its RAM (seed 4 of 89c28e3, 7.77 ns). The
-RAM's own output register would take the path to 0.84 ns. Twice it stopped
-the static placer at full size. At f298ef7 the buffer's DP16KD were written
-out by hand with the register, and the RAM overlap stayed at 35 % after
-40 minutes. After 89c28e3 a script moved the inferred RAMs' fabric register
-into ``REGMODE_B`` ``OUTREG`` after synthesis, with no other change to the
-cells. The demapper alone then placed at once with 0 % overlap and reached
-204.29 MHz in ``clk_ctx`` out of context against 162.73, but on all four
-seeds of the card (c39d895) the RAM overlap stood at 20 to 33 % after 2,050
-iterations while the penalty grew, as before, and the run was stopped. The
-buffer therefore keeps its register in fabric, and this path stays the
-card's third ``clk_ctx`` limiter (``runs/20261223-89c28e3-paths``).
+Up to release 1.4 the buffer was read without the RAM's output register, so
+the read's cycle held the RAM's 5.05 ns clock-to-output and left about 3 ns
+for the route to the fabric register, which the placer put up to 34 columns
+from its RAM. Each attempt to take the RAM's own output register (0.84 ns)
+stopped the static placer at full size: the RAMs written out by hand at
+f298ef7 (35 % RAM overlap after 40 minutes) and the inferred RAMs' fabric
+register moved into ``REGMODE_B`` ``OUTREG`` after synthesis at c39d895 (20
+to 33 % after 2,050 iterations on all four seeds).
+
+The cause is in how the static placer ends. It legalises the block RAMs only
+once their own overlap is under 15 %, and legalises the logic only after
+that. On the 1.4 netlist the RAM overlap crossed the threshold barely, at
+iteration 580 of seed 1 (17.9 % at 579, 14.3 % at 580, with the logic at
+8 %), so a netlist whose RAMs spread a little less never reaches it. The
+same netlist with only the parameter changed to ``OUTREG`` placed normally,
+so the output register itself is not the cause; removing the fabric register
+that held each RAM toward its loads is.
+
+From release 1.5 the buffer is eight DP16KD of 2,048 x 9 per link with
+``REGMODE_B`` ``OUTREG``, and ``flow/pre_place.py`` fixes all 64 on sites, so
+the placer spreads only the other 34 RAMs. Each link's eight RAMs take eight
+neighbouring sites of row 70 (links 0 to 3) or row 82 (links 4 to 7), the
+rows nearest the output pins (rows 56 to 89 of the left edge), four links
+side by side from X22 to X93. The eight sites nearest the left edge stay free
+for ``line_tx`` and the read stages, and the sites right of X93 for the lane
+FIFOs. The first choice, the 32 sites nearest the left edge (d92cb12), put
+every ``line_tx``, every read stage and the read side of every demapper into
+the same columns. Link 0's read register was pushed to X60/Y18, 60 columns
+from its RAMs, and its write side took ``clk_core`` to 70.48 MHz
+(``runs/20261224-d92cb12``). With the sites from X22 the committed seed and
+two others met every clock (``runs/20261224-ed063d5``).
+
+The register stages do not hold ``line_tx`` at its pin. At d92cb12 the
+``line_tx`` of links 2, 3, 6 and 7 followed their RAMs to the right (link 3's
+centre at X84), so ``line_tx``'s own paths stay short by being registered,
+not by its place: the fetch is decided a cycle ahead, ``playing`` has a copy
+beside each group of its loads, and the start compare reads a local copy of
+``sample_time``.
+
+Placer and router trials
+------------------------
+
+Two settings were tried on the 1.4 netlist, four seeds each
+(``runs/20261224-4a47b9c-flow-trials``). HeAP with twice its default timing
+weight routed every seed, but ``clk_ctx`` came out at 93.69 to 108.57 MHz
+against 110.50 to 125.99 with the static placer, the wirelength after
+refinement was 587,436 to 625,397 against 446,365 to 489,942, and placing
+and routing took 1.3 to 1.8 hours per seed. The ten latest ``clk_ctx``
+endpoints of every seed were the buffer read but one, so HeAP's timing weight did
+not keep the read registers by their RAMs either. router2 with timing-driven
+rip-up, on the static placer's placement, brought its overuse down to 5,032
+to 6,003 wires by iteration 13 and then up again on every seed, to 11,520 to
+13,582 by iteration 26, when the runs were stopped. Neither is kept.
 
 Time bus copies
 ---------------
