@@ -65,9 +65,11 @@ crossings: $(CROSSINGS)
 # status in the folder, so a seed that fails timing is still reported.
 # nextpnr-ecp5 0.11.1 checks hold on every routed run and counts clock
 # routing in both setup and hold, with no switch needed.
-COMMITTED_SEED := 1
+# Seed 4 from release 1.5: at 17c68ee seed 1 missed clk_rx[0] by 0.5 %
+# and seeds 3 and 4 met every clock (runs/20261224-17c68ee)
+COMMITTED_SEED := 4
 SEED       ?= $(COMMITTED_SEED)
-FULL_SEEDS := $(COMMITTED_SEED) 2 3 4
+FULL_SEEDS := $(COMMITTED_SEED) $(filter-out $(COMMITTED_SEED),1 2 3 4)
 PNR_SPEED  := 7
 PNR_OPTS   := --85k --package CABGA554 --speed $(PNR_SPEED) --placer static
 # nextpnr aims at clk_core_in 79 MHz instead of 75, which raises the clk_ctx
