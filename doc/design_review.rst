@@ -756,8 +756,9 @@ test or run has been run.
        registers (0.84 ns), and ``flow/pre_place.py`` fixes each link's eight
        RAMs on sites between its pin and the deframer, so the placer does not
        spread them.
-     - four-seed runs of d92cb12 and ed063d5 and of the release
-     - the RAM read is among no seed's ten latest endpoints from d92cb12 on
+     - four-seed runs of d92cb12, ed063d5 and 17c68ee
+     - the RAM read is among no seed's ten latest endpoints from d92cb12 on,
+       and the static placer finishes on every seed
    * - 52
      - ``line_tx`` spans 42 columns between the buffer and its pin, and seed
        3 of 4a47b9c missed on ``playing`` through the fetch decision into
@@ -771,7 +772,7 @@ test or run has been run.
      - start word and own answer checks in every case, ``start_word_late``,
        ``answer_foreign``, ``start_restart``, four-seed runs
      - every case with the checks passes from abc6f5d; ``fetch_seq`` is
-       among no seed's ten latest endpoints at ed063d5
+       among no seed's ten latest endpoints at ed063d5 and 17c68ee
    * - 53
      - On seed 3 of 4a47b9c link 6's receive reset bridge sat at X86/Y3 and
        its release reached ``line_rx`` at X20/Y83 through an inverter at
@@ -783,7 +784,9 @@ test or run has been run.
        tree).
      - ``make xcheck-late`` release checks, ``make
        xcheck-late-release-fault``, reset cases, four-seed runs
-     - no clock's worst path on any seed of ed063d5 ends on an LSR pin
+     - no clock's worst path on any seed of ed063d5 ends on an LSR pin, and
+       none on any seed of 17c68ee is a reset release (seed 2's ``clk_ctx``
+       path ends on ``next_word``'s LSR pins as a synchronous clear)
    * - 54
      - The test pattern size was measured as the growth of the line
        interface over release 1.0, so the two ``count_adjust`` flops per link
@@ -851,8 +854,10 @@ test or run has been run.
      - The checker takes its bits through a register of its own. The write
        port registers load every cycle and only ``mem_we`` carries the
        decision.
-     - four-seed run of the release
-     - not yet run
+     - four-seed run of 17c68ee
+     - the write port left ``clk_core``'s list (83.23 to 96.14 MHz). The
+       checker's register was placed beside the shift register on seed 1,
+       which missed ``clk_rx[0]`` by 0.5 % (known issues)
    * - 60
      - At ed063d5 ``smoke`` failed ``pattern.link7.block_rules`` on a checker
        toggle at 0 ns. The checker's release flop starts at a random value

@@ -334,7 +334,11 @@ every ``line_tx``, every read stage and the read side of every demapper into
 the same columns. Link 0's read register was pushed to X60/Y18, 60 columns
 from its RAMs, and its write side took ``clk_core`` to 70.48 MHz
 (``runs/20261224-d92cb12``). With the sites from X22 the committed seed and
-two others met every clock (``runs/20261224-ed063d5``).
+two others met every clock (``runs/20261224-ed063d5``). In the release
+run of 17c68ee seeds 3 and 4 met every clock, seed 1 missed ``clk_rx[0]``
+by 0.5 % on the pattern checker and seed 2 ``clk_ctx`` on ``line_tx``'s
+clear of ``next_word`` (``runs/20261224-17c68ee``), and the flow commits
+seed 4 since.
 
 The register stages do not hold ``line_tx`` at its pin. At d92cb12 the
 ``line_tx`` of links 2, 3, 6 and 7 followed their RAMs to the right (link 3's
