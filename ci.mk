@@ -66,11 +66,12 @@ crossings-check: crossings
 	grep "no known instance and 2 toggles on clk_a (first.req_toggle, second.req_toggle)" $(CROSSING_CASE_DIR)/pair.txt
 
 # Time bus sites: after packing the card's netlist, flow/pre_place.py must
-# fix every link's copy and first synchronizer flop on its sites, and it
-# must stop nextpnr on a netlist without the time bus (the hold case). The
-# time bus in miniature is then placed and routed with the fixed routes of
-# flow/pre_route.py, which must give every link the same routes, and which
-# must stop nextpnr when the flops were left to the placer.
+# fix every link's copy and first synchronizer flop, and the 64 buffer RAMs,
+# on their sites, and it must stop nextpnr on a netlist without the time bus
+# (the hold case). The time bus in miniature, which has no buffer, is then
+# placed and routed with the fixed routes of flow/pre_route.py, which must
+# give every link the same routes, and which must stop nextpnr when the
+# flops were left to the placer.
 SITES_CASE := tests/cases/time_bus_sites.sv
 SITES_OOC  := --85k --package CABGA554 --speed 7 --placer static --out-of-context
 SITES_DIR  := $(FLOW_DIR)/time-bus-sites-$(call flow_hash,flow/pre_place.py flow/pre_route.py flow/global_routes.py flow/time_bus_routes.py $(FLOW_LPF) tests/cases/hold_violation.sv $(SITES_CASE),$(SYNTH_HASH) $(PNR_OPTS))
@@ -82,7 +83,7 @@ time-bus-sites-check: $(NETLIST)
 	    $(NEXTPNR) $(PNR_OPTS) --json $(NETLIST) --lpf $(FLOW_LPF) --pre-place flow/pre_place.py \
 	    -l $(SITES_DIR)/card.log > /dev/null 2>&1
 	grep -c "X[0-9]*/Y[0-9]*/SLICE[A-D].FF[01]  X[0-9]*/Y[0-9]*/SLICE[A-D].FF[01]$$" $(SITES_DIR)/sites.txt | grep -qx 216
-	grep "time bus flip-flops fixed" $(SITES_DIR)/sites.txt
+	grep "time bus flip-flops fixed for 8 links, 64 buffer RAMs" $(SITES_DIR)/sites.txt
 	$(YOSYS) -q -p "read_verilog -sv tests/cases/hold_violation.sv; synth_ecp5 -top hold_violation -json $(SITES_DIR)/bad.json"
 	! $(NEXTPNR) $(PNR_OPTS) --json $(SITES_DIR)/bad.json --lpf tests/cases/hold_violation.lpf \
 	    --pre-place flow/pre_place.py > $(SITES_DIR)/bad.out 2>&1
@@ -90,7 +91,8 @@ time-bus-sites-check: $(NETLIST)
 	$(YOSYS) -q -p "read_slang rtl/lib/sync_bit.sv $(SITES_CASE) --top time_bus_sites; \
 	    synth_ecp5 -nowidelut -top time_bus_sites -json $(SITES_DIR)/case.json"
 	rm -f $(SITES_DIR)/routes.txt
-	FLOW_PRE_ROUTE_REPORT=$(SITES_DIR)/routes.txt FLOW_TRELLIS_DB=$(TRELLIS_DB) $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json \
+	FLOW_PRE_PLACE_NO_BUFFERS=1 FLOW_PRE_ROUTE_REPORT=$(SITES_DIR)/routes.txt FLOW_TRELLIS_DB=$(TRELLIS_DB) \
+	    $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json \
 	    --pre-place flow/pre_place.py --pre-route flow/pre_route.py > $(SITES_DIR)/case.out 2>&1
 	$(PYTHON) flow/time_bus_routes.py $(SITES_DIR)/routes.txt
 	! FLOW_TRELLIS_DB=$(TRELLIS_DB) $(NEXTPNR) $(SITES_OOC) --json $(SITES_DIR)/case.json --pre-route flow/pre_route.py \

@@ -91,6 +91,8 @@ for bel in ctx.getBels():
         column, row = (int(part[1:]) for part in str(bel).split("/")[:2])
         ram_sites.setdefault(row, []).append((column, str(bel)))
 
+# The time bus miniature of make time-bus-sites-check has no buffer
+expected_buffers = 0 if os.environ.get("FLOW_PRE_PLACE_NO_BUFFERS") == "1" else LINKS * 8
 buffers = {}
 for name, cell in ctx.cells:
     match = BUFFER_NAME.match(name)
@@ -98,8 +100,8 @@ for name, cell in ctx.cells:
         if cell.type != "DP16KD":
             raise PrePlaceError(f"{name} is a {cell.type}, not a DP16KD")
         buffers[(int(match.group(1)), int(match.group(2)))] = cell
-if len(buffers) != LINKS * 8:
-    raise PrePlaceError(f"{len(buffers)} elastic buffer RAMs found, {LINKS * 8} expected")
+if len(buffers) != expected_buffers:
+    raise PrePlaceError(f"{len(buffers)} elastic buffer RAMs found, {expected_buffers} expected")
 
 buffer_sites = []
 for (link, block), cell in sorted(buffers.items()):
