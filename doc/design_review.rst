@@ -867,7 +867,7 @@ test or run has been run.
      - The testbench's checker watchers take nothing while the board reset
        is asserted.
      - ``smoke``, pattern cases
-     - passes at a8c2a06
+     - passes at a8c2a06 and in every case since
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
