@@ -321,6 +321,146 @@ After a board reset the release order follows from the clocks:
 4. ``rst_rx_n[i]``, once link ``i`` is enabled and its forwarded clock is
    alive.
 
+Release tree
+~~~~~~~~~~~~
+
+A bridge keeps its two synchronizer flops in one place, but a bridge whose
+loads lie far apart repeats its third flop once for each group of them
+(``reset_sync`` parameter ``OUTPUTS``). Each copy takes the second stage as
+its input and the bridge's own asynchronous input as its clear, so every
+output asserts at once and rises on the third edge, as a bridge with one
+output does. The copies are kept apart in synthesis (``keep``), and the
+placer can put each one beside the group that it releases. A group is one
+unit, or part of a unit that the placer spreads over many columns.
+
+Every copy holds its reset active high, set by the clear and cleared on the
+third edge, as ``reset_global`` does, because the slices' LSR pins take the
+reset that way. Synthesis then connects the flop to the LSR pins with no
+inverter between. The inversion moves to the copy's input, one LUT between
+the second stage and each copy. With one output a bridge is still three
+flops and releases on the same edge.
+
+We went to a tree because of seed 3 of the four-seed run at 4a47b9c. There
+link 6's receive bridge sat at X86/Y3, and its release reached a ``line_rx``
+register at X20/Y83 through an inverter LUT at X55/Y14. That was 7.90 ns of
+routing, and ``clk_rx[6]`` missed 120 MHz on that path. One net released the
+time synchronizer on its fixed sites beside the pins, the rest of
+``line_rx``, which that seed spread over columns 8 to 104, and the gates of
+the mapper's own bridges. The placer put the bridge and the inverter between
+them, far from all three.
+
+The first version of the tree kept an inverter LUT between each copy and its
+LSR pins, and on seed 3 the placer again left each copy by its bridge and
+put the inverter between the loads. ``clk_rx[6]`` fell to 107.92 MHz on
+3.82 and 4.42 ns of routing through link 6's time synchronizer copy, which
+is why the copies now hold the reset active high
+(``runs/20261224-5a6c76f-reset-tree``). PLACEMENT_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bridge
+     - Output
+     - Group
+     - LSR loads
+     - Release edge
+   * - ``rx_reset[i]``
+     - ``rst_rx_time_n[i]``
+     - ``line_rx.time_sync``, 27 bits of two flops on the fixed sites
+     - 54
+     - 3
+   * -
+     - ``rst_rx_n[i]``
+     - the rest of ``line_rx`` (word assembly, sequence, stamps) and the
+       domain's copy in ``fh_top``
+     - 49
+     - 3
+   * -
+     - ``rst_rx_mapper_n[i]``
+     - the gates in front of ``client_mapper``'s bridges and its word FIFO's
+     - 13
+     - 3
+   * - ``host_reset``
+     - ``rst_host_n``
+     - ``host_port`` and the select watch in ``fh_top``
+     - 148
+     - 3
+   * -
+     - ``rst_host_regs_n``
+     - ``host_regs``
+     - 147
+     - 3
+   * -
+     - ``rst_image_n``
+     - ``image_ctrl``
+     - 526
+     - 3
+   * - ``arx_reset``
+     - ``rst_arx_lane_n[l]``
+     - ``agg_rx_lane`` of lane ``l``
+     - 25 each
+     - 3
+   * -
+     - ``rst_arx_n``
+     - ``lane_deskew`` and the domain's copy
+     - 10
+     - 3
+   * - ``atx_reset``
+     - ``rst_atx_n``
+     - the gearboxes of ``agg_framer`` and the domain's copy
+     - 352
+     - 3
+   * -
+     - ``rst_atx_fifo_n``
+     - the gates in front of the five lane FIFOs' bridges and of
+       ``atx_alive_sync``
+     - 38
+     - 3
+   * - ``ctx_reset``
+     - ``rst_ctx_n``
+     - the gate in front of ``time_base``'s alignment bridges
+     - 14
+     - 3
+   * -
+     - ``rst_ctx_copy_n``
+     - the domain's copy
+     - 1
+     - 3
+
+The crossings in ``rtl/lib`` split their bridges in the same way. A
+crossing's bus register is placed by the logic that loads or reads it, which
+is often in another unit, while its synchronizers and pointers stay
+together. ``async_fifo`` therefore releases its read side's ``head`` apart
+from the pointers and flags, and ``cdc_handshake`` releases ``hold`` apart
+from ``req_toggle`` on the source side and ``dst_data`` apart from the
+request and acknowledge flops on the destination side. The write side of
+``async_fifo`` has no bus register with a reset and keeps one output. In
+``clock_recovery``'s line command handshake, for example, ``hold`` and
+``dst_data`` take 82 loads each, and the control flops of each side take
+four.
+
+The load counts are those of the synthesized netlist of 5a6c76f, at link 6
+for the receive bridges. Where a group is a gate, the count is of the LSR
+pins behind it. The tree adds 97 flip-flops to the card (44,194
+``TRELLIS_FF`` against 44,097 at 4a47b9c) and 93 ``LUT4`` (38,848 against
+38,755).
+
+Because every release flop is the bridge's third stage, no release moves.
+Each domain's reset still rises on the third edge of its clock after the
+bridge's input rises, the edge ``E`` of the specification's first-transfer
+table is the same edge for every output of one bridge, and the edge counts
+under Clocks that start late below are unchanged.
+
+Some bridges still release all their loads from one flop. ``line_tx`` takes
+``rst_ctx_n`` of its link into a bridge of its own (``tx_reset``), which
+releases 464 flops of the pacer, the fetch logic and the line coder, now
+straight from the flop. The per-link ``ctx_link_reset`` in ``fh_top`` feeds
+the gates of the demapper's, the loop's and ``line_tx``'s bridges, and
+``clock_recovery`` also samples it into ``clk_core`` through ``sync_bit``.
+The crossing check allows no logic in front of a synchronizer, so that
+bridge keeps an active-low flop (``ACTIVE_LOW``) with its inverter, as
+before.
+
 Registers without reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1446,7 +1446,9 @@ through a copy (clock and reset plan).
 The table below says what becomes of the first transfer after each release.
 ``E`` is the edge of the domain's own clock on which its reset signal
 (``rst_rx_n[i]``, ``rst_arx_n``, ``rst_atx_n``, ``rst_ctx_n``, ``rst_core_n``
-or ``rst_host_n``) rises, and ``E + n`` the ``n``-th edge after it.
+or ``rst_host_n``) rises, and ``E + n`` the ``n``-th edge after it. A bridge
+with several release flops raises all of them on that edge, the third after
+its input rises (clock and reset plan, Release tree).
 
 .. list-table:: First transfer after release
    :header-rows: 1

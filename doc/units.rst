@@ -37,7 +37,12 @@ One per link, parameter ``LINK`` (0 to 7).
      - in
      - 1
      - ``clk_rx``
-     - link receive reset
+     - link receive reset of the word and stamp logic
+   * - ``rst_time_n``
+     - in
+     - 1
+     - ``clk_rx``
+     - link receive reset of the time synchronizer (``time_sync``)
    * - ``rx_bits``
      - in
      - 2
@@ -80,6 +85,11 @@ The time sample, the two-step Gray decode and the ``stamp`` bus have no
 reset. Each stage is written before the next one reads it, and the mapper
 takes ``stamp`` only after its toggle. The counters, the LFSR, ``word_seq``
 (which starts at 0 after reset) and the toggles are reset.
+
+``rst_rx_n`` and ``rst_time_n`` are two release flops of the same bridge in
+``fh_top`` and rise on the same ``clk_rx`` edge. The time synchronizer has
+its own because its first flops sit on fixed sites beside the receive pins,
+while the placer may put the word logic tens of columns away.
 
 client_mapper
 -------------
@@ -227,7 +237,13 @@ gearboxes.
      - in
      - 1
      -
-     - divided transmit clock, 120 MHz
+     - divided transmit clock, 120 MHz, and the reset of the gearboxes
+   * - ``rst_atx_fifo_n``
+     - in
+     - 1
+     - ``clk_atx``
+     - reset of the lane FIFOs' read side and of the gate in front of the
+       ``clk_core`` bridge that follows the transmit domain
    * - ``lane_tx_bits``
      - out
      - 5 x 4
@@ -236,7 +252,8 @@ gearboxes.
 
 
 The lane block register in front of the FIFOs has no reset, because it is
-read only while ``out_valid`` is set.
+read only while ``out_valid`` is set. ``rst_atx_n`` and ``rst_atx_fifo_n``
+come from the same bridge and rise on the same ``clk_atx`` edge.
 
 agg_rx_lane
 -----------
