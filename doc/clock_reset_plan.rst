@@ -353,8 +353,11 @@ The first version of the tree kept an inverter LUT between each copy and its
 LSR pins, and on seed 3 the placer again left each copy by its bridge and
 put the inverter between the loads. ``clk_rx[6]`` fell to 107.92 MHz on
 3.82 and 4.42 ns of routing through link 6's time synchronizer copy, which
-is why the copies now hold the reset active high
-(``runs/20261224-5a6c76f-reset-tree``). PLACEMENT_RESULT
+is why the copies now hold the reset active high. With that change seed 3
+met every clock, ``clk_rx[6]`` at 150.67 MHz and ``clk_ctx`` at
+124.86 MHz, and no reset release was the worst path of any clock
+(``runs/20261224-5a6c76f-reset-tree``, on a netlist that differs from
+5a6c76f only in the polarity of ``ctx_link_reset``).
 
 .. list-table::
    :header-rows: 1
