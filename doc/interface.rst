@@ -439,7 +439,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - ``LINK_CTRL``
      - RW
      - 0x0000_4000
-     - 0 enable, 5:4 group (0 not grouped), 8 ``D`` from ``D_VALUE``,
+     - 0 enable, 3:2 loopback (0 none, 1 card, 2 network, 3 acts as 0),
+       5:4 group (0 not grouped), 8 ``D`` from ``D_VALUE``,
        15:12 centering window, log2 of records
    * - 0x04
      - ``SETPOINT``
@@ -455,7 +456,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - ``LINK_STATUS``
      - RO
      -
-     - 0 loss of signal, 1 write side aligned, 6:4 loop mode, 31:16 fill
+     - 0 loss of signal, 1 write side aligned, 2 card loopback in effect,
+       3 network loopback in effect, 6:4 loop mode, 31:16 fill
    * - 0x10
      - ``FREQ``
      - RO
@@ -477,7 +479,7 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - 0
      - latched alarms: 0 loss of signal, 1 FIFO overflow, 2 holdover,
        3 re-center, 4 underrun, 5 sequence slip, 6 header error, 7 group,
-       8 fill slope
+       8 fill slope, 9 loop FIFO drop
    * - 0x20
      - ``UNDERRUNS``
      - counter
@@ -501,8 +503,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
    * - 0x30
      - ``ALARM_MASK``
      - RW
-     - 0x0000_01FF
-     - 8:0 enables each bit of ``ALARMS`` into ``ALARM_SUMMARY``
+     - 0x0000_03FF
+     - 9:0 enables each bit of ``ALARMS`` into ``ALARM_SUMMARY``
    * - 0x34
      - ``RX_DELAY``
      - RW
@@ -510,9 +512,27 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - 6:0 taps added to ``fh_top``'s ``RX_DELAY_PRESET`` (RW), the DELAYF
        then holds ``(RX_DELAY_PRESET + RX_DELAY[6:0]) mod 128`` taps;
        14:8 taps applied (RO), 15 moving (RO)
+   * - 0x38
+     - ``LOOP_STATUS``
+     - RO
+     - 0
+     - 9:0 loop FIFO fill in words (zero unless in network loopback)
+   * - 0x3C
+     - ``LOOP_DROPS``
+     - counter
+     - 0
+     - words dropped by the loop FIFO (full, or emptied on a sequence jump)
 
 Loop modes in ``LINK_STATUS`` are 0 disabled, 1 centering, 2 start,
 3 acquisition, 4 tracking and 5 holdover.
+
+The loopback field takes effect in the ``clk_core`` cycle after the write.
+``LINK_STATUS`` bits 2 and 3 show the mode in use, which follows the field
+at once except that card loopback is shown from the end of its 64-cycle
+restart. A link in card loopback reads its group and ``D`` source fields as
+written but runs ungrouped, centering its own ``D``. The specification's
+loopback section gives what each side sees and the outcome of every mode
+change.
 
 .. list-table:: Pattern registers of link ``i``, at ``0x0080 + 0x10 * i``
    :header-rows: 1

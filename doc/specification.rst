@@ -847,6 +847,9 @@ Alarms
    * - fill slope
      - the fill moved by the ``PM_SLOPE`` limit within its window while
        tracking
+   * - loop FIFO drop
+     - network loopback dropped a word (loop FIFO full, or emptied on a
+       sequence jump)
 
 Aggregate receive phase
 -----------------------
@@ -1397,6 +1400,197 @@ of the next one, within 16 s, while the fill takes 26 s to move from the
 setpoint to a limit. The aggregate's delay variation of up to 250 µs moves
 the fill by up to 938 words, so a delay that wanders by more than the limit
 within a window sets the alarm too.
+
+Loopbacks
+---------
+
+Each link has two loopbacks, set by the host in ``LINK_CTRL`` bits 3:2
+(``doc/interface.rst``). They let a radio or the far end test the link
+without the other side, one link at a time while the other links carry
+traffic. The two are exclusive on one link.
+
+.. list-table:: Loopback modes
+   :header-rows: 1
+
+   * - ``LINK_CTRL[3:2]``
+     - Mode
+     - Toward the radio
+     - Toward the far end
+   * - 0 (and 3)
+     - none
+     - the far end's stream, as normal
+     - the radio's stream, as normal
+   * - 1
+     - card loopback
+     - the radio's own stream, through mapper, buffer and loop
+     - the radio's stream, unchanged
+   * - 2
+     - network loopback
+     - the far end's stream, unchanged
+     - the far end's own stream, relayed word by word
+
+Card loopback
+~~~~~~~~~~~~~
+
+The framer puts out a copy of what it takes from the mappers, in the form of
+the deframer's bus: for every frame it sends, a frame event with every
+client's ``Cn`` and the frame's record (client FN mod 8), always good, and
+then each data block as it is taken from its mapper, with its client, its
+slot number and the unscrambled word. The copy reaches every demapper
+through a fixed number of registers, the same for the frame event and the
+blocks, so a frame event always comes before its blocks. A looped link's
+demapper takes its frame events and slots from this copy instead of from
+the deframer, in its input register, so a link not in loopback sees no added
+cycle. The aggregate still carries the link, and the far end sees no change.
+
+For a looped link, slot taking, holdover and restore follow the framer, not
+the aggregate receive side. In place of "aggregate up" the demapper and the
+loop see "transmit frames flowing", which is set while aggregate transmit is
+enabled (``CONTROL`` bit 0), ``clk_atx`` is out of reset and the framer has
+started a frame within the last 512 ``clk_core`` cycles (a frame normally
+starts every 206). An aggregate that is absent, down, in its phase search or
+with ``clk_arx`` held in reset therefore leaves the looped output running.
+This is the one exception to the rule that an output goes idle on aggregate
+loss. A looped link goes into holdover and idles when its transmit frames
+stop, with the same timing as on aggregate loss.
+
+The looped stamps are in our own time base, while the link's group and
+``D_VALUE`` are in the far end's. A link in card loopback therefore leaves
+its group: its group number is taken as 0, so it is skipped in every master
+search and is its own master, and the other members of its group pick their
+master without it. It finds ``D`` by centering on its own stamps and
+ignores ``LINK_CTRL`` bit 8 and ``D_VALUE``. With the default setpoint the
+looped output follows its source by about 273 µs plus the mapper's latency.
+
+Network loopback
+~~~~~~~~~~~~~~~~
+
+Network loopback is a word relay, because records travel in the overhead of
+the frame whose number names their client and our transmit frame numbers
+are independent of the received ones. Every data word that the demapper
+writes into the link's elastic buffer is also written into the link's loop
+FIFO, and the link's transmit blocks come from that FIFO instead of from the
+mapper. The link's own output to its radio goes on as before.
+
+The loop FIFO holds 512 words (136 µs). Each word is 64 bits, and an ECP5
+block RAM holds at most 512 x 36, so the FIFO takes two block RAMs. The
+words in the FIFO are always consecutive in sequence number, so the FIFO
+keeps only the number of its oldest word. A word written with a number that
+is not one past the previous one, which follows a record adopted after an
+aggregate loss or a sequence slip, or a dropped word, first empties the
+FIFO, and the words emptied are counted as drops. A word that finds the
+FIFO full is dropped and counted. Each drop raises the link's loop overflow
+alarm and adds one to ``LOOP_DROPS``, so a word is never lost silently.
+
+For each transmit frame the link's ``Cn`` is chosen from the loop FIFO's
+fill by the mapper's rule (Justification). The frame whose FN mod 8 names
+the link carries a record built from the latest record the demapper
+adopted for the link: the stamped word, its offset and its time are copied
+unchanged, and ``first_seq`` is the number of the first word this frame
+carries for the link (or of the next word to leave, if it carries none).
+The record is valid once a record has been adopted since network loopback
+was switched on, and not valid before. A stamp can therefore go out twice,
+when our transmit frames for the link come a little faster than the
+received ones, which a loop takes as two measurements of one bit.
+
+The stamps thus return in the originating card's time base, and it plays
+its own stream out with the round trip as its delay. Its buffer sees the
+delay variation of both legs. The buffer keeps 264.5 µs of margin on either
+side of the setpoint (Sizes and margins), so network loopback holds without
+re-centering while each leg moves within about ±125 µs. Beyond that the far
+end re-centers and counts it. The far-end link must be ungrouped, because
+its ``D`` belongs to the round trip and not to its group.
+
+The loop FIFO absorbs the wander between the received words and our
+transmit frames. Its steady fill stays under about 25 words, because
+``Cn`` 11 carries 0.69 words per frame more than the 10.31 that a client
+needs. A delay decrease of ``Δ`` on the leg toward us brings ``Δ`` x 3.75
+words at once (113 words for 30 µs), which the FIFO holds for steps up to
+136 µs and drains within about 460 µs per 100 words. A delay increase
+empties the FIFO for a while and the link sends fewer blocks.
+
+While a link is in network loopback, its receive side toward the mapper is
+held as if the link were disabled (``clk_rx[i]`` in reset, mapper FIFO
+empty), so the radio's stream is not sent and no mapper overflow is
+counted. Network loopback needs the link enabled (``LINK_CTRL`` bit 0).
+When our aggregate receive side is lost, the FIFO drains, the link sends
+``Cn`` 0 and the far end goes into holdover. When it returns, the demapper
+adopts the next record, the FIFO restarts from that word, and the far end
+restores.
+
+Mode changes and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``LINK_CTRL`` takes a new loopback mode in the ``clk_core`` cycle
+after it arrives, in registered multiplexers. A change into or out of card
+loopback restarts the link's receive side as a link enable does: the
+demapper and the loop see the link disabled for 64 ``clk_core`` cycles,
+then enabled, so the buffer is cleared, ``D`` is found again (by centering
+in card loopback, else as the link's settings say), and the output restarts
+and relocks within 100 ms. A change into or out of network loopback switches
+the link's transmit blocks at the next frame start and restarts the mapper
+side as a link enable does.
+
+.. list-table:: Outcome of each change, on the link changed
+   :header-rows: 1
+
+   * - Change
+     - Output to the radio
+     - Aggregate and far end
+     - Alarms and counts here
+   * - card loopback on
+     - idle from the restart until the loop starts on its own stamps, then
+       the radio's own stream, locked within 100 ms
+     - unchanged
+     - none from the change itself
+   * - card loopback off
+     - idle from the restart until the loop starts on the far end's
+       stamps, then the far end's stream, locked within 100 ms
+     - unchanged
+     - none from the change itself
+   * - network loopback on
+     - unchanged
+     - the link's blocks come from the loop FIFO from the next frame start.
+       The far end sees its own stream restart: its demapper adopts the
+       new ``first_seq`` (a sequence slip), and its loop re-centers because
+       the due word is outside its buffer, then locks on the round trip
+     - none from the change itself
+   * - network loopback off
+     - unchanged
+     - the mapper restarts as at a link enable (sequence numbers from 0).
+       The far end sees its link restart as after a receive reset here
+     - none from the change itself
+   * - link disabled in either mode
+     - idle, as for any disabled link
+     - ``Cn`` 0 and no valid record for the link
+     - none
+   * - ``clk_rx[i]`` reset in card loopback
+     - the looped stream restarts at sequence number 0. The loop finds the
+       due word outside the buffer, re-centers and starts again
+     - as for any ``clk_rx[i]`` reset
+     - re-center (and a sequence slip if a record arrives before the buffer
+       is realigned)
+   * - ``clk_rx[i]`` reset in network loopback
+     - unchanged
+     - unchanged, because the mapper side is already held
+     - none
+   * - ``clk_ctx`` reset in either mode
+     - as for any ``clk_ctx`` reset: stops, then restarts with kept ``D``
+       and ``F``
+     - unchanged
+     - as for any ``clk_ctx`` reset
+   * - ``clk_arx`` reset or aggregate loss in card loopback
+     - unchanged, because the looped link follows the framer
+     - the far end is unaffected
+     - the aggregate alarms only. The looped link raises no holdover
+   * - ``clk_atx`` reset in card loopback
+     - holdover and idle as on aggregate loss, restored when frames resume
+     - as for any ``clk_atx`` reset
+     - holdover
+   * - board reset
+     - every link restarts disabled with the mode 0
+     - as after any board reset
+     - cleared
 
 Clock domains and resets
 ------------------------
