@@ -283,7 +283,7 @@ start to arrive. A healthy link then reads loss of signal clear, bit 1
 (aligned) set, mode 4 and a fill in bits 31:16 near the setpoint of 1,024
 words. ``FREQ`` reads the far end radio's offset around 0x8000_0000, where
 4,295 units are 2 ppm. The alarms latched during start-up are cleared with a
-W1C write of 0x1FF once the link tracks.
+W1C write of 0x3FF once the link tracks.
 
 Links that share a non-zero group number in ``LINK_CTRL`` bits 5:4 form a
 group. Its lowest-numbered enabled link is the master, which centers, and
@@ -293,6 +293,47 @@ members, because a lower link enabled later becomes the master and restarts
 the members with its own ``D``. For example, links 2 and 3 in group 1 each
 get 0x0000_4011. Grouped radios must run from one clock, or the group alarm
 will be raised.
+
+Link loopbacks
+--------------
+
+Each link can be looped toward its radio or toward the far end, one link
+at a time while the other links carry traffic. Both are set in
+``LINK_CTRL`` bits 3:2 of the link, which must be enabled, and both leave
+the aggregate running. The specification's loopback section gives what each
+side sees and what every mode change does.
+
+Card loopback (1) sends the radio its own stream back on ``tx_data[i]``,
+through this card's mapper, elastic buffer and loop, and is the first test
+of a new radio or its cabling. It needs aggregate transmit enabled
+(``CONTROL`` bit 0) and nothing from the far end, so it works with the
+aggregate cable unplugged or the far end not yet configured. For example,
+link 5 is looped with a write of 0x0000_4005 to ``LINK_CTRL`` at
+``0x0240``. The link restarts: ``LINK_STATUS`` bit 2 sets, the loop centres
+on the card's own stamps and tracks about 6 ms later, and the radio then
+sees its own stream delayed by about 273 µs. The link leaves its group and
+ignores ``D_VALUE`` while looped, and the far end keeps receiving the radio
+as before. A write of 0x0000_4001 (with the link's usual group and ``D``
+bits) ends the test, and the link restarts on the far end's stream.
+
+Network loopback (2) sends the far end's stream for the link straight back
+to the far end, so the far-end card can test the aggregate and its own
+radio path without a radio here. The far-end link must be ungrouped while
+the test runs. Write 0x0000_4009 for link 0, for example. ``LINK_STATUS``
+bit 3 sets, the radio on this card stops being carried, and its output
+keeps playing the far end's stream. At the far end the link restarts and
+settles on the round trip, which it sees as a longer transit (about
+273 µs of its own setpoint, with the two aggregate legs and this card's
+buffer inside it). ``LOOP_STATUS`` shows the loop FIFO's fill, normally
+under 25 words. ``LOOP_DROPS`` and ``ALARMS`` bit 9 report words lost when
+the loop FIFO overflowed or restarted after an aggregate loss here. The
+test holds without re-centering at the far end while each aggregate leg's
+delay stays within about ±125 µs of where it was when the test began.
+
+A radio that reports errors in card loopback points to this card's side of
+the link (radio, cable, ``line_rx`` sampling window, mapper or buffer). A
+far end that reports errors in network loopback with none in its own card
+loopback points to the aggregate or to this card's deframer.
 
 Monitors and alarms
 -------------------
