@@ -593,7 +593,9 @@ the same way, and the transmit gearings run their clocks for at least eight
 ``clk_core`` cycles in the start step before ``gear_ready`` rises. The
 late-clock run (``make xcheck-late``, described in ``tb/xcheck/README.rst``)
 starts the board clocks after the board reset and each radio after its link
-is enabled, and finds no unknown probe. A register added later that is
+is enabled, and finds no unknown probe. Both four-state runs check only the
+control signals and output pins of their probe table. One clock order was
+run, and no late clock after a mid-run board reset or link restart. A register added later that is
 copied every cycle through more than three stages from a reset register, and
 read before a valid, needs a reset of its own.
 
@@ -772,6 +774,12 @@ cannot tell whose handshake loads it. ``tests/cases/held_bus_pair.sv`` has
 two handshakes between the same two clocks, and ``make crossings-check``
 hides the first one's bus register names after synthesis and requires the
 check to fail on it.
+
+The check reads which toggles reach a register's enable and data, not which
+one goes with the word that a multiplexer selects. ``pattern_count`` taking
+one link's report on another link's toggle would therefore still pass it.
+The pattern cases compare every link's snapshots with that link's own
+checker.
 
 Time bus
 --------

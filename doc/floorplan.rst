@@ -123,7 +123,11 @@ pin is on the network and which releases one ``clk_core`` edge after it,
 so the copy, the gate and both bridges are free to sit by their loads. The card's
 flow now runs ``reset_loads.py --max-gates 0``, which stops synthesis on
 any gate found on the network, and ``make global-clocks-check`` shows it
-stopping on its case's gate.
+stopping on its case's gate. A crossing marks the side whose reset is the
+network by a parameter, so a crossing instantiated with the core reset and
+without that parameter is caught only by that synthesis stop. The LSR muxes
+reach networks 4 to 8, 14 and 15 only, so a second reset network could take
+network 15 at most.
 
 nextpnr times the path from the bridge flop to the DCCA but counts the
 network itself as no delay. The post-route check therefore sums the routed
@@ -274,6 +278,16 @@ release candidate netlist nextpnr kept networks 0 to 8 as before, and
 ``clk_host``, ``clk_arx``, ``clk_ctx`` and ``clk_core`` took 9 to 12 with
 every load pin reached (``runs/20261223-4a02759-globals``).
 
+The bitstreams of release 1.0 (8d0e53b) and release 1.1 (20ab2f1) were made
+before this, and no check of the flow looked at the global routing then. In
+the configuration of every routed seed of both releases the centre muxes
+drive nine networks per quadrant, and 8,894 of the 9,947 logic tiles with
+flip-flops on seed 1 of 20ab2f1 have no clock arc. Those images cannot run,
+and their timing figures for ``clk_core``, ``clk_ctx``, ``clk_arx`` and
+``clk_host`` came from nextpnr's model of an unrouted network. Releases 1.2
+to 1.5 route every primary clock to every load. Neither the old images nor
+the fix has been tried on a device.
+
 The core reset is the one net on a network that is not a clock (see
 Routing of the core reset). Its DCCA drives LSR pins only, so nextpnr's rule
 skips it as it skips the fabric clocks, and ``global_routes.py`` gives a net
@@ -340,12 +354,13 @@ by 0.5 % on the pattern checker and seed 2 ``clk_ctx`` on ``line_tx``'s
 clear of ``next_word`` (``runs/20261224-17c68ee``), and the flow commits
 seed 4 since.
 
-The register stages do not hold ``line_tx`` at its pin. At d92cb12 the
-``line_tx`` of links 2, 3, 6 and 7 followed their RAMs to the right (link 3's
-centre at X84), so ``line_tx``'s own paths stay short by being registered,
-not by its place: the fetch is decided a cycle ahead, ``playing`` has a copy
-beside each group of its loads, and the start compare reads a local copy of
-``sample_time``.
+The sites are chosen from the pin rows and the deframer's place, not from a
+timing model. The register stages do not hold ``line_tx`` at its pin. At
+d92cb12 the ``line_tx`` of links 2, 3, 6 and 7 followed their RAMs to the
+right (link 3's centre at X84), so ``line_tx``'s own paths stay short by
+being registered, not by its place: the fetch is decided a cycle ahead,
+``playing`` has a copy beside each group of its loads, and the start compare
+reads a local copy of ``sample_time``.
 
 Placer and router trials
 ------------------------
@@ -361,6 +376,38 @@ not keep the read registers by their RAMs either. router2 with timing-driven
 rip-up, on the static placer's placement, brought its overuse down to 5,032
 to 6,003 wires by iteration 13 and then up again on every seed, to 11,520 to
 13,582 by iteration 26, when the runs were stopped. Neither is kept.
+
+Timing of release 1.5
+---------------------
+
+The release bar of the committed seed and two of three others is missed in
+release 1.5 (``runs/20261224-17c68ee``). Seeds 3 and 4 meet every clock.
+Seed 1 misses ``clk_rx[0]`` at 119.43 MHz (0.5 % short) on the pattern
+checker, whose own input register the placer put beside the word shift
+register rather than beside the checker's logic, which ``pattern_count``
+draws 57 columns away. Seed 2 misses ``clk_ctx`` at 116.37 MHz (3.0 %
+short) on ``line_tx``'s clear of the 64 ``next_word`` flops on a missed
+read, which synthesis maps to their LSR pins and which the placer put
+6.26 ns of route from the take decision. That is a data path, not a reset
+release. Seed 1, the seed committed until then, failed, so the flow commits
+seed 4 from d209898, which meets the requirement of the committed seed and
+one of three others.
+
+The release removed the three structural causes of 1.4. The buffer is read
+through the RAMs' output registers on fixed sites (Demapper read), the word
+fetch passes plain register stages and is decided a cycle ahead, and every
+far-reaching reset bridge releases through a copy of its third stage beside
+each group of loads (clock and reset plan, Release tree). The RAM read, the
+fetch into ``fetch_seq`` and every reset release are off every seed's list
+of worst endpoints, and ``clk_ctx`` rose on the seeds that met it, to
+129.53 to 144.49 MHz at 17c68ee and ed063d5 against 110.50 to 125.99 MHz at
+1.4. Two rounds of four seeds before the release (``runs/20261224-d92cb12``,
+``runs/20261224-ed063d5``) fixed the causes they showed, and the second met
+the bar (seeds 1, 2 and 4). The fixes made after it, the checker's own
+register and the demapper's write port, moved other paths over on two seeds
+of the release run. Two fixes were not tried: a register stage on the
+checker's reports instead of its input, and ``next_word`` loaded without a
+clear.
 
 Time bus copies
 ---------------
@@ -394,13 +441,18 @@ flops of one clock and one reset only. The script stops nextpnr when a
 copy, a synchronizer flop or a site is not as expected, and ``make ci``
 runs it on the packed card (216 pairs fixed) and on a netlist without the
 time bus (stopped). The router sees the crossing as untimed and detoured
-some bits by up to 2.2 ns even between neighbouring tiles (seed 3 of
-``runs/20261222-ab80610``), so ``flow/pre_route.py`` lays every bit's route
+some bits by up to 2.2 ns even between neighbouring tiles, and the spread
+failed at 1.042 ns on seed 3 of ``runs/20261222-ab80610``, so
+``flow/pre_route.py`` lays every bit's route
 on the fastest free path and locks it before routing, link by link in the
 same bit order. All eight links then get the same 27 routes, 0.437 to
 0.900 ns (``runs/20261222-2b1bd00``). The post-route check compares the
 routed delay from each copy to its first synchronizer flop across the eight
-links, against the 0.83 ns share of the group skew budget.
+links, against the 0.83 ns share of the group skew budget. The spread of
+0 ns that every seed of release 1.5 gives holds in nextpnr's model, where
+every link has the same sites and routes. The real skew between the eight
+receive clock trees is outside that model (clock and reset plan, Time bus
+and Hold).
 
 Placement of the units
 ----------------------

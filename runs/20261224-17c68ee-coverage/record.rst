@@ -40,3 +40,42 @@ hit (96.0 %), against the requirement's 90 %. The least covered unit is
      rtl/units/phase_search.sv                  206/  222   92.8 %
      rtl/units/time_base.sv                      19/   19  100.0 %
    RTL line coverage: 3202/3335 = 96.0 %
+
+Figures of the cases
+--------------------
+
+The case logs are not committed. These figures come from the cases of this
+run, which run at the CI gains (``doc/testbench.rst`` says what each case
+checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+   * - ``data_errors``
+     - 1,202 hits in data blocks, each seen as exactly one wrong output bit
+       on the owning link at the bit it hit, CRC clean and BIP-8 as the
+       specification gives it
+   * - ``line_overhead``, ``line_slots``, ``line_ber``,
+       ``line_data_header``
+     - output errors and counts as in the specification's table of line
+       error outcomes
+   * - ``line_loss``
+     - at 2e-2 the aggregate is lost, every link idle 20.6 µs after the
+       errors begin and relocked 86.5 to 89.5 µs after they stop
+   * - ``radio_clock``
+     - loss of signal and its seconds counted, output idle 6.8 µs after
+       the stop, holdover through the stop, tracking 82.5 µs after the
+       restart and bit-exact output
+   * - ``los_timing``
+     - for one stop at each phase of the card's divider, raised 78.08 to
+       78.83 ``clk_core`` cycles after the divider's last toggle and 1,026
+       to 1,044 ns after the last rising edge, cleared 1,106 to 1,119 ns
+       after the first rising edge of the restart
+   * - ``pm_rules_tick``, ``pm_rules_rollover``
+     - every record exactly equal to the reference at the boundaries the
+       rules give, every end timed on ``host_irq_n``
+   * - ``group``, ``stamp_alias``, ``group_restart``
+     - pass at the CI gains, and the master that restarts alone raises no
+       false group alarm in its members
