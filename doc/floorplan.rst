@@ -310,10 +310,11 @@ for the elastic buffers (64), two per link for the mapper FIFOs (16), two
 per lane for the deskew FIFOs (10), one for the image page buffer and seven
 for the performance monitor's counters and records. An elastic buffer is
 written in ``clk_core`` and read in ``clk_ctx``, and the read side must meet
-120 MHz, so the placer is best left free to put a link's eight blocks near
-its ``line_tx``, which sits toward the left edge where the
-outputs are. The read path from block RAM to fabric has a full cycle of its
-own (the bank output register), which is what lets it stand a longer route.
+120 MHz. Since release 1.5 the 64 buffer blocks sit on fixed sites in rows
+70 and 82 (``flow/pre_place.py``), chosen from the pin rows and the
+deframer's place as the next section gives, and the read reaches
+``line_tx`` through two register stages each way. The RAMs' own output
+registers give the read path from block RAM to fabric a full cycle.
 
 Demapper read
 ~~~~~~~~~~~~~
