@@ -18,6 +18,7 @@ rtl/units/agg_rx_lane.sv
 rtl/units/lane_deskew.sv
 rtl/units/agg_deframer.sv
 rtl/units/client_demapper.sv
+rtl/units/network_loop.sv
 rtl/units/clock_recovery.sv
 rtl/units/line_tx.sv
 rtl/units/host_port.sv

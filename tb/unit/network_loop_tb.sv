@@ -24,6 +24,7 @@ module network_loop_tb #(
     localparam longint LOSS_END      = 152_000;   // no words, as on aggregate loss
     localparam longint OFF_AT        = 170_000;
     localparam longint OFF_CYCLES    = 1_500;
+    localparam longint RESUME_AT     = OFF_AT + OFF_CYCLES + 400;   // a record comes 200 cycles before the words
     localparam longint BLIP_AT       = 180_000;   // off for 12 cycles, inside a frame
     localparam longint TIGHT_AT      = 190_000;   // frame starts 1 or 2 cycles after a pop
     localparam longint TIGHT_END     = 200_000;
@@ -102,6 +103,7 @@ module network_loop_tb #(
     longint              pop_at [$];
     longint              frame_end;
     longint              blip_start = END_AT;
+    longint              jump_at = END_AT;
     bit                  frame_intact;
     longint              last_flush = -100;
     longint              last_jump = -100;
@@ -127,6 +129,9 @@ module network_loop_tb #(
     longint flushes = 0;
     longint unasked = 0;
     longint first_checked = 0;
+    longint first_from_record = 0;
+    longint empty_pops = 0;
+    bit     first_before_words;
     int     fill_max_steady = 0;
     int     fill_max_step = 0;
     int     fill_max = 0;
@@ -187,6 +192,8 @@ module network_loop_tb #(
         if (cycle == next_frame) begin
             frame_start  = 1'b1;
             if (cycle >= BLIP_AT && blip_start == END_AT) blip_start = cycle + 20;
+            // the jump comes once Cn is promised and before its pops
+            if (cycle >= JUMP_AT && jump_at == END_AT) jump_at = cycle + 12;
             frames++;
             frame_intact = on && on_last && cycle - last_flush > 3 && cycle - last_on_change > 3;
             pop_at.delete();
@@ -219,6 +226,7 @@ module network_loop_tb #(
                     fail("first_seq", $sformatf("first_seq %0d changed from %0d with no word taken",
                                                 plan_record.first_seq, first_expected));
                 if (cycle - last_jump > 1) begin
+                    if (!first_pending) first_before_words = !started;
                     first_pending  = 1'b1;
                     first_expected = plan_record.first_seq;
                 end else begin
@@ -232,8 +240,8 @@ module network_loop_tb #(
             void'(pop_at.pop_front());
         end
 
-        // records every 8 frames
-        if (cycle % (RECORD_FRAMES * FRAME_CYCLES) == 700) begin
+        // records every 8 frames, and one before the words resume after off
+        if (cycle % (RECORD_FRAMES * FRAME_CYCLES) == 700 || cycle == RESUME_AT - 200) begin
             rec_valid      = 1'b1;
             rec.valid      = 1'b1;
             rec.client     = 3'(LINK);
@@ -257,19 +265,27 @@ module network_loop_tb #(
             credit += n;
         end
         if (cycle >= OVERLOAD_AT && cycle < OVERLOAD_END) credit = 1;
-        if (cycle >= OVERLOAD_END && cycle < LOSS_END) begin
+        if ((cycle >= OVERLOAD_END && cycle < LOSS_END) || (cycle >= OFF_AT && cycle < RESUME_AT - 200)) begin
             source_seq += 16'(credit);
             credit = 0;
         end
-        if (credit > 0 && cycle >= next_word && !(cycle >= PAUSE_AT && cycle < PAUSE_AT + PAUSE_CYCLES)) begin
+        if (cycle == jump_at) begin
+            source_seq += 16'd37;
+            next_word = cycle;
+            if (credit == 0) credit = 1;
+        end
+        if (credit > 0 && cycle >= next_word && !(cycle >= PAUSE_AT && cycle < PAUSE_AT + PAUSE_CYCLES)
+            && !(cycle >= OFF_AT && cycle < RESUME_AT)) begin
             word_valid = 1'b1;
             word_seq   = source_seq;
             word_data  = {$urandom, $urandom};
             source_seq++;
             credit--;
             next_word = cycle + 8 + ((cycle >= OVERLOAD_AT && cycle < OVERLOAD_END) ? 0 : $urandom_range(3));
+            // the words after the jump wait, so the frame's later pops find none
+            if (cycle == jump_at) next_word = cycle + 120;
         end
-        if (cycle == JUMP_AT) source_seq += 16'd37;
+
 
         // model, in the order the unit works: take, then the word from the
         // input register, then the next cycle's outputs
@@ -279,12 +295,14 @@ module network_loop_tb #(
         if (blk_pop && on && frame_intact && !take)
             fail("pop of an empty FIFO", "a promised block found no word");
         if (blk_pop && !request) unasked++;
+        if (request && !take) empty_pops++;
 
         if (take) begin
             if (blk_data !== queue[0].data)
                 fail("word data", $sformatf("seq %0d: %h, expected %h", queue[0].seq, blk_data, queue[0].data));
             if (first_pending) begin
                 first_checked++;
+                if (first_before_words) first_from_record++;
                 if (queue[0].seq !== first_expected)
                     fail("first_seq", $sformatf("first_seq %0d, first word taken %0d", first_expected, queue[0].seq));
                 first_pending = 1'b0;
@@ -373,8 +391,9 @@ module network_loop_tb #(
 
         $display("words in %0d, written %0d, taken %0d, dropped %0d (%0d on a full FIFO, %0d jumps), %0d emptied and %0d lost at off, %0d left",
                  presented, written, taken, dropped, full_drops, flushes, discarded, lost_at_off, queue.size());
-        $display("fill max %0d, steady %0d, after the step %0d, before off %0d; %0d pops not asked for; %0d first_seq checks",
-                 fill_max, fill_max_steady, fill_max_step, fill_after_overload, unasked, first_checked);
+        $display("fill max %0d, steady %0d, after the step %0d, before off %0d; %0d pops not asked for, %0d found no word",
+                 fill_max, fill_max_steady, fill_max_step, fill_after_overload, unasked, empty_pops);
+        $display("%0d first_seq checks, %0d of them from a record before any word", first_checked, first_from_record);
         foreach (errors[what]) $display("  %s: %0d", what, errors[what]);
 
         check(errors.size() == 0, "cycle checks (word data, first_seq, drops, fill, records, Cn, off state)");
@@ -385,7 +404,10 @@ module network_loop_tb #(
         check(fill_max == DEPTH && full_drops > 0, $sformatf("overload fills the FIFO (%0d full drops)", full_drops));
         check(fill_min_loss == 0 && cn_max_loss == 0, $sformatf("FIFO drained on loss (fill %0d, Cn up to %0d)", fill_min_loss, cn_max_loss));
         check(fill_after_overload < 30, $sformatf("steady again after the loss (%0d)", fill_after_overload));
-        check(first_checked > 500, $sformatf("first_seq checked %0d times", first_checked));
+        check(first_checked > 500 && first_from_record > 0,
+              $sformatf("first_seq checked %0d times, %0d from a record", first_checked, first_from_record));
+        check(empty_pops > 0 && unasked > 0,
+              $sformatf("pops after a jump found no word (%0d) and stray pops were ignored (%0d)", empty_pops, unasked));
         check(taken > 9_000, $sformatf("%0d words taken", taken));
 
         $display("%0d passed, %0d failed", passed, failed);
