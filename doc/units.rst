@@ -592,6 +592,128 @@ status or handshake state (``wr_seq``, ``cn``, the clearing sweep, ``fill``
 and the read-number copies), so none was removed. Its capture, buffer write
 and read pipelines already had none.
 
+network_loop
+------------
+
+One per link, parameter ``LINK``. Contains the loop FIFO of network loopback,
+512 x 64 in two block RAMs (512 x 36 each), all in ``clk_core``. It takes
+every word the link's demapper writes into its elastic buffer and offers
+them to the framer in place of the mapper's, with the mapper's ``Cn`` rule
+and record format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     -
+   * - ``on``
+     - in
+     - 1
+     - ``clk_core``
+     - network loopback in effect, registered; while low the FIFO is
+       empty, ``plan_cn`` is 0, ``plan_record`` is all zeros and nothing
+       is dropped
+   * - ``word_valid``, ``word_seq``, ``word_data``
+     - in
+     - 1, 16, 64
+     - ``clk_core``
+     - every data word written into the elastic buffer, at most one per 8
+       cycles
+   * - ``rec_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - pulse, the demapper adopted a record for this link
+   * - ``rec``
+     - in
+     - ``record_t``
+     - ``clk_core``
+     - the adopted record, held until the next ``rec_valid``
+   * - ``frame_start``
+     - in
+     - 1
+     - ``clk_core``
+     - as for ``client_mapper``
+   * - ``plan_cn``
+     - out
+     - 4
+     - ``clk_core``
+     - ``Cn`` by the justification rule from the FIFO's fill, less the
+       blocks promised and not yet popped; a register valid in the
+       ``frame_start`` cycle
+   * - ``plan_record``
+     - out
+     - ``record_t``
+     - ``clk_core``
+     - valid once a record has been adopted since ``on`` rose; client
+       ``LINK``, stamp fields of ``rec``, and ``first_seq`` of the head
+   * - ``blk_pop``
+     - in
+     - 1
+     - ``clk_core``
+     - the framer takes ``blk_data`` in this cycle, at least 8 cycles apart
+   * - ``blk_data``
+     - out
+     - 64
+     - ``clk_core``
+     - head word of the FIFO, the block RAMs' output register
+   * - ``fill``
+     - out
+     - 10
+     - ``clk_core``
+     - words in the FIFO, 0 to 512
+   * - ``drop_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - pulse, words were dropped
+   * - ``drop_words``
+     - out
+     - 10
+     - ``clk_core``
+     - with ``drop_valid``: 1 for a word that found the FIFO full, or the
+       words emptied by a jump
+
+
+A word goes through an input register, is written on the next edge and can
+be popped from the third cycle after ``word_valid``. Because the words are
+consecutive, the unit keeps only the number of the oldest one (``head_seq``)
+and the number the next word should have. A word with any other number, or
+the first word after ``on`` rises, is a jump: the FIFO is emptied and the
+word becomes its only entry. Note that after a word is dropped on a full
+FIFO, the next word no longer follows the newest one, so an overload drops
+one word and then empties the FIFO with the next. Words still in the FIFO when ``on`` falls are
+discarded without a drop report. Until the first word after ``on``, a
+record sets ``head_seq`` to its ``first_seq``, which is the number the
+demapper writes next.
+
+As in the mapper, a pop leaves the FIFO on the edge after ``blk_pop``, and
+``first_seq`` counts a pop on its way out. A pop is taken only while blocks
+are promised, so pops left over from a frame planned before ``on`` changed
+touch nothing. The promised count falls with every pop the framer makes,
+also with a pop that finds no word. A jump inside a frame whose ``Cn`` was
+already promised therefore costs at most that frame: its remaining pops take
+the words written after the jump, or find none and the framer sends the
+stale RAM output, and the frame's record and blocks need not agree, which
+the far end sees as one sequence slip. The next frame plans from the new
+fill.
+
+The loop FIFO is a plain memory that Yosys maps to two PDPW16KD. Its read
+never meets a write at the same address while the head is valid, so the
+memory carries ``no_rw_check`` and Yosys adds no collision logic. The input
+data register, the stamp fields of ``plan_record`` and the sequence numbers
+have no reset. The fields are written every cycle and are zero while
+``on`` is low, and the numbers are read only after a word or a record has
+set them.
+
 clock_recovery
 --------------
 

@@ -13,11 +13,13 @@ unit-fill-slope:
 	    rtl/fh_pkg.sv rtl/units/perf_monitor.sv tb/unit/fill_slope_tb.sv
 	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/fill_slope/Vfill_slope_tb +verilator+seed+1 +verilator+rand+reset+2
 
-# Network loopback unit against its FIFO model. The planted faults below
-# must each make it fail.
+# Network loopback unit, linted alone because the card does not build it yet,
+# then against its FIFO model. The planted faults below must each make the
+# testbench fail.
 .PHONY: unit-network-loop
 unit-network-loop:
 	mkdir -p $(UNIT_DIR)/network_loop
+	verilator --lint-only -Wall -DSYNTHESIS --top-module network_loop flow/lint.vlt rtl/fh_pkg.sv rtl/units/network_loop.sv
 	verilator $(UNIT_FLAGS) --top-module network_loop_tb -Mdir $(UNIT_DIR)/network_loop -j 2 \
 	    rtl/fh_pkg.sv rtl/units/network_loop.sv tb/unit/network_loop_tb.sv
 	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/network_loop/Vnetwork_loop_tb +verilator+seed+1 +verilator+rand+reset+2

@@ -92,6 +92,8 @@ module network_loop_tb #(
     int                  expect_fill;
     bit                  on_last;
     bit                  have_record_last;
+    int                  available;
+    int                  expect_cn;
 
     // first_seq of the latest frame, checked at the next word taken
     bit                  first_pending;
@@ -144,7 +146,7 @@ module network_loop_tb #(
         return (at >= JUMP_AT && at < JUMP_AT + 3_000) || (at >= OVERLOAD_AT && at < OVERLOAD_END + 100);
     endfunction
 
-    // received word rate relative to nominal, in words per cycle
+    // received word rate against nominal
     function automatic real source_rate(longint at);
         if (at < STEADY_END) return 1.0;
         if (at < SLOW_END)   return 0.96;
@@ -160,25 +162,22 @@ module network_loop_tb #(
         bit                  jump;
         bit                  full;
         int                  emptied;
-        logic [SEQ_BITS-1:0] first_now;
+        int                  count;
 
         // outputs of this cycle, against the model's last prediction
         if (drop_valid !== expect_drop || (expect_drop && drop_words !== 10'(expect_drop_words)))
             fail("drop report", $sformatf("drop_valid %b words %0d, expected %b %0d",
                                           drop_valid, drop_words, expect_drop, expect_drop_words));
         if (drop_valid === 1'b1) begin
-            dropped_reported += drop_words;
-            if (!drops_allowed(cycle)) drops_outside += drop_words;
+            dropped_reported += longint'(drop_words);
+            if (!drops_allowed(cycle)) drops_outside += longint'(drop_words);
         end
         if (fill !== 10'(expect_fill))
             fail("fill", $sformatf("fill %0d, expected %0d", fill, expect_fill));
         if (fill > 10'(DEPTH)) fail("fill limit", $sformatf("fill %0d", fill));
         if (int'(fill) > fill_max) fill_max = int'(fill);
-        if (plan_cn > 4'd11) fail("Cn range", $sformatf("plan_cn %0d", plan_cn));
-        if (!on_last) begin
-            if (plan_cn !== 4'd0) fail("off: Cn", $sformatf("plan_cn %0d", plan_cn));
-            if (plan_record !== '0) fail("off: record", "record not all zeros");
-        end
+        if (plan_cn !== 4'(expect_cn)) fail("Cn rule", $sformatf("plan_cn %0d, expected %0d", plan_cn, expect_cn));
+        if (!on_last && plan_record !== '0) fail("off: record", "record not all zeros");
 
         // stimulus for this cycle
         on          = !(cycle < ON_AT || (cycle >= OFF_AT && cycle < OFF_AT + OFF_CYCLES)
@@ -200,16 +199,16 @@ module network_loop_tb #(
             begin
                 longint at = cycle + 5;
                 for (int k = 0; k < FRAME_BLOCKS; k++) begin
-                    if ($urandom_range(19) == 0) at += $urandom_range(3, 1);
+                    if ($urandom_range(19) == 0) at += longint'($urandom_range(3, 1));
                     if (k >= 5 && (k - 5) % 8 == LINK && (k - 5) / 8 < int'(plan_cn)) pop_at.push_back(at);
                     at++;
                 end
                 frame_end = at;
             end
             if (cycle >= TIGHT_AT && cycle < TIGHT_END && pop_at.size() != 0)
-                next_frame = pop_at[$] + 1 + frames % 2;
+                next_frame = pop_at[$] + (frames[0] ? 2 : 1);
             else
-                next_frame = frame_end > cycle + FRAME_CYCLES ? frame_end : cycle + FRAME_CYCLES;
+                next_frame = frame_end > cycle + longint'(FRAME_CYCLES) ? frame_end : cycle + longint'(FRAME_CYCLES);
 
             // record check
             if (have_record_last && on_last) begin
@@ -281,11 +280,10 @@ module network_loop_tb #(
             word_data  = {$urandom, $urandom};
             source_seq++;
             credit--;
-            next_word = cycle + 8 + ((cycle >= OVERLOAD_AT && cycle < OVERLOAD_END) ? 0 : $urandom_range(3));
+            next_word = cycle + 8 + ((cycle >= OVERLOAD_AT && cycle < OVERLOAD_END) ? 0 : longint'($urandom_range(3)));
             // the words after the jump wait, so the frame's later pops find none
             if (cycle == jump_at) next_word = cycle + 120;
         end
-
 
         // model, in the order the unit works: take, then the word from the
         // input register, then the next cycle's outputs
@@ -311,7 +309,14 @@ module network_loop_tb #(
             void'(queue.pop_front());
         end
 
-        expect_fill       = on ? queue.size() + int'(take) + int'(pop_last) : 0;
+        // The FIFO still counts the word taken in this cycle and the one
+        // before. Cn comes from this count, less the blocks promised and
+        // not yet asked for, two cycles later.
+        count       = queue.size() + int'(take) + int'(pop_last);
+        expect_fill = on ? count : 0;
+        expect_cn   = !on ? 0 : available < 0 ? 0 : available >= 12 ? 11 : available >= 10 ? 10 : available;
+        available   = on ? count - outstanding : 0;
+
         expect_drop       = 1'b0;
         expect_drop_words = 0;
         jump              = 1'b0;
@@ -326,7 +331,7 @@ module network_loop_tb #(
                 if (emptied != 0) begin
                     expect_drop       = 1'b1;
                     expect_drop_words = emptied;
-                    dropped += emptied;
+                    dropped += longint'(emptied);
                     last_flush    = cycle;
                     first_pending = 1'b0;
                     frame_intact  = 1'b0;
@@ -337,7 +342,7 @@ module network_loop_tb #(
                 queue.delete();
             end
             if (jump || !full) begin
-                queue.push_back('{seq: in_seq, data: in_data, ready: cycle + READY_DELAY});
+                queue.push_back('{seq: in_seq, data: in_data, ready: cycle + longint'(READY_DELAY)});
                 tail_seq = in_seq;
                 started  = 1'b1;
                 written++;
@@ -350,7 +355,7 @@ module network_loop_tb #(
         end
 
         if (!on) begin
-            discarded += queue.size();
+            discarded += longint'(queue.size());
             queue.delete();
             started       = 1'b0;
             first_pending = 1'b0;
@@ -396,7 +401,7 @@ module network_loop_tb #(
         $display("%0d first_seq checks, %0d of them from a record before any word", first_checked, first_from_record);
         foreach (errors[what]) $display("  %s: %0d", what, errors[what]);
 
-        check(errors.size() == 0, "cycle checks (word data, first_seq, drops, fill, records, Cn, off state)");
+        check(errors.size() == 0, "cycle checks (word data, first_seq, drops, fill, records, Cn rule, off state)");
         check(dropped_reported == dropped, $sformatf("drops reported %0d, model %0d", dropped_reported, dropped));
         check(drops_outside == 0, $sformatf("no drops outside the jump and overload (%0d)", drops_outside));
         check(fill_max_steady > 0 && fill_max_steady < 30, $sformatf("steady fill under 30 words (%0d)", fill_max_steady));
