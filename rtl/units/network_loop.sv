@@ -82,6 +82,7 @@ module network_loop
     // pointers
     logic [FILL_BITS-1:0] rd_next;
     logic [FILL_BITS-1:0] wr_next;
+    logic                 head_next;
 
     always_comb begin
         if (!on) begin
@@ -92,6 +93,8 @@ module network_loop
             wr_next = wr_ptr + FILL_BITS'(write);
         end
     end
+
+    assign head_next = on && rd_next != wr_ptr;
 
     // The head is valid once its RAM read started after the word was
     // written, so a word can leave from the third cycle after word_valid.
@@ -106,23 +109,27 @@ module network_loop
         end else begin
             wr_ptr       <= wr_next;
             rd_ptr       <= rd_next;
-            head_valid   <= on && rd_next != wr_ptr;
+            head_valid   <= head_next;
             started      <= on && (started || in_valid);
             pop          <= on && take && !jump;
             request_last <= request;
         end
     end
 
-    // Loop FIFO, two block RAMs of 512 x 36. A read never meets a write at
-    // one address while the head is valid, so Yosys is told to leave out its
-    // collision logic (64 LUTs and flip-flops).
+    // Loop FIFO, two block RAMs of 512 x 36. The output register is cleared
+    // in the RAMs while the head is not valid, so a pop that finds the FIFO
+    // empty sends zeros. A read therefore never meets a write at one
+    // address, and Yosys is told to leave out its collision logic (64 LUTs
+    // and flip-flops).
     (* no_rw_check *)
     logic [63:0] ram [1 << ADDR_BITS];
     logic [63:0] ram_q;
 
     always_ff @(posedge clk_core) begin
         if (write) ram[wr_ptr[ADDR_BITS-1:0]] <= in_data;
-        ram_q <= ram[rd_next[ADDR_BITS-1:0]];
+
+        if (head_next) ram_q <= ram[rd_next[ADDR_BITS-1:0]];
+        else           ram_q <= '0;
     end
 
     assign blk_data = ram_q;

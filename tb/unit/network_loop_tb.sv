@@ -293,7 +293,10 @@ module network_loop_tb #(
         if (blk_pop && on && frame_intact && !take)
             fail("pop of an empty FIFO", "a promised block found no word");
         if (blk_pop && !request) unasked++;
-        if (request && !take) empty_pops++;
+        if (request && !take) begin
+            empty_pops++;
+            if (blk_data !== '0) fail("empty pop", $sformatf("a pop with no word sent %h", blk_data));
+        end
 
         if (take) begin
             if (blk_data !== queue[0].data)
