@@ -664,7 +664,8 @@ and record format.
      - out
      - 64
      - ``clk_core``
-     - head word of the FIFO, the block RAMs' output register
+     - head word of the FIFO, the block RAMs' output register, zero while
+       the FIFO is empty
    * - ``fill``
      - out
      - 10
@@ -701,13 +702,14 @@ are promised, so pops left over from a frame planned before ``on`` changed
 touch nothing. The promised count falls with every pop the framer makes,
 also with a pop that finds no word. A jump inside a frame whose ``Cn`` was
 already promised therefore costs at most that frame: its remaining pops take
-the words written after the jump, or find none and the framer sends the
-stale RAM output, and the frame's record and blocks need not agree, which
-the far end sees as one sequence slip. The next frame plans from the new
+the words written after the jump, or find none and send zeros, and the
+frame's record and blocks need not agree, which the far end sees as one
+sequence slip. The next frame plans from the new
 fill.
 
-The loop FIFO is a plain memory that Yosys maps to two PDPW16KD. Its read
-never meets a write at the same address while the head is valid, so the
+The loop FIFO is a plain memory that Yosys maps to two PDPW16KD. The RAMs'
+output register is cleared whenever the head is not valid, which gives the
+zeros and means that a read never meets a write at the same address, so the
 memory carries ``no_rw_check`` and Yosys adds no collision logic. The input
 data register, the stamp fields of ``plan_record`` and the sequence numbers
 have no reset. The fields are written every cycle and are zero while
