@@ -145,8 +145,8 @@ module network_loop
     always_ff @(posedge clk_core) begin
         if (write) next_seq <= in_seq + 1'b1;
 
-        if (jump)                               head_seq <= in_seq;
-        else if (pop)                           head_seq <= head_seq_1;
+        if (jump)                             head_seq <= in_seq;
+        else if (pop)                         head_seq <= head_seq_1;
         else if (rec_valid && on && !started) head_seq <= rec.first_seq;
     end
 
