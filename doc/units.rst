@@ -691,30 +691,29 @@ and the number the next word should have. A word with any other number, or
 the first word after ``on`` rises, is a jump: the FIFO is emptied and the
 word becomes its only entry. Note that after a word is dropped on a full
 FIFO, the next word no longer follows the newest one, so an overload drops
-one word and then empties the FIFO with the next. Words still in the FIFO when ``on`` falls are
-discarded without a drop report. Until the first word after ``on``, a
-record sets ``head_seq`` to its ``first_seq``, which is the number the
-demapper writes next.
+one word and then empties the FIFO with the next. Words still in the FIFO
+when ``on`` falls are discarded without a drop report. Until the first word
+after ``on``, a record sets ``head_seq`` to its ``first_seq``, which is the
+number the demapper writes next.
 
 As in the mapper, a pop leaves the FIFO on the edge after ``blk_pop``, and
 ``first_seq`` counts a pop on its way out. A pop is taken only while blocks
 are promised, so pops left over from a frame planned before ``on`` changed
 touch nothing. The promised count falls with every pop the framer makes,
 also with a pop that finds no word. A jump inside a frame whose ``Cn`` was
-already promised therefore costs at most that frame: its remaining pops take
+already promised therefore costs at most that frame. Its remaining pops take
 the words written after the jump, or find none and send zeros, and the
 frame's record and blocks need not agree, which the far end sees as one
-sequence slip. The next frame plans from the new
-fill.
+sequence slip. The next frame plans from the new fill.
 
-The loop FIFO is a plain memory that Yosys maps to two PDPW16KD. The RAMs'
-output register is cleared whenever the head is not valid, which gives the
-zeros and means that a read never meets a write at the same address, so the
-memory carries ``no_rw_check`` and Yosys adds no collision logic. The input
-data register, the stamp fields of ``plan_record`` and the sequence numbers
-have no reset. The fields are written every cycle and are zero while
-``on`` is low, and the numbers are read only after a word or a record has
-set them.
+The loop FIFO is a plain memory that Yosys maps to two DP16KD in their
+512 x 36 mode. The RAMs' output register is cleared whenever the head is not
+valid, which gives the zeros and means that a read never meets a write at
+the same address, so the memory carries ``no_rw_check`` and Yosys adds no
+collision logic. The input data register, the stamp fields of
+``plan_record`` and the sequence numbers have no reset. The fields are
+written every cycle and are zero while ``on`` is low, and the numbers are
+read only after a word or a record has set them.
 
 clock_recovery
 --------------
