@@ -1479,17 +1479,25 @@ keeps only the number of its oldest word. A word written with a number that
 is not one past the previous one, which follows a record adopted after an
 aggregate loss or a sequence slip, or a dropped word, first empties the
 FIFO, and the words emptied are counted as drops. A word that finds the
-FIFO full is dropped and counted. Each drop raises the link's loop overflow
-alarm and adds one to ``LOOP_DROPS``, so a word is never lost silently.
+FIFO full is dropped and counted, and the word after it then no longer
+follows the newest one, so it empties the FIFO. Each drop raises the link's
+loop FIFO drop alarm, and ``LOOP_DROPS`` counts the words dropped, so a
+word is never lost silently. Words left in the FIFO when network loopback
+is switched off are discarded and not counted, because the far end sees the
+link restart then anyway.
 
 For each transmit frame the link's ``Cn`` is chosen from the loop FIFO's
 fill by the mapper's rule (Justification). The frame whose FN mod 8 names
 the link carries a record built from the latest record the demapper
 adopted for the link: the stamped word, its offset and its time are copied
 unchanged, and ``first_seq`` is the number of the first word this frame
-carries for the link (or of the next word to leave, if it carries none).
+carries for the link (or of the next word to leave, if it carries none,
+and before the first word after the switch-on that of the adopted record).
 The record is valid once a record has been adopted since network loopback
-was switched on, and not valid before. A stamp can therefore go out twice,
+was switched on, and not valid before. A jump that empties the FIFO after
+``Cn`` was promised for a frame fills that frame's remaining data blocks
+with the words written after it, or with zeros, and the far end counts one
+sequence slip. A stamp can therefore go out twice,
 when our transmit frames for the link come a little faster than the
 received ones, which a loop takes as two measurements of one bit.
 
