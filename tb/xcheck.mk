@@ -51,17 +51,37 @@ xcheck-fault:
 	@echo "xcheck-fault: the dropped reset was caught"
 
 # The same testbench with every clock starting late: the board clocks after
-# the board reset has released, each radio after its link is enabled
+# the board reset has released, each radio after its link is enabled. With
+# ORDER=reverse the radios start first, then the board clocks in reverse.
+ORDER ?= forward
+
+ifeq ($(ORDER),forward)
 XCHECK_LATE_DIR  := $(BUILD)/xcheck-late
 XCHECK_LATE_ARGS := +late_clocks $(XCHECK_ARGS)
+else ifeq ($(ORDER),reverse)
+XCHECK_LATE_DIR  := $(BUILD)/xcheck-late-reverse
+XCHECK_LATE_ARGS := +late_clocks +reverse_order $(XCHECK_ARGS)
+else
+XCHECK_LATE_DIR  := $(BUILD)/xcheck-late-unknown-order
+XCHECK_LATE_ARGS := +unknown_order
+endif
 
 xcheck-late:
+	@case "$(ORDER)" in forward|reverse) ;; *) echo "xcheck-late: ORDER must be forward or reverse"; exit 1;; esac
 	@for tool in yosys iverilog vvp python3 stdbuf; do \
 	    command -v $$tool >/dev/null || { echo "xcheck-late: $$tool not found"; exit 1; }; done
 	@test -f $(XCHECK_CELLS_BB) || { echo "xcheck-late: no $(XCHECK_CELLS_BB)"; exit 1; }
 	$(call xcheck_flow,$(XCHECK_RTL),$(XCHECK_LATE_DIR),$(XCHECK_LATE_ARGS))
 	@grep -q "^vvp exit 0$$" $(XCHECK_LATE_DIR)/xcheck.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(XCHECK_LATE_DIR)/xcheck.log
+
+# Both clock orders, one after the other or side by side under make -j2
+.PHONY: xcheck-late-orders xcheck-late-order-forward xcheck-late-order-reverse
+
+xcheck-late-orders: xcheck-late-order-forward xcheck-late-order-reverse
+
+xcheck-late-order-forward xcheck-late-order-reverse: xcheck-late-order-%:
+	$(MAKE) --no-print-directory xcheck-late ORDER=$*
 
 # The late run on the fault copy of xcheck-fault. It passes only when the
 # run fails.
@@ -97,3 +117,22 @@ xcheck-late-release-fault:
 	@grep -Eq 'FAIL  .* released on edge 2, expected 3' $(XCHECK_RELEASE_FAULT_DIR)/xcheck.log || \
 	    { echo "xcheck-late-release-fault: no early release reported"; exit 1; }
 	@echo "xcheck-late-release-fault: the early release was caught"
+
+# The late run on a copy of the RTL whose clock monitor keeps its count of
+# toggles when the clock stops, so a restarted radio is taken as alive on its
+# first toggle. It passes only when the late restart reports the early
+# release.
+XCHECK_RESTART_FAULT_DIR := $(XCHECK_LATE_DIR)/restart-fault
+XCHECK_RESTART_FAULT_RTL := $(patsubst rtl/%,$(XCHECK_RESTART_FAULT_DIR)/rtl/%,$(XCHECK_RTL))
+
+.PHONY: xcheck-late-restart-fault
+
+xcheck-late-restart-fault:
+	rm -rf $(XCHECK_RESTART_FAULT_DIR) && mkdir -p $(XCHECK_RESTART_FAULT_DIR)
+	cp -r rtl $(XCHECK_RESTART_FAULT_DIR)/rtl
+	sed -i '/gap == GAP_BITS.(TIMEOUT_CYCLES)/{n;/run *<= .0;/d}' $(XCHECK_RESTART_FAULT_DIR)/rtl/units/clock_monitor.sv
+	test $$(grep -c "run *<= '0;" $(XCHECK_RESTART_FAULT_DIR)/rtl/units/clock_monitor.sv) -eq 1
+	-$(call xcheck_flow,$(XCHECK_RESTART_FAULT_RTL),$(XCHECK_RESTART_FAULT_DIR),$(XCHECK_LATE_ARGS))
+	@grep -Eq 'FAIL  link [0-9] released [0-9]+ edges after its clock started' $(XCHECK_RESTART_FAULT_DIR)/xcheck.log || \
+	    { echo "xcheck-late-restart-fault: no early release reported"; exit 1; }
+	@echo "xcheck-late-restart-fault: the early release was caught"

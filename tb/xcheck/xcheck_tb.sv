@@ -18,24 +18,39 @@ module xcheck_tb;
 
     // With +late_clocks each board clock starts only after the board reset
     // has released, host first, then core, then the looped-back aggregate
-    // clock, and each radio 1 us after its link is enabled.
+    // clock, and each radio 1 us after its link is enabled. With
+    // +reverse_order as well the radios start first and the board clocks
+    // follow in the reverse order.
     localparam real HOST_START_US = 1.0;
     localparam real CORE_START_US = 5.0;
     localparam real ARX_START_US  = 12.0;
 
+    localparam real REVERSE_RADIO_START_US = 1.0;
+    localparam real REVERSE_ARX_START_US   = 2.0;
+    localparam real REVERSE_CORE_START_US  = 5.0;
+    localparam real REVERSE_HOST_START_US  = 12.0;
+
     reg late_clocks = 1'b0;
+    reg reverse_order = 1'b0;
 
     initial begin
         late_clocks = $test$plusargs("late_clocks");
+        reverse_order = late_clocks && $test$plusargs("reverse_order");
         if (late_clocks) wait (board_rst_n === 1'b1);
         else             wait (board_rst_n === 1'b0);
         fork
             begin
-                if (late_clocks) #(CORE_START_US * 1000.0);
+                if (late_clocks) begin
+                    #((reverse_order ? REVERSE_CORE_START_US : CORE_START_US) * 1000.0);
+                    $display("%t NOTE  clk_core_in starts", $realtime);
+                end
                 forever #(500.0 / 75.0) clk_core_in = ~clk_core_in;
             end
             begin
-                if (late_clocks) #(HOST_START_US * 1000.0);
+                if (late_clocks) begin
+                    #((reverse_order ? REVERSE_HOST_START_US : HOST_START_US) * 1000.0);
+                    $display("%t NOTE  clk_host_in starts", $realtime);
+                end
                 forever #(500.0 / 50.0) clk_host_in = ~clk_host_in;
             end
         join
@@ -73,7 +88,12 @@ module xcheck_tb;
 
             initial begin
                 #(0.01);
-                if (late_clocks) begin
+                if (reverse_order) begin
+                    radio_stop[i] = 1'b1;
+                    wait (board_rst_n === 1'b1);
+                    #(REVERSE_RADIO_START_US * 1000.0);
+                    radio_stop[i] = 1'b0;
+                end else if (late_clocks) begin
                     radio_stop[i] = 1'b1;
                     wait (link_enabled[i]);
                     #(1000.0);
@@ -101,18 +121,25 @@ module xcheck_tb;
     pullup qspi_pull[3:0] (qspi_io);
     pullup flash_pull[3:0] (flash_io);
 
-    // late aggregate clock, opened while atx_clk is low
+    // Late aggregate clock, opened while atx_clk is low. In the reverse
+    // order the gate opens before clk_core_in starts, while atx_clk is
+    // still held, so clk_arx in fact starts with the transmit gearing.
     reg arx_open = 1'b0;
     wire arx_clk_pin;
 
     initial begin
         #(1.0);
-        if (late_clocks) begin
+        if (reverse_order) begin
+            wait (board_rst_n === 1'b1);
+            #(REVERSE_ARX_START_US * 1000.0);
+            wait (atx_clk === 1'b0);
+        end else if (late_clocks) begin
             wait (board_rst_n === 1'b1);
             #(ARX_START_US * 1000.0);
             @(negedge atx_clk);
         end
         arx_open = 1'b1;
+        if (late_clocks) $display("%t NOTE  aggregate receive clock gate open", $realtime);
     end
 
     assign arx_clk_pin = atx_clk & arx_open;
@@ -478,6 +505,60 @@ module xcheck_tb;
         end
     endtask
 
+    // Link restart with the radio stopped (+late_clocks). The link is
+    // disabled and enabled again while its forwarded clock is stopped, and
+    // the clock starts only 5 us after the enable. The domain must stay in
+    // reset until then, and its reset must wait for the clock monitor,
+    // which needs 32 toggles of rx_clk / 8, so at least 128 edges.
+    localparam integer RESTART_LINK  = 6;
+    localparam integer RESTART_EDGES = 128;
+
+    reg     restart_counting = 1'b0;
+    integer restart_edges = 0;
+
+    always @(posedge rx_clk[RESTART_LINK])
+        if (restart_counting) restart_edges = restart_edges + 1;
+
+    always @(posedge dut.rst_rx_n[RESTART_LINK]) restart_counting = 1'b0;
+
+    task late_restart;
+        begin
+            $display("%t NOTE  link %0d clock stopped, link disabled and enabled", $realtime, RESTART_LINK);
+            radio_stop[RESTART_LINK] = 1'b1;
+            wait_us(2.0);
+            reg_write(LINK_CTRL + 16'h0040 * RESTART_LINK, 32'h0);
+            wait_us(2.0);
+            reg_write(LINK_CTRL + 16'h0040 * RESTART_LINK, 32'h1);
+            wait_us(5.0);
+
+            if (dut.rst_rx_n[RESTART_LINK] === 1'b0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("%t FAIL  link %0d out of reset with its clock stopped, reset %b",
+                         $realtime, RESTART_LINK, dut.rst_rx_n[RESTART_LINK]);
+            end
+
+            $display("%t NOTE  link %0d clock starts", $realtime, RESTART_LINK);
+            restart_edges = 0;
+            restart_counting = 1'b1;
+            radio_stop[RESTART_LINK] = 1'b0;
+            expect_release(5 + RESTART_LINK, 10.0);
+
+            if (dut.rst_rx_n[RESTART_LINK] === 1'b1 && restart_edges >= RESTART_EDGES) begin
+                passed = passed + 1;
+                $display("%t NOTE  link %0d released %0d edges after its clock started",
+                         $realtime, RESTART_LINK, restart_edges);
+            end else begin
+                failed = failed + 1;
+                $display("%t FAIL  link %0d released %0d edges after its clock started, expected %0d or more",
+                         $realtime, RESTART_LINK, restart_edges, RESTART_EDGES);
+            end
+            restart_counting = 1'b0;
+            wait_us(10.0);
+        end
+    endtask
+
     // What the traffic reached, so the log shows which paths were exercised
     task traffic_note;
         reg [7:0] running;
@@ -512,17 +593,21 @@ module xcheck_tb;
 
         // With the core clock not yet started, a select that falls in the
         // first clk_host cycle after rst_host_n rises is served with status
-        // 1 and changes nothing.
+        // 1 and changes nothing. In the reverse order the core is already
+        // out of reset, so the same write is served with status 0 and takes
+        // effect. It sets only the centering window, to keep link 0
+        // disabled until the configuration.
         if (late_clocks) begin
             wait (dut.rst_host_n === 1'b1);
             #(1.0);
             $display("%t NOTE  write to LINK_CTRL of link 0 in the first clk_host cycle", $realtime);
-            reg_write_status(LINK_CTRL, 32'h0000_0001, 8'hA1);
+            if (reverse_order) reg_write_status(LINK_CTRL, 32'h0000_5000, 8'hA0);
+            else               reg_write_status(LINK_CTRL, 32'h0000_0001, 8'hA1);
         end
 
         wait (dut.rst_host_n === 1'b1 && dut.rst_core_n === 1'b1);
         wait_us(0.5);
-        if (late_clocks) reg_read(LINK_CTRL, 8'hA0, 32'h0000_4000);
+        if (late_clocks) reg_read(LINK_CTRL, 8'hA0, reverse_order ? 32'h0000_5000 : 32'h0000_4000);
         configure();
         wait (&armed[12:0]);
         $display("%t NOTE  configured and every domain running, %.0f us of traffic", $realtime, traffic_us);
@@ -547,6 +632,8 @@ module xcheck_tb;
         radio_stop[5] = 1'b0;
         expect_release(10, 10.0);
         wait_us(10.0);
+
+        if (late_clocks) late_restart;
 
         $display("%t NOTE  aggregate receive PLL out of lock", $realtime);
         pll_outage(2);
