@@ -551,8 +551,9 @@ before a valid, so each domain needs the three edges of its bridge and no
 more. The core reset's copies in front of the crossings' gates are flops
 with reset, which release on the edge after ``rst_core_n``, so a crossing
 with the core leaves reset one ``clk_core`` edge later but needs no edge
-under reset beyond the bridge's. The last column comes from the late-clock
-runs at 87b2005 and fcf961a, which saw the same counts.
+under reset beyond the bridge's. The last two columns come from the
+late-clock runs. The forward order saw the same counts at 87b2005, fcf961a
+and 1dc6fd8, and the reverse order was run at 1dc6fd8.
 
 .. list-table::
    :header-rows: 1
@@ -560,30 +561,37 @@ runs at 87b2005 and fcf961a, which saw the same counts.
    * - Domain
      - Deepest copy
      - Edges needed
-     - Edges seen at power-up
+     - Edges seen at power-up, forward order
+     - Edges seen at power-up, reverse order
    * - ``clk_core``
      - 2 (``group_d``, ``group_d_q``)
+     - 3
      - 3
      - 3
    * - ``clk_host``
      - 3 from the pin (``qspi_watch_sync``, ``qspi_clocked``)
      - 3
      - 3
+     - 3
    * - ``clk_rx[i]``
      - none
      - 3
      - 139 to 141
+     - 2,562 to 7,182
    * - ``clk_arx``
      - none
      - 3
+     - 141
      - 141
    * - ``clk_atx``
      - none
      - 3
      - 16
+     - 16
    * - ``clk_ctx``
      - none
      - 3
+     - 16
      - 16
 
 Only ``clk_core`` and ``clk_host`` can really start late. The other holds
@@ -592,10 +600,24 @@ toggles of the divided clock, the receive gearing waits for ``arx_alive`` in
 the same way, and the transmit gearings run their clocks for at least eight
 ``clk_core`` cycles in the start step before ``gear_ready`` rises. The
 late-clock run (``make xcheck-late``, described in ``tb/xcheck/README.rst``)
-starts the board clocks after the board reset and each radio after its link
-is enabled, and finds no unknown probe. A register added later that is
-copied every cycle through more than three stages from a reset register, and
-read before a valid, needs a reset of its own.
+starts the board clocks after the board reset in two orders. In the forward
+order ``clk_host`` starts first, then ``clk_core`` and then the looped-back
+``arx_clk``, and each radio starts 1 µs after its link is enabled. In the
+reverse order (``ORDER=reverse``) every radio starts first, with its link
+still disabled, and the board clocks follow as ``arx_clk``, ``clk_core``,
+``clk_host``. The host domain then leaves reset after the core, and a select
+that falls in its first cycle is served with status 0. ``make -j2
+xcheck-late-orders`` runs both orders.
+
+In mid-run both orders also restart link 6 with its radio stopped. The link
+is disabled and enabled again while ``rx_clk[6]`` is stopped, and the clock
+starts 5 µs after the enable. ``rst_rx_n[6]`` stays low until the clock
+monitor has seen 32 toggles of ``rx_clk[6] / 8``, so the domain takes at
+least 128 edges under reset (140 in the forward run and 139 in the reverse
+one), and word 0 follows at ``E + 34``. Neither order nor the restart showed
+an unknown probe, so no register needed a reset for them. A register
+added later that is copied every cycle through more than three stages from
+a reset register, and read before a valid, needs a reset of its own.
 
 Clock crossings
 ---------------

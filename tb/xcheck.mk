@@ -62,12 +62,10 @@ else ifeq ($(ORDER),reverse)
 XCHECK_LATE_DIR  := $(BUILD)/xcheck-late-reverse
 XCHECK_LATE_ARGS := +late_clocks +reverse_order $(XCHECK_ARGS)
 else
-XCHECK_LATE_DIR  := $(BUILD)/xcheck-late-unknown-order
-XCHECK_LATE_ARGS := +unknown_order
+$(error ORDER must be forward or reverse, not $(ORDER))
 endif
 
 xcheck-late:
-	@case "$(ORDER)" in forward|reverse) ;; *) echo "xcheck-late: ORDER must be forward or reverse"; exit 1;; esac
 	@for tool in yosys iverilog vvp python3 stdbuf; do \
 	    command -v $$tool >/dev/null || { echo "xcheck-late: $$tool not found"; exit 1; }; done
 	@test -f $(XCHECK_CELLS_BB) || { echo "xcheck-late: no $(XCHECK_CELLS_BB)"; exit 1; }
