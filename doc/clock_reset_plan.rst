@@ -615,11 +615,11 @@ starts 5 µs after the enable. ``rst_rx_n[6]`` stays low until the clock
 monitor has seen 32 toggles of ``rx_clk[6] / 8``, so the domain takes at
 least 128 edges under reset (140 in the forward run and 139 in the reverse
 one), and word 0 follows at ``E + 34``. Neither order nor the restart showed
-an unknown probe, so no register needed a reset for them. A register
-Both four-state runs check only the control signals and output pins of their
-probe table, and no late clock after a mid-run board reset was run.
-added later that is copied every cycle through more than three stages from
-a reset register, and read before a valid, needs a reset of its own.
+an unknown probe, so no register needed a reset for them. Both four-state
+runs check only the control signals and output pins of their probe table,
+and no late clock after a mid-run board reset was run. A register added
+later that is copied every cycle through more than three stages from a
+reset register, and read before a valid, needs a reset of its own.
 
 Clock crossings
 ---------------
