@@ -139,11 +139,15 @@ module async_fifo #(
     end
 
     // ram_has_word is registered from the next values of both pointers, so
-    // the pointer compare stays off the fetch enable
+    // the pointer compare stays off the fetch enable. The compare is made on
+    // the Gray codes, against the read pointer and the one after it, so
+    // neither the decode nor an adder sits between a pop and the flag.
+    logic [ADDR_BITS:0] rd_after_gray;
+
     always_ff @(posedge rd_clk or negedge rd_rst_all_n) begin
         if (!rd_rst_all_n) ram_has_word <= 1'b0;
-        else               ram_has_word <= fetch ? (from_gray(wr_ptr_gray_sync) != rd_ptr + 1'b1)
-                                                 : (from_gray(wr_ptr_gray_sync) != rd_ptr);
+        else               ram_has_word <= fetch ? (wr_ptr_gray_sync != rd_after_gray)
+                                                 : (wr_ptr_gray_sync != rd_ptr_gray);
     end
 
     // a word moves RAM -> ram_q -> head; fetch while the stage after it has room
@@ -155,14 +159,16 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_rst_all_n) begin
         if (!rd_rst_all_n) begin
-            rd_ptr      <= '0;
-            rd_ptr_gray <= '0;
-            ram_valid   <= 1'b0;
-            head_valid  <= 1'b0;
+            rd_ptr        <= '0;
+            rd_ptr_gray   <= '0;
+            rd_after_gray <= to_gray((ADDR_BITS + 1)'(1));
+            ram_valid     <= 1'b0;
+            head_valid    <= 1'b0;
         end else begin
             if (fetch) begin
-                rd_ptr      <= rd_ptr + 1'b1;
-                rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+                rd_ptr        <= rd_ptr + 1'b1;
+                rd_ptr_gray   <= to_gray(rd_ptr + 1'b1);
+                rd_after_gray <= to_gray(rd_ptr + (ADDR_BITS + 1)'(2));
             end
 
             if (!head_valid || rd_ready) begin
