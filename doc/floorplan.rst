@@ -344,8 +344,9 @@ The register stages do not hold ``line_tx`` at its pin. At d92cb12 the
 ``line_tx`` of links 2, 3, 6 and 7 followed their RAMs to the right (link 3's
 centre at X84), so ``line_tx``'s own paths stay short by being registered,
 not by its place: the fetch is decided a cycle ahead, ``playing`` has a copy
-beside each group of its loads, and the start compare reads a local copy of
-``sample_time``.
+beside each group of its loads, the start compare reads a local copy of
+``sample_time``, and ``next_word`` is loaded by a registered copy of the take
+decision with no clear.
 
 Placer and router trials
 ------------------------

@@ -587,6 +587,9 @@ module line_tx
     logic                     rd_valid_q;
     logic                     rd_hit_q;
     logic [63:0]              rd_data_q;
+    // A copy of take, registered from its inputs a cycle early, loads the
+    // next word, so the 64 enables come straight from a flop
+    (* keep *) logic          take_word;
 
     // copies of playing for the fetch decision, the position count and the
     // data window, each beside its loads (keep stops synthesis merging them)
@@ -598,9 +601,11 @@ module line_tx
         if (!rst_tx_n) begin
             rd_en      <= 1'b0;
             rd_valid_q <= 1'b0;
+            take_word  <= 1'b0;
         end else begin
             rd_en      <= fetch;
             rd_valid_q <= rd_valid;
+            take_word  <= rd_valid && in_flight[FETCH_CYCLES-2] && !command_drop;
         end
     end
 
@@ -699,8 +704,10 @@ module line_tx
 
     // The next word is read only after a fetch has returned it, and the data
     // window only from the start, which loads it, so neither needs a reset.
+    // A missed read is zeroed by a gate on the data rather than a clear, so
+    // that synthesis puts no data path on the LSR pins of next_word.
     always_ff @(posedge clk_ctx) begin
-        if (take) next_word <= rd_hit_q ? rd_data_q : 64'd0;
+        if (take_word) next_word <= rd_data_q & {64{rd_hit_q}};
 
         if (command_drop) begin
             data_bits <= '0;
