@@ -1111,8 +1111,10 @@ Checker
 
 The checker takes the two bits of each ``clk_rx`` cycle from the IDDRX1F,
 after the delay line and the input register, in arrival order, and checks
-them two cycles later from a register of its own behind the first stage of
-the word shift register. It only
+them a cycle later from the first stage of the word shift register. Its lock
+state, block report and flag leave through a register of their own, so each
+of them changes two cycles after the bits that decide it reach the first
+stage. It only
 reads them, so the mapper carries the stream unchanged. It runs whether or
 not the link is enabled, from a reset of its own that is held only by the
 board reset and by the host's hold of the link's ``clk_rx`` domain
@@ -1159,7 +1161,8 @@ Counters
 ~~~~~~~~
 
 At the end of every block in lock the checker loads the block's error count
-(0 to 128) into an 8-bit report register and toggles a flag. The report is
+(0 to 128) into an 8-bit report register and toggles a flag, both in its
+output register. The report is
 held for the 64 cycles of the next block at least, and only the flag crosses
 to ``clk_core``, through a two-flop synchronizer. The lock state crosses as a
 level through its own synchronizer.
@@ -1179,7 +1182,7 @@ bits that saturate at all ones, and sets the link's loss flag if the report
 is 32 or more. ``PATTERN_BITS`` reads the count of blocks times 128, the
 number of bits checked, and reads 0xFFFF_FFFF once the count of blocks has
 saturated (after 17.9 s of checking). A block reaches the live counts at
-most 14 ``clk_core`` cycles after the ``clk_rx`` edge that ends it, which
+most 14 ``clk_core`` cycles after the ``clk_rx`` edge that toggles its flag, which
 is well inside the 64 ``clk_rx`` cycles for which its report is held.
 
 The live counts and the snapshots are kept in distributed RAM. A snapshot,

@@ -144,11 +144,11 @@ module line_rx
     // 31 good bits. In lock it runs on from its own predictions, so that one
     // wrong bit on the line counts once rather than at each tap. Lock needs
     // both values among the 64 good bits, because a constant line is a fixed
-    // point of both recurrences. The checker takes its bits through a
-    // register of its own, two cycles after the input register, because the
-    // checker's logic is drawn toward pattern_count and was placed up to 73
-    // columns from the word shift register. Keep stops synthesis from
-    // taking the next stage of the shift register in its place.
+    // point of both recurrences. The checker reads the first stage of the
+    // word shift register and its lock, toggle and report leave through a
+    // register of their own, so they change at the same edges as when the
+    // bits were registered ahead of it. That register is what pattern_count
+    // draws across the die, and its route carries no logic.
     logic        check_rst_n;
     logic        seven;
     logic [30:0] reference;
@@ -161,17 +161,11 @@ module line_rx
     logic [7:0]  block_sum;
     logic [7:0]  block_errors;
     logic [1:0]  check_bits;
+    logic        locked;
+    logic        report_toggle;
+    logic [7:0]  report;
 
-    if (PATTERN) begin : check_input
-        (* keep *) logic [1:0] bits;
-
-        (* keep *)
-        always_ff @(posedge clk_rx) bits <= shift[1:0];
-
-        assign check_bits = bits;
-    end else begin : no_check_input
-        assign check_bits = 2'b00;
-    end
+    assign check_bits = PATTERN ? shift[1:0] : 2'b00;
 
     reset_sync check_reset (.clk(clk_rx), .arst_n(PATTERN ? check_arst_n : 1'b0), .rst_n(check_rst_n));
 
@@ -189,14 +183,14 @@ module line_rx
             run          <= '0;
             seen_one     <= 1'b0;
             seen_zero    <= 1'b0;
-            block_errors <= '0;
-            check_locked <= 1'b0;
-            check_toggle <= 1'b0;
-            check_report <= '0;
+            block_errors  <= '0;
+            locked        <= 1'b0;
+            report_toggle <= 1'b0;
+            report        <= '0;
         end else begin
-            reference <= {reference[28:0], check_locked ? expected : check_bits};
+            reference <= {reference[28:0], locked ? expected : check_bits};
 
-            if (!check_locked) begin
+            if (!locked) begin
                 seen_one  <= 1'b0;
                 seen_zero <= 1'b0;
                 if (wrong != 2'b00) begin
@@ -204,7 +198,7 @@ module line_rx
                 end else if (run == 6'd31) begin
                     run          <= '0;
                     block_errors <= '0;
-                    check_locked <= (seen_one || check_bits != 2'b00) && (seen_zero || check_bits != 2'b11);
+                    locked       <= (seen_one || check_bits != 2'b00) && (seen_zero || check_bits != 2'b11);
                 end else begin
                     run       <= run + 1'b1;
                     seen_one  <= seen_one || check_bits != 2'b00;
@@ -218,14 +212,27 @@ module line_rx
 
                 // block report, held until the next block ends
                 if (block_end) begin
-                    check_report <= block_sum;
-                    check_toggle <= ~check_toggle;
+                    report        <= block_sum;
+                    report_toggle <= ~report_toggle;
                     if (block_sum >= 8'd32) begin
-                        run          <= '0;
-                        check_locked <= 1'b0;
+                        run    <= '0;
+                        locked <= 1'b0;
                     end
                 end
             end
+        end
+    end
+
+    // checker outputs
+    always_ff @(posedge clk_rx or negedge check_rst_n) begin
+        if (!check_rst_n) begin
+            check_locked <= 1'b0;
+            check_toggle <= 1'b0;
+            check_report <= '0;
+        end else begin
+            check_locked <= locked;
+            check_toggle <= report_toggle;
+            check_report <= report;
         end
     end
 
