@@ -186,7 +186,8 @@ agg_framer
 ----------
 
 One. Contains five 16-block dual-clock lane FIFOs and the five 66-to-4
-gearboxes.
+gearboxes. Parameter ``LOOPBACK`` (default 1) builds the loopback ports'
+logic, and with 0 they are tied off.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +237,32 @@ gearboxes.
      - 8 x 64
      - ``clk_core``
      - from the mappers
+   * - ``network_loop``
+     - in
+     - 8
+     - ``clk_core``
+     - link takes its plan from its loop FIFO at the next frame start
+   * - ``loop_cn``, ``loop_record``, ``loop_data``
+     - in
+     - as the mapper ports
+     - ``clk_core``
+     - from each link's ``network_loop``
+   * - ``loop_pop``
+     - out
+     - 8
+     - ``clk_core``
+     - to each link's ``network_loop``
+   * - ``copy``
+     - out
+     - ``frame_bus_t``
+     - ``clk_core``
+     - the frames sent, in the deframer's bus form, for card loopback
+   * - ``frames_flowing``
+     - out
+     - 1
+     - ``clk_core``
+     - enabled, ``clk_atx`` out of reset and a frame started within 512
+       cycles
    * - ``clk_atx``, ``rst_atx_n``
      - in
      - 1
@@ -253,6 +280,13 @@ gearboxes.
      - ``clk_atx``
      - to each lane's ODDRX2F, bit 3 to D0 (sent first)
 
+
+The source of each link is latched with ``Cn`` at the frame start and used
+for the frame's pops and blocks, while the plan itself follows the live
+``network_loop`` bit, so a link changes source only between frames. A link
+not in network loopback sees its ``blk_pop`` in the same cycle as before.
+The copy's frame event leaves the cycle after the frame start and its
+blocks as they are taken, so an event always comes before its blocks.
 
 The lane block register in front of the FIFOs has no reset, because it is
 read only while ``out_valid`` is set. ``rst_atx_n`` and ``rst_atx_fifo_n``
@@ -481,6 +515,8 @@ client_demapper
 
 One per link, parameter ``LINK``. Contains the elastic buffer (2,048 x 72),
 its clearing sweep and the Gray crossing of the read sequence number.
+Parameter ``LOOPBACK`` (default 1) builds the card loopback select and the
+write tap.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +546,32 @@ its clearing sweep and the Gray crossing of the read sequence number.
      -
      - ``clk_core``
      - from ``agg_deframer``
+   * - ``card_loop``
+     - in
+     - 1
+     - ``clk_core``
+     - take ``copy`` and ``frames_flowing`` in place of the deframer's bus
+       and ``agg_up``
+   * - ``frames_flowing``
+     - in
+     - 1
+     - ``clk_core``
+     - from ``agg_framer``
+   * - ``copy``
+     - in
+     - ``frame_bus_t``
+     - ``clk_core``
+     - the framer's copy, after the stages in ``fh_top``
+   * - ``tap_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - pulse for every data word written (not the clearing sweep)
+   * - ``tap_seq``, ``tap_data``
+     - out
+     - 16, 64
+     - ``clk_core``
+     - the word's sequence number and data, from the write port registers
    * - ``rec_valid``
      - out
      - 1

@@ -17,3 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/units/line_tx.sv" -match "*'command'*"
 lint_off -file "*rtl/lib/ecp5_cells.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/units/client_demapper.sv" -match "*'DOA*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/units/client_demapper.sv" -match "*'block_out'*"
+
+// The loop reads no loopback bits of the link settings
+lint_off -rule UNUSEDSIGNAL -file "*rtl/units/clock_recovery.sv" -match "*Bits of signal are not used: 'cfg'*"

@@ -56,9 +56,14 @@ package fh_pkg;
         logic [TIME_BITS-1:0]  time_in;
     } stamp_t;
 
+    // loopback field of LINK_CTRL, 3 acts as none
+    localparam logic [1:0] LOOPBACK_CARD    = 2'd1;
+    localparam logic [1:0] LOOPBACK_NETWORK = 2'd2;
+
     // per-link configuration, clk_core
     typedef struct packed {
         logic                  enable;
+        logic [1:0]            loopback;
         logic [1:0]            group;        // 0 = not grouped
         logic                  d_from_reg;
         logic [TIME_BITS-1:0]  d_value;      // tu, used when d_from_reg
@@ -111,6 +116,9 @@ package fh_pkg;
 
     // per-link status, clk_core
     typedef struct packed {
+        logic                  card_loop;     // card loopback in effect
+        logic                  network_loop;  // network loopback in effect
+        logic [9:0]            loop_fill;     // words
         logic                  los;
         logic                  aligned;       // demapper write side aligned
         loop_mode_t            mode;
@@ -122,6 +130,8 @@ package fh_pkg;
 
     // per-link event pulses, clk_core, one cycle each
     typedef struct packed {
+        logic [9:0]            loop_drop_words;  // with loop_drop
+        logic                  loop_drop;
         logic                  fifo_overflow;
         logic                  holdover;
         logic                  recenter;
@@ -130,6 +140,20 @@ package fh_pkg;
         logic                  header_error;
         logic                  group_alarm;
     } link_events_t;
+
+    // the deframer's frame and slot bus, as the framer's copy for card
+    // loopback carries it
+    typedef struct packed {
+        logic                  frame_valid;
+        logic                  frame_ok;
+        logic [LINKS-1:0][3:0] frame_cn;
+        record_t               frame_record;
+        logic                  slot_valid;
+        logic [2:0]            slot_client;
+        logic [3:0]            slot_number;
+        logic [1:0]            slot_header;
+        logic [63:0]           slot_data;
+    } frame_bus_t;
 
     // aggregate receive phase search, host side
     typedef struct packed {

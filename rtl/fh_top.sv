@@ -10,7 +10,9 @@ module fh_top #(
     parameter logic [31:0] TIME_INIT = '0,
     // Client data delay loaded at reset, in taps. It should match the
     // forwarded clock's insertion on the primary network, a bring-up figure.
-    parameter int RX_DELAY_PRESET = 100
+    parameter int RX_DELAY_PRESET = 100,
+    // card and network loopback logic, left out of a build with 0
+    parameter bit LOOPBACK = 1'b1
 ) (
     input  logic       clk_core_in,
     input  logic       clk_host_in,
@@ -379,8 +381,8 @@ module fh_top #(
 
     reset_sync #(.OUTPUTS(2)) ctx_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n({rst_ctx_copy_n, rst_ctx_n}));
 
-    // Client receive resets, held while a link is disabled, its clock is gone
-    // or the host holds it
+    // Client receive resets, held while a link is disabled or in network
+    // loopback, its clock is gone or the host holds it
     logic [LINKS-1:0] rx_run;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -388,7 +390,8 @@ module fh_top #(
             rx_run <= '0;
         end else begin
             for (int i = 0; i < LINKS; i++)
-                rx_run[i] <= link_cfg[i].enable && rx_alive[i] && !domain_reset_hold[HOLD_RX + i];
+                rx_run[i] <= link_cfg[i].enable && rx_alive[i] && !domain_reset_hold[HOLD_RX + i]
+                             && !(LOOPBACK && link_cfg[i].loopback == LOOPBACK_NETWORK);
         end
     end
 
@@ -463,6 +466,71 @@ module fh_top #(
         .sample_time(sample_time), .sample_time_valid(sample_time_valid)
     );
 
+    // Loopback modes
+    // A change into or out of card loopback restarts the link's demapper and
+    // loop as a link enable does, by holding their enable low for 64 cycles.
+    // The selects are registers, while the enable and group reach the loop
+    // and the master search through gates only, so a link not in loopback
+    // sees its settings as early as before. A looped link's stamps are in
+    // our own time base, so it runs ungrouped and centers its own D.
+    logic [LINKS-1:0]                  card_loop;
+    logic [LINKS-1:0]                  card_restart;
+    logic [LINKS-1:0][5:0]             card_restart_count;
+    logic [LINKS-1:0]                  network_mode;
+    logic [LINKS-1:0]                  network_on;
+    link_cfg_t [LINKS-1:0]             run_cfg;
+    logic                              frames_flowing;
+    frame_bus_t                        copy;
+    frame_bus_t                        copy_at_links;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            card_loop          <= '0;
+            card_restart       <= '0;
+            card_restart_count <= '0;
+            network_mode       <= '0;
+            network_on         <= '0;
+        end else begin
+            for (int i = 0; i < LINKS; i++) begin
+                if (card_loop[i] != (LOOPBACK && link_cfg[i].loopback == LOOPBACK_CARD)) begin
+                    card_loop[i]          <= !card_loop[i];
+                    card_restart[i]       <= 1'b1;
+                    card_restart_count[i] <= '0;
+                end else if (card_restart[i]) begin
+                    card_restart_count[i] <= card_restart_count[i] + 6'd1;
+                    if (&card_restart_count[i]) card_restart[i] <= 1'b0;
+                end
+
+                network_mode[i] <= LOOPBACK && link_cfg[i].loopback == LOOPBACK_NETWORK;
+                network_on[i]   <= LOOPBACK && link_cfg[i].loopback == LOOPBACK_NETWORK && link_cfg[i].enable;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < LINKS; i++) begin
+            run_cfg[i] = link_cfg[i];
+            if (card_restart[i]) run_cfg[i].enable = 1'b0;
+            if (card_loop[i]) begin
+                run_cfg[i].group      = 2'd0;
+                run_cfg[i].d_from_reg = 1'b0;
+            end
+        end
+    end
+
+    // The framer's copy reaches every demapper through the same stages, for
+    // frame events and blocks alike. The framer sits by the right edge and
+    // the buffers span X22 to X93.
+    localparam int COPY_STAGES = 2;
+
+    if (LOOPBACK) begin : copy_route
+        register_stages #(.WIDTH($bits(frame_bus_t)), .STAGES(COPY_STAGES)) stages (
+            .clk(clk_core), .d(copy), .q(copy_at_links)
+        );
+    end else begin : no_copy
+        assign copy_at_links = '0;
+    end
+
     // Framer and mapper buses
     logic                              frame_start;
     logic [LINKS-1:0][3:0]             plan_cn;
@@ -470,6 +538,12 @@ module fh_top #(
     logic [LINKS-1:0]                  blk_pop;
     logic [LINKS-1:0][63:0]            blk_data;
     logic [LINKS-1:0]                  mapper_overflow;
+    logic [LINKS-1:0][3:0]             loop_cn;
+    record_t [LINKS-1:0]               loop_record;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LINKS-1:0]                  loop_pop;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [LINKS-1:0][63:0]            loop_data;
 
     // Deframer broadcast bus
     logic                              frame_valid;
@@ -524,7 +598,7 @@ module fh_top #(
             group_tracked <= '0;
         end else begin
             for (int i = 0; i < LINKS; i++) begin
-                master_of[i]     <= 3'(group_master(link_cfg, i));
+                master_of[i]     <= 3'(group_master(run_cfg, i));
                 is_master[i]     <= master_of[i] == 3'(i);
                 group_d_valid[i] <= d_valid[master_of[i]];
                 group_tracked[i] <= freq_tracked[master_of[i]];
@@ -581,6 +655,14 @@ module fh_top #(
         logic                 seq_slip;
         logic                 header_error;
         logic                 client_idle;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic                 tap_valid;
+        logic [SEQ_BITS-1:0]  tap_seq;
+        logic [63:0]          tap_data;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [9:0]           loop_fill;
+        logic                 loop_drop;
+        logic [9:0]           loop_drop_words;
         logic                 rd_en;
         logic [SEQ_BITS-1:0]  rd_seq;
         logic                 rd_valid;
@@ -653,9 +735,10 @@ module fh_top #(
         reset_sync #(.ACTIVE_LOW(1'b1)) ctx_link_reset (.clk(clk_ctx), .arst_n(ctx_reset_source_n), .rst_n(link_rst_ctx_n));
 
         // return path
-        client_demapper #(.LINK(i)) client_demapper (
+        client_demapper #(.LINK(i), .LOOPBACK(LOOPBACK)) client_demapper (
             .clk_core(clk_core), .rst_core_n(rst_core_n),
-            .enable(link_cfg[i].enable), .agg_up(agg_up),
+            .enable(run_cfg[i].enable), .agg_up(agg_up),
+            .card_loop(card_loop[i]), .frames_flowing(frames_flowing), .copy(copy_at_links),
             .frame_valid(frame_valid), .frame_ok(frame_ok), .frame_number(rx_frame_number),
             .frame_cn(frame_cn), .frame_record(frame_record),
             .slot_valid(slot_valid), .slot_client(slot_client), .slot_number(slot_number),
@@ -663,6 +746,7 @@ module fh_top #(
             .rec_valid(rec_valid), .rec(rec), .aligned(aligned),
             .wr_seq(wr_seq), .fill(fill),
             .seq_slip(seq_slip), .header_error(header_error), .client_idle(client_idle),
+            .tap_valid(tap_valid), .tap_seq(tap_seq), .tap_data(tap_data),
             .clk_ctx(clk_ctx), .rst_ctx_n(link_rst_ctx_n),
             .rd_en(buffer_rd_en), .rd_seq(buffer_rd_seq),
             .rd_valid(buffer_rd_valid), .rd_data(buffer_rd_data), .rd_hit(buffer_rd_hit)
@@ -682,8 +766,8 @@ module fh_top #(
 
         clock_recovery #(.LINK(i)) clock_recovery (
             .clk_core(clk_core), .rst_core_n(rst_core_n),
-            .cfg(link_cfg[i]), .loop_cfg(loop_cfg),
-            .core_time(core_time), .agg_up(agg_up),
+            .cfg(run_cfg[i]), .loop_cfg(loop_cfg),
+            .core_time(core_time), .agg_up(card_loop[i] ? frames_flowing : agg_up),
             .rec_valid(rec_valid), .client_idle(client_idle), .rec(rec),
             .wr_seq(wr_seq), .fill(fill),
             .is_master(is_master[i]),
@@ -728,6 +812,14 @@ module fh_top #(
             else             underrun_last <= underrun_seen;
         end
 
+        // network loopback
+        assign loop_cn[i]      = '0;
+        assign loop_record[i]  = '0;
+        assign loop_data[i]    = '0;
+        assign loop_fill       = '0;
+        assign loop_drop       = 1'b0;
+        assign loop_drop_words = '0;
+
         // status and events
         link_status_t status_word;
         link_events_t event_word;
@@ -737,6 +829,9 @@ module fh_top #(
             status_word.los     = !rx_alive[i];
             status_word.aligned = aligned;
             status_word.fill    = fill;
+            status_word.card_loop    = card_loop[i] && !card_restart[i];
+            status_word.network_loop = network_mode[i];
+            status_word.loop_fill    = network_mode[i] ? loop_fill : 10'd0;
 
             event_word.fifo_overflow = mapper_overflow[i];
             event_word.holdover      = holdover_event;
@@ -745,6 +840,8 @@ module fh_top #(
             event_word.seq_slip      = seq_slip;
             event_word.header_error  = header_error;
             event_word.group_alarm   = group_alarm;
+            event_word.loop_drop       = loop_drop;
+            event_word.loop_drop_words = loop_drop_words;
         end
 
         assign link_status[i] = status_word;
@@ -754,12 +851,15 @@ module fh_top #(
     // Aggregate transmit
     logic [LANES-1:0][3:0] lane_tx_bits;
 
-    agg_framer agg_framer (
+    agg_framer #(.LOOPBACK(LOOPBACK)) agg_framer (
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .enable(agg_tx_enable),
         .frame_start(frame_start), .frame_number(),
         .plan_cn(plan_cn), .plan_record(plan_record),
         .blk_pop(blk_pop), .blk_data(blk_data),
+        .network_loop(network_on), .loop_cn(loop_cn), .loop_record(loop_record),
+        .loop_pop(loop_pop), .loop_data(loop_data),
+        .copy(copy), .frames_flowing(frames_flowing),
         .clk_atx(clk_atx), .rst_atx_n(rst_atx_n), .rst_atx_fifo_n(rst_atx_fifo_n),
         .lane_tx_bits(lane_tx_bits)
     );
@@ -935,7 +1035,7 @@ module fh_top #(
         assign qspi_io[k] = qspi_oe ? qspi_out[k] : 1'bz;
     end
 
-    host_regs host_regs (
+    host_regs #(.LOOPBACK(LOOPBACK)) host_regs (
         .clk_host(clk_host), .rst_host_n(rst_host_regs_n),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_status(reg_status),

@@ -713,7 +713,25 @@ module tb_top;
         endcase
     endtask
 
-    // idle within 1 ms of the loss, traffic back within 100 ms of restore
+    // Card loopback of one link. Its output restarts and then follows its
+    // own radio, whatever the aggregate receive side does.
+    logic [7:0] card_looped = '0;
+
+    task automatic card_loopback(int link);
+        logic [31:0] value;
+        tb_note($sformatf("event: card loopback of link %0d", link));
+        sink_break[link] = 1'b1;
+        card_looped[link] = 1'b1;
+        write_reg(link_reg(link, LINK_CTRL), link_control(link, 1'b1) | 32'h4);
+        #(2000.0);
+        read_reg(link_reg(link, LINK_STATUS), value);
+        tb_check(value[3:2] == 2'b01, $sformatf("card_loop.link%0d.status", link), $sformatf("LINK_STATUS 0x%08h", value));
+        read_reg(link_reg(link, LINK_CTRL), value);
+        tb_check(value[3:2] == 2'b01, $sformatf("card_loop.link%0d.ctrl", link), $sformatf("LINK_CTRL 0x%08h", value));
+    endtask
+
+    // idle within 1 ms of the loss, traffic back within 100 ms of restore,
+    // except that a link in card loopback keeps running
     task automatic aggregate_loss(longint delay_ps);
         realtime cut_ns = plus_real("cut_us", 100.0) * 1000.0;
         realtime cut_at;
@@ -722,13 +740,16 @@ module tb_top;
         logic [31:0] value;
 
         tb_note($sformatf("event: aggregate cut, transit moved by %0d ps", delay_ps));
-        sink_break = links;
+        sink_break = links & ~card_looped;
         aggregate_cut(1'b1);
         cut_at = $realtime;
         if (delay_ps != 0) aggregate_delay(delay_ps, 1'b1);
         #(cut_ns);
         for (int i = 0; i < LINKS; i++)
-            if (link_on(i))
+            if (link_on(i) && card_looped[i])
+                tb_check(sink_idle_since(i) < cut_at && sink_d_valid(i), $sformatf("agg_loss.link%0d.looped", i),
+                         $sformatf("idle since %.1f us, cut at %.1f us", sink_idle_since(i) / 1000.0, cut_at / 1000.0));
+            else if (link_on(i))
                 tb_check(sink_idle_since(i) > cut_at && sink_idle_since(i) - cut_at < 1.0e6,
                          $sformatf("agg_loss.link%0d.idle", i),
                          $sformatf("idle %.1f us after the cut", (sink_idle_since(i) - cut_at) / 1000.0));
@@ -837,6 +858,7 @@ module tb_top;
                 links[link] = 1'b0;
                 radio_stop(link);
             end
+            "card": card_loopback(link);
             "wait": ;
             default: begin
                 family_name     = name;

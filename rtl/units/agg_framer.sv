@@ -4,9 +4,15 @@
 // lane FIFO of k mod 5, stalling while that FIFO is full. In clk_atx the five
 // 66-to-4 gearboxes start in the same cycle once every lane FIFO holds two
 // blocks, and all stop together if any lane runs dry.
+// A link in network loopback takes its Cn, record and blocks from its loop
+// FIFO instead of its mapper, switched only at a frame start. For card
+// loopback we put out a copy of each frame's plan and data blocks in the
+// form of the deframer's bus.
 module agg_framer
     import agg_frame_pkg::*;
-(
+#(
+    parameter bit LOOPBACK = 1'b1
+) (
     input  logic                    clk_core,
     input  logic                    rst_core_n,
     input  logic                    enable,
@@ -16,6 +22,14 @@ module agg_framer
     input  fh_pkg::record_t [7:0]   plan_record,
     output logic [7:0]              blk_pop,
     input  logic [7:0][63:0]        blk_data,
+
+    input  logic [7:0]              network_loop,
+    input  logic [7:0][3:0]         loop_cn,
+    input  fh_pkg::record_t [7:0]   loop_record,
+    output logic [7:0]              loop_pop,
+    input  logic [7:0][63:0]        loop_data,
+    output fh_pkg::frame_bus_t      copy,
+    output logic                    frames_flowing,
 
     input  logic                    clk_atx,
     input  logic                    rst_atx_n,
@@ -102,11 +116,25 @@ module agg_framer
         oh_lane = oh_payload[lane];
     end
 
+    // source of each link's plan and blocks
+    // The select is taken live for the plan at a frame start and latched
+    // there for the frame's pops and blocks, so a link changes source only
+    // between frames.
+    logic [7:0]             loop_live;
+    logic [7:0]             loop_frame;
+    logic [7:0][3:0]        cn_sel;
+
+    assign loop_live = LOOPBACK ? network_loop : 8'd0;
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) cn_sel[c] = loop_live[c] ? loop_cn[c] : plan_cn[c];
+    end
+
     // record of client FN mod 8, all zeros when not valid
     fh_pkg::record_t        rec_sel;
 
     always_comb begin
-        rec_sel = plan_record[fn[2:0]];
+        rec_sel = loop_live[fn[2:0]] ? loop_record[fn[2:0]] : plan_record[fn[2:0]];
         rec_sel.client = fn[2:0];
         if (!rec_sel.valid) rec_sel = '0;
     end
@@ -146,9 +174,18 @@ module agg_framer
     assign frame_start = (phase == PHASE_PLAN) && enable && atx_alive && !out_valid;
 
     always_comb begin
-        blk_pop = '0;
-        if (take && kind == KIND_DATA) blk_pop[client] = 1'b1;
+        blk_pop  = '0;
+        loop_pop = '0;
+        if (take && kind == KIND_DATA) begin
+            if (loop_frame[client]) loop_pop[client] = 1'b1;
+            else                    blk_pop[client]  = 1'b1;
+        end
     end
+
+    // the word of a data block, unscrambled
+    logic [63:0] take_word;
+
+    assign take_word = loop_frame[client] ? loop_data[client] : blk_data[client];
 
     logic [63:0] keystream;
 
@@ -159,6 +196,7 @@ module agg_framer
             phase     <= PHASE_PLAN;
             fn        <= '0;
             cn_frame  <= '0;
+            loop_frame <= '0;
             rec_frame <= '0;
             bip_prev  <= '0;
             crc       <= CRC16_INIT;
@@ -175,8 +213,9 @@ module agg_framer
             case (phase)
                 PHASE_PLAN: begin
                     if (frame_start) begin
-                        cn_frame  <= plan_cn;
-                        rec_frame <= rec_sel;
+                        cn_frame   <= cn_sel;
+                        loop_frame <= loop_live;
+                        rec_frame  <= rec_sel;
                         bip_prev  <= discard ? '0 : bip_acc;
                         discard   <= 1'b0;
                         crc       <= CRC16_INIT;
@@ -242,9 +281,73 @@ module agg_framer
         if (take) begin
             case (kind)
                 KIND_OVERHEAD: out_blk <= {fh_pkg::HDR_CONTROL, oh_lane};
-                KIND_DATA:     out_blk <= {fh_pkg::HDR_DATA, blk_data[client] ^ keystream};
+                KIND_DATA:     out_blk <= {fh_pkg::HDR_DATA, take_word ^ keystream};
                 default:       out_blk <= {fh_pkg::HDR_CONTROL, keystream};
             endcase
+        end
+    end
+
+    // copy for card loopback
+    // A frame event goes out the cycle after its frame start, with the Cn
+    // and record just latched, and the frame's first data block is taken
+    // ten cycles later at the earliest.
+    logic        copy_frame;
+    logic        copy_slot;
+    logic [2:0]  copy_client;
+    logic [3:0]  copy_number;
+    logic [63:0] copy_data;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            copy_frame <= 1'b0;
+            copy_slot  <= 1'b0;
+        end else begin
+            copy_frame <= LOOPBACK && frame_start;
+            copy_slot  <= LOOPBACK && take && kind == KIND_DATA;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (take) begin
+            copy_client <= client;
+            copy_number <= slot_j;
+            copy_data   <= take_word;
+        end
+    end
+
+    always_comb begin
+        copy              = '0;
+        copy.frame_valid  = copy_frame;
+        copy.frame_ok     = 1'b1;
+        copy.frame_cn     = cn_frame;
+        copy.frame_record = rec_frame;
+        copy.slot_valid   = copy_slot;
+        copy.slot_client  = copy_client;
+        copy.slot_number  = copy_number;
+        copy.slot_header  = fh_pkg::HDR_DATA;
+        copy.slot_data    = copy_data;
+    end
+
+    // transmit frames flowing
+    // A frame starts about every 206 cycles, so 512 without one means the
+    // frames have stopped.
+    logic [8:0] since_start;
+    logic       started_recently;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            since_start      <= '0;
+            started_recently <= 1'b0;
+            frames_flowing   <= 1'b0;
+        end else begin
+            if (frame_start) begin
+                since_start      <= '0;
+                started_recently <= 1'b1;
+            end else if (started_recently) begin
+                since_start <= since_start + 9'd1;
+                if (&since_start) started_recently <= 1'b0;
+            end
+            frames_flowing <= LOOPBACK && enable && atx_alive && (frame_start || started_recently);
         end
     end
 

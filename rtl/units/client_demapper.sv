@@ -7,16 +7,25 @@
 // line_tx reads by sequence number in clk_ctx, through register stages in
 // both directions, and the demapper answers with the word and a hit flag
 // four cycles after the request reaches it.
+// In card loopback the link takes its frames and slots from the framer's
+// copy of its own transmit frames, and "aggregate up" becomes "transmit
+// frames flowing". Every data word written is also offered to the network
+// loopback on the write tap.
 
 module client_demapper
     import fh_pkg::*;
 #(
-    parameter int LINK = 0
+    parameter int LINK = 0,
+    parameter bit LOOPBACK = 1'b1
 ) (
     input  logic                          clk_core,
     input  logic                          rst_core_n,
     input  logic                          enable,
     input  logic                          agg_up,
+
+    input  logic                          card_loop,
+    input  logic                          frames_flowing,
+    input  frame_bus_t                    copy,
 
     input  logic                          frame_valid,
     input  logic                          frame_ok,
@@ -39,6 +48,10 @@ module client_demapper
     output logic                          seq_slip,
     output logic                          header_error,
     output logic                          client_idle,
+
+    output logic                          tap_valid,
+    output logic [SEQ_BITS-1:0]           tap_seq,
+    output logic [63:0]                   tap_data,
 
     input  logic                          clk_ctx,
     input  logic                          rst_ctx_n,
@@ -74,6 +87,26 @@ module client_demapper
     logic [1:0]           in_header;
     logic [63:0]          in_data;
 
+    // The loopback select sits in these registers, so a link that is not
+    // looped sees the deframer's bus with no added cycle.
+    logic                 looped;
+    frame_bus_t           bus;
+
+    assign looped = LOOPBACK && card_loop;
+
+    always_comb begin
+        bus.frame_valid  = frame_valid;
+        bus.frame_ok     = frame_ok;
+        bus.frame_cn     = frame_cn;
+        bus.frame_record = frame_record;
+        bus.slot_valid   = slot_valid;
+        bus.slot_client  = slot_client;
+        bus.slot_number  = slot_number;
+        bus.slot_header  = slot_header;
+        bus.slot_data    = slot_data;
+        if (looped) bus = copy;
+    end
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             in_frame    <= 1'b0;
@@ -81,23 +114,23 @@ module client_demapper
             in_rec      <= 1'b0;
             in_slot     <= 1'b0;
         end else begin
-            in_frame    <= frame_valid;
-            in_frame_ok <= frame_valid && frame_ok;
-            in_rec      <= frame_valid && frame_ok && frame_record.valid
-                           && frame_record.client == CLIENT;
-            in_slot     <= slot_valid && slot_client == CLIENT;
+            in_frame    <= bus.frame_valid;
+            in_frame_ok <= bus.frame_valid && bus.frame_ok;
+            in_rec      <= bus.frame_valid && bus.frame_ok && bus.frame_record.valid
+                           && bus.frame_record.client == CLIENT;
+            in_slot     <= bus.slot_valid && bus.slot_client == CLIENT;
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (frame_valid) begin
-            in_cn     <= frame_cn[LINK];
-            in_record <= frame_record;
+        if (bus.frame_valid) begin
+            in_cn     <= bus.frame_cn[LINK];
+            in_record <= bus.frame_record;
         end
-        if (slot_valid) begin
-            in_slot_number <= slot_number;
-            in_header      <= slot_header;
-            in_data        <= slot_data;
+        if (bus.slot_valid) begin
+            in_slot_number <= bus.slot_number;
+            in_header      <= bus.slot_header;
+            in_data        <= bus.slot_data;
         end
     end
 
@@ -129,7 +162,7 @@ module client_demapper
             cleared     <= 1'b0;
         end else begin
             enable_in   <= enable;
-            agg_up_in   <= agg_up;
+            agg_up_in   <= looped ? frames_flowing : agg_up;
             enable_last <= enable_in;
             if (enable_rise) begin
                 clearing   <= 1'b1;
@@ -196,6 +229,7 @@ module client_demapper
             header_error <= 1'b0;
             client_idle  <= 1'b0;
             mem_we       <= 1'b0;
+            tap_valid    <= 1'b0;
         end else begin
             rec_valid    <= adopt;
             // a good frame in which the far mapper sends no data for us
@@ -203,6 +237,7 @@ module client_demapper
             seq_slip     <= adopt && aligned && in_record.first_seq != wr_seq;
             header_error <= in_slot && active && cn_known_now && header_bad;
             mem_we       <= write || clearing;
+            tap_valid    <= LOOPBACK && write && !clearing;
 
             if (!active)
                 aligned <= 1'b0;
@@ -239,6 +274,10 @@ module client_demapper
             mem_mark <= 1'b1;
         end
     end
+
+    // the write port's registers hold the tapped word
+    assign tap_seq  = {mem_lap, mem_addr};
+    assign tap_data = mem_data;
 
     // elastic buffer, eight DP16KD
     // Each block holds nine bits of every word, 2,048 x 9, so all eight are

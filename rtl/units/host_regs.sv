@@ -11,7 +11,8 @@ module host_regs
     parameter logic [4:0]  ACQ_KI_RESET      = 5'd6,
     parameter logic [4:0]  TRK_KP_RESET      = 5'd8,
     parameter logic [4:0]  TRK_KI_RESET      = 5'd0,
-    parameter logic [7:0]  ACQ_UPDATES_RESET = 8'd255
+    parameter logic [7:0]  ACQ_UPDATES_RESET = 8'd255,
+    parameter bit          LOOPBACK          = 1'b1
 ) (
     input  logic                     clk_host,
     input  logic                     rst_host_n,
@@ -129,6 +130,8 @@ module host_regs
     localparam logic [3:0] COUNTER_LAST  = 4'd11;
     localparam logic [3:0] ALARM_MASK    = 4'd12;
     localparam logic [3:0] RX_DELAY      = 4'd13;
+    localparam logic [3:0] LOOP_STATUS   = 4'd14;
+    localparam logic [3:0] LOOP_DROPS    = 4'd15;
 
     // counters kept by the monitor after the 32 link counters
     localparam logic [5:0] COUNTER_CRC = 6'd32;
@@ -151,7 +154,7 @@ module host_regs
         if (addr[1:0] != 2'b00) return 1'b0;
         if (word >= WORD_CONTROL && word <= WORD_PM_SLOPE) return 1'b1;
         if (word >= WORD_PATTERN_FIRST && word <= WORD_PATTERN_LAST) return 1'b1;
-        if (word >= WORD_LINK_FIRST && word <= WORD_LINK_LAST && word[3:0] <= RX_DELAY) return 1'b1;
+        if (word >= WORD_LINK_FIRST && word <= WORD_LINK_LAST) return 1'b1;
         if (word >= WORD_RECORD_FIRST && word <= WORD_RECORD_LAST) return 1'b1;
         return 1'b0;
     endfunction
@@ -349,7 +352,8 @@ module host_regs
     logic [3:0]              link_center_log2 [LINKS];
     logic [11:0]             link_setpoint    [LINKS];
     logic [31:0]             link_d_value     [LINKS];
-    logic [8:0]              link_alarm_mask  [LINKS];
+    logic [1:0]              link_loopback    [LINKS];
+    logic [9:0]              link_alarm_mask  [LINKS];
     logic [6:0]              link_rx_delay    [LINKS];
 
     // pattern registers, word 0 to 3 of link i at word 0x20 + 4i
@@ -389,7 +393,7 @@ module host_regs
 
     // one-hot link and offset of a link register, for the read mux
     logic [LINKS-1:0]    a_link_hot;
-    logic [RX_DELAY:0]   a_offset_hot;
+    logic [LOOP_DROPS:0] a_offset_hot;
     logic [13:0]         request_word;
 
     assign request_word = core_request[REQUEST_BITS-2 -: 14];
@@ -412,7 +416,7 @@ module host_regs
                 a_pattern_hot <= '0;
                 if (request_word >= WORD_LINK_FIRST && request_word <= WORD_LINK_LAST) begin
                     a_link_hot[3'(request_word[7:4] - 4'd4)] <= 1'b1;
-                    a_offset_hot[request_word[3:0]]          <= request_word[3:0] <= RX_DELAY;
+                    a_offset_hot[request_word[3:0]]          <= 1'b1;
                 end
                 if (request_word >= WORD_PATTERN_FIRST && request_word <= WORD_PATTERN_LAST) begin
                     a_link_hot[request_word[4:2]]    <= 1'b1;
@@ -438,10 +442,10 @@ module host_regs
                           a_word == WORD_CRC_ERRORS || a_word == WORD_BIP_ERRORS;
 
     // monitor, alarms and the counters in block RAM
-    logic [LINKS-1:0][8:0]   link_alarm_clear;
+    logic [LINKS-1:0][9:0]   link_alarm_clear;
     logic [7:0]              agg_alarm_clear;
     logic [LINKS*4+1:0]      counter_clear;
-    logic [LINKS-1:0][8:0]   link_alarms;
+    logic [LINKS-1:0][9:0]   link_alarms;
     logic [7:0]              agg_alarms;
     logic                    pm_read;
     logic                    pm_read_counter;
@@ -452,7 +456,7 @@ module host_regs
     logic [4:0]              pm_records;
     logic [8:0]              alarm_summary;
 
-    perf_monitor monitor (
+    perf_monitor #(.LOOPBACK(LOOPBACK)) monitor (
         .clk_core            (clk_core),
         .rst_core_n          (rst_core_n),
         .link_events         (link_events),
@@ -506,13 +510,47 @@ module host_regs
         else             hold_clock <= hold_clock + 6'd1;
     end
 
+    // LOOP_DROPS, kept here because a drop event adds up to 512 words
+    // A drop and a clearing write in one cycle leave the drop's count.
+    logic [15:0] loop_drops      [LINKS];
+    logic        loop_drop       [LINKS];
+    logic [9:0]  loop_drop_words [LINKS];
+    logic [16:0] loop_drops_sum  [LINKS];
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            for (int link = 0; link < LINKS; link++) begin
+                loop_drop[link] <= 1'b0;
+                loop_drops[link] <= '0;
+            end
+        end else begin
+            for (int link = 0; link < LINKS; link++) begin
+                loop_drop[link] <= LOOPBACK && link_events[link].loop_drop;
+                if (a_valid && a_write && a_link_hot[link] && a_offset_hot[LOOP_DROPS])
+                    loop_drops[link] <= loop_drop[link] ? 16'(loop_drop_words[link]) : 16'd0;
+                else if (loop_drop[link])
+                    loop_drops[link] <= loop_drops_sum[link][16] ? 16'hFFFF : loop_drops_sum[link][15:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int link = 0; link < LINKS; link++) loop_drop_words[link] <= link_events[link].loop_drop_words;
+    end
+
+    always_comb begin
+        for (int link = 0; link < LINKS; link++)
+            loop_drops_sum[link] = {1'b0, loop_drops[link]} + {7'd0, loop_drop_words[link]};
+    end
+
     // read words of every link, selected one-hot below
-    logic [31:0] link_word [LINKS][RX_DELAY+1];
+    logic [31:0] link_word [LINKS][LOOP_DROPS+1];
     logic [31:0] link_read [LINKS];
     logic [31:0] pattern_word [LINKS][4];
 
     for (genvar link = 0; link < LINKS; link++) begin : link_view
         assign link_cfg[link].enable      = link_enable[link];
+        assign link_cfg[link].loopback    = link_loopback[link];
         assign link_cfg[link].group       = link_group[link];
         assign link_cfg[link].d_from_reg  = link_d_from_reg[link];
         assign link_cfg[link].d_value     = link_d_value[link];
@@ -521,18 +559,22 @@ module host_regs
         assign rx_delay_taps[link]        = link_rx_delay[link];
 
         assign link_word[link][LINK_CTRL]   = {16'd0, link_center_log2[link], 3'd0, link_d_from_reg[link],
-                                               2'd0, link_group[link], 3'd0, link_enable[link]};
+                                               2'd0, link_group[link], link_loopback[link], 1'b0,
+                                               link_enable[link]};
         assign link_word[link][SETPOINT]    = {20'd0, link_setpoint[link]};
         assign link_word[link][D_VALUE]     = link_d_value[link];
         assign link_word[link][LINK_STATUS] = {link_status[link].fill, 9'd0, link_status[link].mode,
-                                               2'd0, link_status[link].aligned, link_status[link].los};
+                                               link_status[link].network_loop, link_status[link].card_loop,
+                                               link_status[link].aligned, link_status[link].los};
         assign link_word[link][FREQ]        = link_status[link].freq;
         assign link_word[link][PHASE_ERROR] = link_status[link].phase_err;
         assign link_word[link][D_ACTIVE]    = link_status[link].d;
-        assign link_word[link][ALARMS]      = {23'd0, link_alarms[link]};
-        assign link_word[link][ALARM_MASK]  = {23'd0, link_alarm_mask[link]};
+        assign link_word[link][ALARMS]      = {22'd0, link_alarms[link]};
+        assign link_word[link][ALARM_MASK]  = {22'd0, link_alarm_mask[link]};
         assign link_word[link][RX_DELAY]    = {16'd0, rx_delay_moving[link], rx_delay_applied[link],
                                                1'b0, link_rx_delay[link]};
+        assign link_word[link][LOOP_STATUS] = {22'd0, link_status[link].loop_fill};
+        assign link_word[link][LOOP_DROPS]  = {16'd0, loop_drops[link]};
         for (genvar offset = int'(COUNTER_FIRST); offset <= int'(COUNTER_LAST); offset++) begin : from_monitor
             assign link_word[link][offset] = '0;
         end
@@ -549,7 +591,7 @@ module host_regs
     always_comb begin
         for (int link = 0; link < LINKS; link++) begin
             link_read[link] = '0;
-            for (int offset = 0; offset <= RX_DELAY; offset++)
+            for (int offset = 0; offset <= LOOP_DROPS; offset++)
                 if (a_offset_hot[offset]) link_read[link] |= link_word[link][offset];
             for (int word = 0; word < 4; word++)
                 if (a_pattern_hot[word]) link_read[link] |= pattern_word[link][word];
@@ -596,7 +638,8 @@ module host_regs
                 link_center_log2[link] <= 4'd4;
                 link_setpoint[link]    <= 12'(EB_SETPOINT_DEFAULT);
                 link_d_value[link]     <= '0;
-                link_alarm_mask[link]  <= 9'h1FF;
+                link_loopback[link]    <= '0;
+                link_alarm_mask[link]  <= 10'h3FF;
                 link_rx_delay[link]    <= '0;
             end
             pattern_on         <= '0;
@@ -682,14 +725,15 @@ module host_regs
                 if (a_valid && a_write && a_link_hot[link]) begin
                     if (a_offset_hot[LINK_CTRL]) begin
                         link_enable[link]      <= a_wdata[0];
+                        link_loopback[link]    <= LOOPBACK ? a_wdata[3:2] : 2'd0;
                         link_group[link]       <= a_wdata[5:4];
                         link_d_from_reg[link]  <= a_wdata[8];
                         link_center_log2[link] <= a_wdata[15:12];
                     end
                     if (a_offset_hot[SETPOINT])   link_setpoint[link]    <= a_wdata[11:0];
                     if (a_offset_hot[D_VALUE])    link_d_value[link]     <= a_wdata;
-                    if (a_offset_hot[ALARMS])     link_alarm_clear[link] <= a_wdata[8:0];
-                    if (a_offset_hot[ALARM_MASK]) link_alarm_mask[link]  <= a_wdata[8:0];
+                    if (a_offset_hot[ALARMS])     link_alarm_clear[link] <= a_wdata[9:0];
+                    if (a_offset_hot[ALARM_MASK]) link_alarm_mask[link]  <= a_wdata[9:0];
                     if (a_offset_hot[RX_DELAY])   link_rx_delay[link]    <= a_wdata[6:0];
                     if (a_pattern_hot[PATTERN_CTRL]) begin
                         pattern_on[link]       <= a_wdata[0];
@@ -716,7 +760,7 @@ module host_regs
 
             // read words
             b_known   <= (a_word >= WORD_CONTROL && a_word <= WORD_PM_SLOPE) ||
-                         (a_is_link && a_offset <= RX_DELAY) || a_is_record || a_is_pattern;
+                         a_is_link || a_is_record || a_is_pattern;
             b_is_link <= a_is_link || a_is_pattern;
         end
     end

@@ -5,7 +5,9 @@
 // the next rotation completes the ending record while it starts the new one.
 module perf_monitor
     import fh_pkg::*;
-(
+#(
+    parameter bit LOOPBACK = 1'b1
+) (
     input  logic                          clk_core,
     input  logic                          rst_core_n,
 
@@ -31,10 +33,10 @@ module perf_monitor
     input  logic [7:0]                    slope_window,
     input  logic [15:0]                   slope_limit,
 
-    input  logic [LINKS-1:0][8:0]         link_alarm_clear,
+    input  logic [LINKS-1:0][9:0]         link_alarm_clear,
     input  logic [7:0]                    agg_alarm_clear,
     input  logic [LINKS*4+1:0]            counter_clear,
-    output logic [LINKS-1:0][8:0]         link_alarms,
+    output logic [LINKS-1:0][9:0]         link_alarms,
     output logic [7:0]                    agg_alarms,
 
     input  logic                          read_request,
@@ -934,6 +936,7 @@ module perf_monitor
         end else begin
             for (int link = 0; link < LINKS; link++) begin
                 link_alarms[link] <= (link_alarms[link] & ~link_alarm_clear[link]) | {
+                    LOOPBACK && events[link].loop_drop,
                     slope_alarm[link],
                     events[link].group_alarm,
                     events[link].header_error,
