@@ -55,6 +55,16 @@ PATTERN_REGISTERS = {
 # host_regs contains perf_monitor, which has its own row
 NESTED = {"host_regs": "perf_monitor"}
 
+# Card and network loopback on all eight links. The units that carry the
+# loopback logic are built with and without it (LOOPBACK = 0), and each
+# difference is counted for every instance on the card. host_regs is
+# measured whole here, since it passes LOOPBACK on to perf_monitor. The
+# loop FIFO of network loopback is a unit of its own, one per link.
+LOOP_UNITS = [("agg_framer", 1), ("client_demapper", 8), ("host_regs", 1)]
+WITHOUT_LOOPBACK = "LOOPBACK=0"
+LOOP_FIFO = "network_loop"
+LOOP_BAR = {"LUT": 3000, "RAM": 8}
+
 COUNT = re.compile(r"^Info:\s+(TRELLIS_COMB|DP16KD|TRELLIS_FF):\s+(\d+)/")
 
 
@@ -123,14 +133,19 @@ def main():
         raise ReportError(f"{cells_bb} missing")
 
     modules = sorted({module for row in ROWS for module, _ in row[4]})
-    builds = [(module, "") for module in modules] + [(module, WITHOUT_PATTERN) for module in LINE_MODULES]
+    builds = [(module, "") for module in modules + [LOOP_FIFO]]
+    builds += [(module, WITHOUT_PATTERN) for module in LINE_MODULES]
+    builds += [(module, WITHOUT_LOOPBACK) for module, _ in LOOP_UNITS]
     results = {}
     reduced = {}
+    unlooped = {}
     netlists = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for (module, parameter), counts, netlist in pool.map(lambda b: run_unit(b, rtl, cells_bb, args.out), builds):
-            (reduced if parameter else results)[module] = counts
+            target = {"": results, WITHOUT_PATTERN: reduced, WITHOUT_LOOPBACK: unlooped}[parameter]
+            target[module] = counts
             netlists[(module, parameter)] = netlist
+    whole = {module: dict(counts) for module, counts in results.items()}
 
     for outer, inner in NESTED.items():
         for kind in results[outer]:
@@ -186,7 +201,27 @@ def main():
           f" {host['FF'] - RELEASE_HOST['FF']:>7} {'':>6} {host['RAM'] - RELEASE_HOST['RAM']:>4}")
     print("test pattern logic: " + ("PASS" if ok else
                                     "FAIL, over a tenth of the line interface without it or uses block RAM"))
-    return 0 if ok else 1
+
+    # both loopbacks on all links against their bar
+    print()
+    print(f"{'loopbacks, all links':50} {'LUT':>7} {'bar':>6} {'FF':>7} {'RAM':>4} {'bar':>4}")
+    loop = {kind: 0 for kind, _ in cells}
+    for module, instances in LOOP_UNITS:
+        growth = {kind: whole[module][cell] - unlooped[module][cell] for kind, cell in cells}
+        for kind in loop:
+            loop[kind] += growth[kind] * instances
+        print(f"{module + ' growth over ' + WITHOUT_LOOPBACK + ', x' + str(instances):50}"
+              f" {growth['LUT'] * instances:>7} {'':>6} {growth['FF'] * instances:>7} {growth['RAM'] * instances:>4}")
+    fifo = {kind: whole[LOOP_FIFO][cell] for kind, cell in cells}
+    for kind in loop:
+        loop[kind] += fifo[kind] * LINKS
+    print(f"{LOOP_FIFO + ', x' + str(LINKS):50} {fifo['LUT'] * LINKS:>7} {'':>6} {fifo['FF'] * LINKS:>7}"
+          f" {fifo['RAM'] * LINKS:>4}")
+    over = [kind for kind in LOOP_BAR if loop[kind] > LOOP_BAR[kind]]
+    print(f"{'card and network loopback':50} {loop['LUT']:>7} {LOOP_BAR['LUT']:>6} {loop['FF']:>7}"
+          f" {loop['RAM']:>4} {LOOP_BAR['RAM']:>4}")
+    print("loopbacks: " + ("PASS" if not over else "FAIL, over the bar in " + " and ".join(over)))
+    return 0 if ok and not over else 1
 
 
 if __name__ == "__main__":

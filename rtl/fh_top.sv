@@ -540,9 +540,7 @@ module fh_top #(
     logic [LINKS-1:0]                  mapper_overflow;
     logic [LINKS-1:0][3:0]             loop_cn;
     record_t [LINKS-1:0]               loop_record;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [LINKS-1:0]                  loop_pop;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [LINKS-1:0][63:0]            loop_data;
 
     // Deframer broadcast bus
@@ -655,11 +653,9 @@ module fh_top #(
         logic                 seq_slip;
         logic                 header_error;
         logic                 client_idle;
-        /* verilator lint_off UNUSEDSIGNAL */
         logic                 tap_valid;
         logic [SEQ_BITS-1:0]  tap_seq;
         logic [63:0]          tap_data;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic [9:0]           loop_fill;
         logic                 loop_drop;
         logic [9:0]           loop_drop_words;
@@ -812,13 +808,24 @@ module fh_top #(
             else             underrun_last <= underrun_seen;
         end
 
-        // network loopback
-        assign loop_cn[i]      = '0;
-        assign loop_record[i]  = '0;
-        assign loop_data[i]    = '0;
-        assign loop_fill       = '0;
-        assign loop_drop       = 1'b0;
-        assign loop_drop_words = '0;
+        // network loopback, fed with every word the demapper writes
+        if (LOOPBACK) begin : network
+            network_loop #(.LINK(i)) network_loop (
+                .clk_core(clk_core), .rst_core_n(rst_core_n), .on(network_on[i]),
+                .word_valid(tap_valid), .word_seq(tap_seq), .word_data(tap_data),
+                .rec_valid(rec_valid), .rec(rec),
+                .frame_start(frame_start), .plan_cn(loop_cn[i]), .plan_record(loop_record[i]),
+                .blk_pop(loop_pop[i]), .blk_data(loop_data[i]),
+                .fill(loop_fill), .drop_valid(loop_drop), .drop_words(loop_drop_words)
+            );
+        end else begin : no_network
+            assign loop_cn[i]      = '0;
+            assign loop_record[i]  = '0;
+            assign loop_data[i]    = '0;
+            assign loop_fill       = '0;
+            assign loop_drop       = 1'b0;
+            assign loop_drop_words = '0;
+        end
 
         // status and events
         link_status_t status_word;
