@@ -307,12 +307,11 @@ module agg_framer
         end
     end
 
+    // loaded every cycle, so that take does not reach their enables
     always_ff @(posedge clk_core) begin
-        if (take) begin
-            copy_client <= client;
-            copy_number <= slot_j;
-            copy_data   <= take_word;
-        end
+        copy_client <= client;
+        copy_number <= slot_j;
+        copy_data   <= take_word;
     end
 
     always_comb begin
