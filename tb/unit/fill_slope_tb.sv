@@ -30,7 +30,7 @@ module fill_slope_tb #(
     always #6.667 clk_core = ~clk_core;
 
     link_status_t [LINKS-1:0] link_status;
-    logic [LINKS-1:0][8:0]    link_alarms;
+    logic [LINKS-1:0][9:0]    link_alarms;
     logic [7:0]               agg_alarms;
     logic                     read_done;
     logic [31:0]              read_data;
