@@ -1440,8 +1440,10 @@ the deframer's bus: for every frame it sends, a frame event with every
 client's ``Cn`` and the frame's record (client FN mod 8), always good, and
 then each data block as it is taken from its mapper, with its client, its
 slot number and the unscrambled word. The copy reaches every demapper
-through a fixed number of registers, the same for the frame event and the
-blocks, so a frame event always comes before its blocks. A looped link's
+through three registers (the framer's output register and two stages), the
+same for the frame event and the blocks, so a frame event reaches a looped
+demapper's input registers four ``clk_core`` cycles after its frame start
+and always comes before its blocks. A looped link's
 demapper takes its frame events and slots from this copy instead of from
 the deframer, in its input register, so a link not in loopback sees no added
 cycle. The aggregate still carries the link, and the far end sees no change.
@@ -1454,8 +1456,10 @@ started a frame within the last 512 ``clk_core`` cycles (a frame normally
 starts every 206). An aggregate that is absent, down, in its phase search or
 with ``clk_arx`` held in reset therefore leaves the looped output running.
 This is the one exception to the rule that an output goes idle on aggregate
-loss. A looped link goes into holdover and idles when its transmit frames
-stop, with the same timing as on aggregate loss.
+loss. A looped link goes into holdover when its transmit frames stop, at
+most 512 ``clk_core`` cycles after the last frame start, or at once when
+aggregate transmit is disabled or ``clk_atx`` is reset, and its output then
+idles as on aggregate loss.
 
 The looped stamps are in our own time base, while the link's group and
 ``D_VALUE`` are in the far end's. A link in card loopback therefore leaves
