@@ -236,7 +236,8 @@ the detection (60 ns at most), ``host_regs`` and the request handshake (2
 ``clk_host`` cycles), the synchronizer, three pipeline stages and the
 response launch in ``clk_core`` (7 cycles, 93 ns), and the response
 synchronizer, acknowledge and capture in ``host_port`` (5 ``clk_host``
-cycles). A read of the record window or of a counter comes from block RAM
+cycles). A read of the record window or of a counter other than ``LOOP_DROPS``
+comes from block RAM
 and takes up to 5 ``clk_core`` cycles more. That comes to under 360 ns, so
 the round trip uses under a third of the dummy time.
 
@@ -457,7 +458,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - RO
      -
      - 0 loss of signal, 1 write side aligned, 2 card loopback in effect,
-       3 network loopback in effect, 6:4 loop mode, 31:16 fill
+       3 network loopback selected (the loop FIFO feeds the aggregate only
+       while bit 0 of ``LINK_CTRL`` is set), 6:4 loop mode, 31:16 fill
    * - 0x10
      - ``FREQ``
      - RO

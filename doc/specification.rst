@@ -555,7 +555,8 @@ the buffer before it writes to it. The sweep writes one entry per
 ``clk_core`` cycle, with every bit zero so that bit 70 marks it unwritten,
 and takes 2,048 cycles (27.3 µs). It starts as the ``clk_core`` reset is
 released, and again one cycle after the demapper first sees the link enabled
-(``LINK_CTRL`` bit 0 set after being clear). No record is taken in that
+(``LINK_CTRL`` bit 0 set after being clear, or the end of a card loopback
+restart). No record is taken in that
 cycle either.
 
 While the sweep runs, the demapper takes no record. It writes no word, stays
@@ -726,7 +727,8 @@ sizes and margins below.
      - after the acquisition updates
      - tracking shifts
    * - holdover
-     - aggregate lost, or the client's records stop: a good frame carries
+     - aggregate lost (transmit frames stopped, for a link in card
+       loopback), or the client's records stop: a good frame carries
        ``Cn`` 0 for the link, or no valid record for 64 frames (176 µs)
      - ``line_tx`` idle, ``F`` and ``integ`` frozen, ``D`` kept
    * - restore
@@ -740,7 +742,8 @@ Groups
 ~~~~~~
 
 Links with the same non-zero group number in their control registers form a
-group. The lowest-numbered enabled link of a group is its master. Only the
+group, except that a link in card loopback counts as ungrouped, and as
+disabled during its 64-cycle restart. The lowest-numbered enabled link of a group is its master. Only the
 master centers. Members use the master's ``D`` and seed their ``F`` from the
 master's at start, then each member runs its own loop on its own stamps.
 Sources that arrive aligned therefore leave within the sum of two members'
