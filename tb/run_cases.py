@@ -46,7 +46,7 @@ EXPECTED_SECONDS = {
     "pattern_constant": 111, "pattern_bringup_dead": 153, "pattern_restart": 43,
     "boot_page": 162, "boot_page_buffer": 213,
     "lane_slip": 201, "snapshot_spacing": 16, "start_word_late": 77, "answer_foreign": 58,
-    "start_restart": 56,
+    "start_restart": 56, "start_due_early": 36,
 }
 
 

@@ -192,6 +192,48 @@ initial begin
     end
 end
 
+// +start_due_early holds back link 0's first start command at line_tx's
+// input and hands it over once its start time is 270 tu (13.5 cycles) away,
+// so the start is due three or four cycles before it may play. The loop
+// always leads its start by 64 words, so no configuration gets there. The
+// start must then wait for its start word and play exactly START_EARLIEST
+// cycles after the command, a few UI late.
+localparam int START_EARLIEST = 13;
+
+initial if (plus_flag("start_due_early")) begin
+    fh_pkg::tx_ctl_t held;
+    int              cycles;
+    wait (dut.rst_ctx_n === 1'b1);
+    do @(negedge dut.clk_ctx);
+    while (!(dut.link[0].line_tx.ctl_valid === 1'b1 && dut.link[0].line_tx.ctl.cmd == fh_pkg::TX_START));
+    held = dut.link[0].line_tx.ctl;
+    force dut.link[0].line_tx.ctl_valid = 1'b0;
+    @(negedge dut.clk_ctx);
+    release dut.link[0].line_tx.ctl_valid;
+
+    while ($signed(held.start_time - dut.link[0].line_tx.local_time) > 270) @(negedge dut.clk_ctx);
+    tb_note($sformatf("start command of link 0 handed over %0d tu before its start time",
+                      $signed(held.start_time - dut.link[0].line_tx.local_time)));
+    // A released input keeps its forced value until its driver changes, so
+    // the valid is forced low for a cycle before it is released.
+    force dut.link[0].line_tx.ctl = held;
+    force dut.link[0].line_tx.ctl_valid = 1'b1;
+    @(negedge dut.clk_ctx);
+    force dut.link[0].line_tx.ctl_valid = 1'b0;
+    cycles = 0;
+    @(negedge dut.clk_ctx);
+    cycles++;
+    release dut.link[0].line_tx.ctl_valid;
+    release dut.link[0].line_tx.ctl;
+
+    while (dut.link[0].line_tx.start_window !== 1'b1 && cycles < 4 * START_EARLIEST) begin
+        @(negedge dut.clk_ctx);
+        cycles++;
+    end
+    tb_check(cycles == START_EARLIEST, "line_tx.start_age",
+             $sformatf("link 0 started %0d cycles after a command already due, %0d expected", cycles, START_EARLIEST));
+end
+
 // One check for the starts and one for the answers, over all links. A case
 // in which no link starts has nothing to check, and says so.
 task automatic fetch_final();
