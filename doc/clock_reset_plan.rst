@@ -521,8 +521,8 @@ all.
 The count of flip-flops stays at 43,897 ``TRELLIS_FF``, of which 18,772
 have no LSR signal (9,187 before), and the ``LUT4`` count falls from 39,737
 to 38,761. Synthesis now puts some of the synchronous clears of registers
-without reset on their LSR pins (``next_word`` in ``line_tx`` is cleared on
-a miss, for example), so the LSR loads of local logic nets rise from about
+without reset on their LSR pins (``next_word`` in ``line_tx`` was cleared
+on a miss until release 1.6, for example), so the LSR loads of local logic nets rise from about
 3,100 to about 5,000. Those nets stay inside their units.
 
 Clocks that start late

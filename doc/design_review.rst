@@ -817,10 +817,13 @@ test or run has been run.
      - medium
      - An assertion in every case that each start finds its own start word
        and that each word taken answers its own request.
-     - every case, ``start_word_late`` (planted)
-     - the planted case fails only ``line_tx.start_word``. A lower
-       ``START_AGE`` changes no start of any case, because the loop's start
-       time is always far ahead (known issues)
+     - every case, ``start_word_late`` (planted), ``start_due_early``
+       (mutant M006)
+     - the planted case fails only ``line_tx.start_word``. The loop's start
+       time is always far ahead, so ``start_due_early`` hands link 0's first
+       start command over 255 tu before its time through a testbench hook,
+       and M006 (``START_AGE`` 9) fails it on ``line_tx.start_age`` and
+       ``line_tx.start_word``
    * - 57
      - The word fetch table of the specification put the request at the
        demapper in cycle 4. The stages deliver it in cycle 3, and the
