@@ -10,8 +10,9 @@ afterwards, rows 14 to 23 from the review of the performance monitor,
 the receive phase search, the receive delay and the commanded resets, and
 row 24 from a full-length run, rows 28 to 33 from the review of the test
 pattern generator and checker, and rows 34 to 39 from the review of its
-first release, rows 45 to 50 from the runs of release 1.3, and rows 51
-to 60 from those of release 1.4 and the redesign after them. A status
+first release, rows 45 to 50 from the runs of release 1.3, rows 51
+to 60 from those of release 1.4 and the redesign after them, and rows 61
+to 65 from the review of the card and network loopbacks. A status
 stays "not yet run" until the named
 test or run has been run.
 
@@ -868,6 +869,60 @@ test or run has been run.
        is asserted.
      - ``smoke``, pattern cases
      - passes at a8c2a06 and in every case since
+   * - 61
+     - Card loopback stops when the aggregate is down. With slot taking,
+       holdover and restore tied to "aggregate up", an aggregate cut puts a
+       card-looped link into holdover 22 µs later and idles its output,
+       although none of its blocks crosses the aggregate.
+     - high
+     - For a looped link, slot taking, holdover and restore follow the
+       framer ("transmit frames flowing") instead of the aggregate receive
+       side.
+     - ``loop_card_agg_cut`` (aggregate cut, then ``clk_arx`` held in reset)
+     - not yet run
+   * - 62
+     - Records land in the wrong frame in a frame relay. Our transmit frame
+       numbers are independent of the received ones, so a received frame
+       sent on whole puts client ``c``'s record into a frame whose FN mod 8
+       names another client at seven of the eight offsets.
+     - high
+     - Network loopback relays words. ``Cn`` is chosen for each transmit
+       frame from the loop FIFO's fill, and each record's ``first_seq`` is
+       recomputed for the words its frame carries.
+     - ``loop_network_offset0`` to ``loop_network_offset7`` (every transmit
+       to receive frame offset mod 8)
+     - not yet run
+   * - 63
+     - A grouped link in loopback takes a ``D`` from another time base. A
+       card-looped member would play its own stamps, which are in our time
+       base, against its master's ``D``, which belongs to the far end's.
+     - high
+     - A looped link leaves its group, centres its own ``D`` and ignores
+       ``D_VALUE``. Network loopback needs the far-end link ungrouped.
+     - ``loop_card_group`` (a master, then a member)
+     - not yet run
+   * - 64
+     - A loop FIFO of a few frames cannot absorb aggregate wander. A 30 µs
+       fall of the delay toward us brings 113 words at once, ten frames'
+       worth of a link's 11 slots.
+     - high
+     - A loop FIFO of 512 words (136 µs), with ``Cn`` from its fill. A word
+       that finds it full is dropped and counted.
+     - ``loop_network_wander`` (wander and a 30 µs step, no slip),
+       ``loop_network_overload`` (drops counted)
+     - not yet run
+   * - 65
+     - The round trip exceeds the far end's buffer. In network loopback the
+       far end plays its own stream with the round trip as its delay, so it
+       sees the delay variation of both legs, and 250 µs on each would
+       overrun its 264.5 µs of margin.
+     - medium
+     - The specification states that network loopback holds without
+       re-centering while each leg moves within about ±125 µs.
+     - ``loop_network_legs`` (each leg 100 µs later, the far end's fill
+       computed from the records it gets back), ``loop_network_legs_beyond``
+       (planted, 140 µs)
+     - not yet run
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries

@@ -66,7 +66,12 @@ package tb_pkg;
         endfunction
     endclass
 
+    // Each radio and each far-end source logs into a ring of its own, and
+    // source_log[i] names the one that link i's output must carry: the far
+    // end's in far-end mode, except while the link is in card loopback.
     stream_log source_log[LINKS];
+    stream_log radio_log[LINKS];
+    stream_log far_log[LINKS];
 
     // what a radio sink's own test sequence checker has seen
     typedef struct {
@@ -82,8 +87,14 @@ package tb_pkg;
     } pattern_figures_t;
 
     function automatic void make_logs();
+        string mode = "loopback";
+        void'($value$plusargs("mode=%s", mode));
         foreach (source_log[i])
-            if (source_log[i] == null) source_log[i] = new();
+            if (source_log[i] == null) begin
+                radio_log[i] = new();
+                far_log[i] = new();
+                source_log[i] = mode == "farend" ? far_log[i] : radio_log[i];
+            end
     endfunction
 
     // errors and notes

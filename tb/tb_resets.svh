@@ -1470,6 +1470,7 @@ task automatic board_reset(realtime hold_ns);
                        selected_at - board_released_at, status, value));
 
     wait_reset_release("board", 0);
+    loop_board_released();
     configure();
     if (cut_ns > 0.0) begin
         wait_until(board_released_at + cut_ns);

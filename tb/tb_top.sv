@@ -106,7 +106,15 @@ module tb_top;
 
     agg_channel ch (.atx_clk(atx_clk), .atx_data(atx_data), .arx_clk(channel_clk), .arx_data(channel_data));
     far_end fe (.arx_clk(far_clk), .arx_data(far_data));
-    agg_tx_checker chk (.atx_clk(atx_clk), .atx_data(atx_data));
+    // With +fe_return_leg the checker stands at the far end's input, behind
+    // the channel, whose delay is then our leg toward the far end.
+    bit  return_leg;
+    wire checker_clk = use_far_end && return_leg ? channel_clk : atx_clk;
+    wire [4:0] checker_data = use_far_end && return_leg ? channel_data : atx_data;
+
+    initial return_leg = plus_flag("fe_return_leg");
+
+    agg_tx_checker chk (.atx_clk(checker_clk), .atx_data(checker_data));
 
     assign arx_clk  = use_far_end ? far_clk : channel_clk;
     assign arx_data = use_far_end ? far_data : channel_data;
@@ -189,6 +197,7 @@ module tb_top;
     realtime     recover_ns;
     realtime     run_ns;
     int          group_of[LINKS];
+    int          loop_mode_of[LINKS];
 
     function automatic bit link_on(int link);
         return links[link];
@@ -233,8 +242,8 @@ module tb_top;
         write_reg(REG_CONTROL, 32'h3);
         #(plus_real("link_enable_delay_us", 20.0) * 1000.0);
         for (int i = 0; i < LINKS; i++) begin
-            value = 32'(link_on(i)) | (32'(group_of[i]) << 4) | (32'(d_value >= 0) << 8) |
-                    (32'(center_log2) << 12);
+            value = 32'(link_on(i)) | (32'(loop_mode_of[i]) << 2) | (32'(group_of[i]) << 4) |
+                    (32'(d_value >= 0) << 8) | (32'(center_log2) << 12);
             write_reg(link_reg(i, LINK_CTRL), value);
         end
         read_reg(link_reg(0, LINK_SETPOINT), value);
@@ -257,7 +266,7 @@ module tb_top;
     real            phase_offset_ns;
     logic [31:0]    window_d[LINKS];
     real            reference_offset[LINKS];
-    real            reference_slope = 0.0;
+    real            reference_slope[LINKS];
     realtime        reference_at = 0.0;
     bit [LINKS-1:0] sink_reference = '0;
 
@@ -274,6 +283,26 @@ module tb_top;
         return core_time_at(t);
     endfunction
 
+    // A link in card loopback plays our own radio on our own stamps, also
+    // in far-end mode, where its fixed offset is the loopback one
+    // (+phase_offset_own_ns).
+    function automatic bit own_time_base(int link);
+        return !use_far_end || loop_mode_of[link] == 1;
+    endfunction
+
+    function automatic void link_reference(int link, logic [31:0] d);
+        real ahead_tu;
+        if (own_time_base(link)) begin
+            reference_offset[link] = real'(d) * core_tick_ns() / 32.0 +
+                                     (use_far_end ? plus_real("phase_offset_own_ns", 10.35) : phase_offset_ns);
+            reference_slope[link] = 0.0;
+            return;
+        end
+        ahead_tu = wrap_tu(far_time_at(reference_at) + real'(d) - core_time_at(reference_at));
+        reference_offset[link] = ahead_tu * core_tick_ns() / 32.0 + phase_offset_ns;
+        reference_slope[link] = core_tick_ns() / fe.tick - 1.0;
+    endfunction
+
     function automatic real wrap_tu(real difference);
         while (difference >= 2147483648.0) difference -= 4294967296.0;
         while (difference < -2147483648.0) difference += 4294967296.0;
@@ -284,17 +313,14 @@ module tb_top;
     // its reference for the coming window
     task automatic set_references();
         logic [31:0] value;
-        real         ahead_tu;
         reference_at = $realtime;
-        reference_slope = use_far_end ? core_tick_ns() / fe.tick - 1.0 : 0.0;
         for (int i = 0; i < LINKS; i++) if (link_on(i) && !sink_break[i]) begin
             read_reg(link_reg(i, LINK_STATUS), value);
             tb_check(value[6:4] == 3'd4, $sformatf("link%0d.w%0d.tracking", i, window_number + 1),
                      $sformatf("loop mode %0d at the window start", value[6:4]));
             read_reg(link_reg(i, LINK_D_ACTIVE), value);
             window_d[i] = value;
-            ahead_tu = wrap_tu(far_time_at(reference_at) + real'(value) - core_time_at(reference_at));
-            reference_offset[i] = ahead_tu * core_tick_ns() / 32.0 + phase_offset_ns;
+            link_reference(i, value);
         end
         sink_reference = links & ~sink_break;
         #(1.0);
@@ -310,17 +336,14 @@ module tb_top;
 
     task automatic track_settling(realtime start_ns);
         logic [31:0] value;
-        real         ahead_tu;
         #(start_ns - $realtime);
         reference_at = $realtime;
-        reference_slope = use_far_end ? core_tick_ns() / fe.tick - 1.0 : 0.0;
         for (int i = 0; i < LINKS; i++) if (link_on(i) && !sink_break[i]) begin
             read_reg(link_reg(i, LINK_STATUS), value);
             tb_check(value[6:4] == 3'd4, $sformatf("link%0d.settle.tracking", i),
                      $sformatf("loop mode %0d when settling is tracked", value[6:4]));
             read_reg(link_reg(i, LINK_D_ACTIVE), value);
-            ahead_tu = wrap_tu(far_time_at(reference_at) + real'(value) - core_time_at(reference_at));
-            reference_offset[i] = ahead_tu * core_tick_ns() / 32.0 + phase_offset_ns;
+            link_reference(i, value);
             settle_links[i] = 1'b1;
         end
         sink_reference = settle_links;
@@ -468,7 +491,7 @@ module tb_top;
         always @(sink_break[i]) radio[i].sink.expect_break = sink_break[i];
         always @(sink_runs[i]) radio[i].sink.check_runs = sink_runs[i];
         always @(posedge sink_reference[i])
-            radio[i].sink.set_reference(reference_offset[i], reference_slope, reference_at);
+            radio[i].sink.set_reference(reference_offset[i], reference_slope[i], reference_at);
         always @(posedge sink_open[i]) radio[i].sink.window_open();
         always @(sink_close_request)
             if (sink_close_mask[i])
@@ -765,7 +788,7 @@ module tb_top;
     // that Verilator makes it a coroutine of its own. Inlined into the test
     // sequence, they made one C++ function that gcc took about ten minutes
     // to compile even at -O0.
-    localparam int FAMILIES = 7;
+    localparam int FAMILIES = 8;
 
     string family_name;
     string family_argument;
@@ -812,6 +835,12 @@ module tb_top;
         wait (family_go[6]);
         pattern_event(family_name, family_argument, family_handled);
         family_go[6] = 1'b0;
+    end
+
+    initial forever begin
+        wait (family_go[7]);
+        loop_event(family_name, family_argument, family_handled);
+        family_go[7] = 1'b0;
     end
 
     task automatic run_event(string name, string argument);
@@ -1111,12 +1140,15 @@ module tb_top;
     `include "tb_image.svh"
     `include "tb_pattern.svh"
     `include "tb_fetch.svh"
+    `include "tb_loop.svh"
 
     // Test sequence
 
     initial begin
         string events;
         logic [31:0] value;
+        bit [LINKS-1:0] card_at_start;
+        bit [LINKS-1:0] network_at_start;
 
         $timeformat(-9, 3, " ns", 16);
         make_logs();
@@ -1132,6 +1164,10 @@ module tb_top;
         phase_offset_ns = plus_real("phase_offset_ns", 10.35);
         tb_note($sformatf("phase reference: far-end time of arrival plus D plus %.3f ns", phase_offset_ns));
         for (int i = 0; i < LINKS; i++) group_of[i] = int'(plus_link_int("group", i, 0));
+        // +loop_card=3 and +loop_network=5 loop links from the start
+        card_at_start = link_digits(plus_string("loop_card", ""));
+        network_at_start = link_digits(plus_string("loop_network", ""));
+        for (int i = 0; i < LINKS; i++) loop_mode_of[i] = network_at_start[i] ? 2 : card_at_start[i] ? 1 : 0;
         events = plus_string("events", "");
 
         // board reset, with a transaction that the host port must ignore
@@ -1158,6 +1194,7 @@ module tb_top;
         group_start();
         image_start();
         pattern_start();
+        loop_start();
         #(2000.0);
         sink_runs = links;
 
@@ -1183,6 +1220,7 @@ module tb_top;
         group_final();
         pattern_final();
         fetch_final();
+        loop_final();
         tb_check(access_failures == 0 && host.unknown_samples == 0, "host.accesses",
                  $sformatf("%0d failed, %0d unknown samples, %0d transactions",
                            access_failures, host.unknown_samples, host.transactions));

@@ -4,7 +4,8 @@
 // clock and taken apart by the model's receiver. Every frame's overhead,
 // headers and scrambling are checked, every client word is compared with the
 // source log, and every stamp is compared with the true arrival time of its
-// bit.
+// bit. A link that relays the far end's stream (network loopback) is checked
+// against the far end's log and time base instead.
 module agg_tx_checker (
     input logic       atx_clk,
     input logic [4:0] atx_data
@@ -71,6 +72,30 @@ module agg_tx_checker (
     real       stamp_max[LINKS];
     bit [31:0] offsets_seen[LINKS];
 
+    // Log and time base of each link. In far-end mode only the links that
+    // the testbench names are checked.
+    stream_log      tx_log[LINKS];
+    bit [LINKS-1:0] checked_links = '1;
+    bit             far_time[LINKS];
+    real            far_epoch_value = 0.0;
+    realtime        far_tick_ns = CORE_NS;
+    longint         words_skipped[LINKS];
+    longint         first_seq_errors[LINKS];
+
+    // Round trip of a relayed link as the far end would see it: transit is
+    // the far end's time at the record's arrival less the time its first
+    // word entered the far end. The far end centres on the first
+    // trip_window records after each alignment, and its fill in words
+    // follows as setpoint + (centre - transit) / 640.
+    int      trip_window;
+    int      trip_setpoint;
+    longint  trip_count[LINKS];
+    real     trip_center_sum[LINKS];
+    real     trip_fill_min[LINKS];
+    real     trip_fill_max[LINKS];
+    real     trip_transit_last[LINKS];
+    longint  trip_fills[LINKS];
+
     // frames as sent, for the performance monitor's Cn counts
     bit [15:0] sent_fn[$];
     bit [31:0] sent_cn[$];
@@ -124,11 +149,30 @@ module agg_tx_checker (
         restart_until[link] = $realtime + window_ns;
     endfunction
 
+    // Link checked from its next word on, against the given log and, for a
+    // relayed link, the far end's time base
+    function automatic void set_link(int link, bit on, stream_log log, bit relayed);
+        checked_links[link] = on;
+        tx_log[link] = log;
+        far_time[link] = relayed;
+        aligned[link] = 1'b0;
+        seq_known[link] = 1'b0;
+        search_failures[link] = 0;
+        steady_frames[link] = 0;
+        trip_count[link] = 0;
+        expect_restart(link);
+    endfunction
+
+    function automatic void set_far_epoch(real value, realtime tick_length);
+        far_epoch_value = value;
+        far_tick_ns = tick_length;
+    endfunction
+
     // source log access
 
     function automatic bit [63:0] source_word(int link, longint first);
         bit [63:0] word;
-        for (int i = 0; i < 64; i++) word[63 - i] = source_log[link].value(first + longint'(i));
+        for (int i = 0; i < 64; i++) word[63 - i] = tx_log[link].value(first + longint'(i));
         return word;
     endfunction
 
@@ -139,14 +183,14 @@ module agg_tx_checker (
         longint    stop;
         longint    found;
         bit [63:0] window;
-        start = source_log[link].first_index;
-        stop = source_log[link].size();
+        start = tx_log[link].first_index;
+        stop = tx_log[link].size();
         if (stop - start > SEARCH_BITS) start = stop - SEARCH_BITS;
         found = -1;
         window = '0;
         for (longint i = start; i < stop; i++) begin
-            window = {window[62:0], source_log[link].value(i)};
-            if (i - start >= 63 && window == word && source_log[link].time_of(i) + BIT_NS <= seen)
+            window = {window[62:0], tx_log[link].value(i)};
+            if (i - start >= 63 && window == word && tx_log[link].time_of(i) + BIT_NS <= seen)
                 found = i - 63;
         end
         return found;
@@ -168,6 +212,7 @@ module agg_tx_checker (
         end
         search_failures[link] = 0;
         if (aligned[link]) realignments[link]++;
+        trip_count[link] = 0;
         aligned[link] = 1'b1;
         base_bit[link] = found - 64 * first;
         seq_known[link] = 1'b0;
@@ -179,6 +224,7 @@ module agg_tx_checker (
         bit [63:0] expected;
         real       latency;
         bit        was_aligned;
+        longint    expected_at;
 
         was_aligned = aligned[link];
         if (!aligned[link]) begin
@@ -197,7 +243,7 @@ module agg_tx_checker (
 
         first = base_bit[link] + 64 * word_count[link];
         expected = source_word(link, first);
-        if (!source_log[link].holds(first + 63) || expected != word) begin
+        if (!tx_log[link].holds(first + 63) || expected != word) begin
             if (restart_allowed(link)) begin
                 tb_note($sformatf("atx link %0d words restart", link));
             end else begin
@@ -205,8 +251,13 @@ module agg_tx_checker (
                                        link, word_count[link], word, expected));
                 word_errors[link]++;
             end
+            expected_at = first;
             word_count[link] = 0;
             align(link, 0, word, seen);
+            if (aligned[link] && base_bit[link] > expected_at && (base_bit[link] - expected_at) % 64 == 0) begin
+                words_skipped[link] += (base_bit[link] - expected_at) / 64;
+                tb_note($sformatf("atx link %0d skips %0d words", link, (base_bit[link] - expected_at) / 64));
+            end
             if (!aligned[link]) begin
                 if (was_aligned && !restart_allowed(link))
                     fail("word", $sformatf("link %0d lost: word %016h not in the source log", link, word));
@@ -215,7 +266,7 @@ module agg_tx_checker (
             first = base_bit[link];
         end
 
-        latency = seen - (source_log[link].time_of(first + 63) + BIT_NS);
+        latency = seen - (tx_log[link].time_of(first + 63) + BIT_NS);
         words_checked[link]++;
         word_count[link]++;
 
@@ -259,17 +310,18 @@ module agg_tx_checker (
         distance = rec.seq - seq_offset[link] - 16'(first_of_frame);
         word_index = first_of_frame + longint'($signed(distance));
         bit_index = base_bit[link] + 64 * word_index + 2 * rec.offset;
-        if (!source_log[link].holds(bit_index)) begin
+        if (!tx_log[link].holds(bit_index)) begin
             fail("stamp", $sformatf("link %0d stamp word %0d bit %0d is not in the source log",
                                     link, rec.seq, 2 * rec.offset));
             return;
         end
-        arrival = source_log[link].time_of(bit_index);
+        arrival = tx_log[link].time_of(bit_index);
         if (arrival > $realtime)
             fail("stamp", $sformatf("link %0d stamp word %0d names a bit that has not arrived", link, rec.seq));
 
         if (disturbed()) return;
-        if (epoch_known) core_time = epoch_value + 32.0 * (arrival - epoch_time) / tick_ns;
+        if (far_time[link]) core_time = far_epoch_value + 32.0 * arrival / far_tick_ns;
+        else if (epoch_known) core_time = epoch_value + 32.0 * (arrival - epoch_time) / tick_ns;
         else core_time = 32.0 * arrival / CORE_NS;
         error_ticks = wrap_difference(real'(rec.time_in) - core_time) / 32.0;
 
@@ -324,13 +376,41 @@ module agg_tx_checker (
                 seq_offset[link] = rec.first_seq - 16'(first_of_frame[link]);
             end
         end
+        // a relayed word keeps the far end's number, which counts words from
+        // bit 0 of its log
+        if (far_time[link] && !restart_allowed(link) &&
+            rec.first_seq != 16'((base_bit[link] + 64 * first_of_frame[link]) / 64)) begin
+            first_seq_errors[link]++;
+            fail("record", $sformatf("FN %0d link %0d first_seq %0d, the far end numbered that word %0d",
+                                     frame.fn, link, rec.first_seq,
+                                     16'((base_bit[link] + 64 * first_of_frame[link]) / 64)));
+        end
         check_stamp(link, rec, first_of_frame[link]);
+        if (far_time[link] && !disturbed()) round_trip(link, rec);
+    endfunction
+
+    function automatic void round_trip(int link, record_s rec);
+        real entered;
+        real transit;
+        real fill;
+        entered = real'(rec.time_in) - 20.0 * real'(rec.offset) + 640.0 * real'($signed(16'(rec.first_seq - rec.seq)));
+        transit = wrap_difference(far_epoch_value + 32.0 * $realtime / far_tick_ns - entered);
+        trip_transit_last[link] = transit;
+        trip_count[link]++;
+        if (trip_count[link] <= longint'(trip_window)) begin
+            trip_center_sum[link] = trip_count[link] == 1 ? transit : trip_center_sum[link] + transit;
+            return;
+        end
+        fill = real'(trip_setpoint) + (trip_center_sum[link] / real'(trip_window) - transit) / 640.0;
+        if (trip_fills[link] == 0 || fill < trip_fill_min[link]) trip_fill_min[link] = fill;
+        if (trip_fills[link] == 0 || fill > trip_fill_max[link]) trip_fill_max[link] = fill;
+        trip_fills[link]++;
     endfunction
 
     function automatic bit source_running(int link);
         longint last;
-        last = source_log[link].size() - 1;
-        return last >= 0 && source_log[link].time_of(last) > $realtime - 100.0;
+        last = tx_log[link].size() - 1;
+        return last >= 0 && tx_log[link].time_of(last) > $realtime - 100.0;
     endfunction
 
     function automatic void check_cn(decoded_frame frame, int link);
@@ -350,7 +430,8 @@ module agg_tx_checker (
             return;
         end
         if (cn == 0) restart_until[link] = $realtime + 4.0 * FRAME_NS;
-        if (steady_frames[link] >= 16 && cn != 0 && source_running(link) && !restart_allowed(link))
+        // a relayed link's Cn follows the words it receives, not a radio
+        if (steady_frames[link] >= 16 && cn != 0 && source_running(link) && !restart_allowed(link) && !far_time[link])
             fail("cn", $sformatf("FN %0d link %0d Cn %0d in steady state", frame.fn, link, cn));
         steady_frames[link] = 0;
     endfunction
@@ -402,6 +483,9 @@ module agg_tx_checker (
 
         // client words
         for (int c = 0; c < LINKS; c++) begin
+            realigned[c] = 1'b0;
+            first_of_frame[c] = 0;
+            if (!checked_links[c]) continue;
             realignments_before = realignments[c];
             first_of_frame[c] = aligned[c] ? word_count[c] : 0;
             for (int i = 0; i < frame.word_total[c]; i++) check_word(c, frame.words[c][i], frame.word_time[c][i]);
@@ -413,7 +497,7 @@ module agg_tx_checker (
             end
             if (frame.crc_ok) check_cn(frame, c);
         end
-        if (frame.crc_ok) check_record(frame, first_of_frame, realigned);
+        if (frame.crc_ok && checked_links[frame.fn[2:0]]) check_record(frame, first_of_frame, realigned);
     endfunction
 
     function automatic void check_locks();
@@ -456,9 +540,24 @@ module agg_tx_checker (
             stamp_max[c] = 0.0;
             offsets_seen[c] = '0;
             foreach (cn_histogram[c][i]) cn_histogram[c][i] = 0;
+            tx_log[c] = source_log[c];
+            far_time[c] = 1'b0;
+            words_skipped[c] = 0;
+            first_seq_errors[c] = 0;
+            trip_count[c] = 0;
+            trip_fills[c] = 0;
+            trip_fill_min[c] = 0.0;
+            trip_fill_max[c] = 0.0;
+            trip_transit_last[c] = 0.0;
+            trip_center_sum[c] = 0.0;
         end
-        // in far-end mode the source logs belong to the far end's sources
-        enabled = !plus_flag("no_atx_check") && plus_string("mode", "loopback") != "farend";
+        trip_window = int'(plus_int("fe_center_records", 16));
+        trip_setpoint = int'(plus_int("fe_setpoint", 1024));
+        // In far-end mode the source logs belong to the far end's sources, so
+        // only links named by the testbench are checked (+atx_loop_check).
+        enabled = !plus_flag("no_atx_check") &&
+                  (plus_string("mode", "loopback") != "farend" || plus_flag("atx_loop_check"));
+        if (plus_string("mode", "loopback") == "farend") checked_links = '0;
         print_limit = int'(plus_int("atx_print_limit", 10));
         latency_limit_ns = plus_real("atx_latency_limit_ns", 10000.0);
         stamp_limit_ticks = plus_real("atx_stamp_limit_ticks", 4.0);

@@ -4,7 +4,7 @@
 // rule and stamp every 32nd word against the far end's own time counter.
 // Frames are built at each frame start of the far end's lane clock and sent
 // on five lanes with a forwarded clock. Every source bit goes into
-// tb_pkg::source_log with its time at the far end's input.
+// tb_pkg::far_log with its time at the far end's input.
 module far_end (
     output logic       arx_clk,
     output logic [4:0] arx_data
@@ -55,6 +55,17 @@ module far_end (
     bit        spoil_pending[LINKS];
     bit [31:0] stamp_bias = '0;
 
+    // Leg toward the card. Every edge leaves a common delay after its
+    // nominal time. The delay follows its target at a limited slew, so no
+    // edge overtakes another, and wanders by +fe_wander_ns around its base.
+    realtime delay_now = 0.0;
+    realtime delay_target = 0.0;
+    realtime delay_updated = 0.0;
+    realtime delay_base = 0.0;
+    real     slew = 1.0e-5;
+    real     wander_sign = 0.0;
+    real     wander_ns = 0.0;
+
     frame_builder builder;
     frame_data    frame;
     bit [15:0]    fn;
@@ -68,6 +79,41 @@ module far_end (
         longint ticks;
         ticks = longint'($floor(when / tick));
         return epoch + 32'(ticks * 32) + stamp_bias;
+    endfunction
+
+    // The delay is worked out at nominal edge times, which only the
+    // sending loop passes in, so the ramp never runs backwards.
+    function automatic realtime leg_delay(realtime when);
+        realtime step;
+        if (when < delay_updated) return delay_now;
+        step = slew * (when - delay_updated);
+        if (delay_now < delay_target) begin
+            delay_now += step;
+            if (delay_now > delay_target) delay_now = delay_target;
+        end else begin
+            delay_now -= step;
+            if (delay_now < delay_target) delay_now = delay_target;
+        end
+        delay_updated = when;
+        return delay_now;
+    endfunction
+
+    function automatic void set_slew_ppm(real ppm);
+        slew = ppm * 1.0e-6;
+    endfunction
+
+    // moves the base of the leg delay, wander kept
+    function automatic void move_delay(realtime by_ns);
+        delay_base += by_ns;
+        if (delay_base < 0.0) delay_base = 0.0;
+        delay_target = delay_base + wander_sign * wander_ns;
+        if (delay_target < 0.0) delay_target = 0.0;
+        tb_note($sformatf("far end: leg toward the card moves by %.3f us to %.3f us at %.0f ppm", by_ns / 1000.0,
+                          delay_base / 1000.0, slew * 1.0e6));
+    endfunction
+
+    function automatic realtime delay_ps();
+        return delay_now * 1000.0;
     endfunction
 
     // receive reset of one link: words, sequence numbers and stamps restart
@@ -113,7 +159,7 @@ module far_end (
         value = payload_state[link][22] ^ payload_state[link][17];
         payload_state[link] = {payload_state[link][21:0], value};
         when = bit_time(link, next_index[link]);
-        source_log[link].push(value, when);
+        far_log[link].push(value, when);
         next_index[link]++;
         if (!link_on[link]) return;
 
@@ -211,6 +257,11 @@ module far_end (
         tick = CORE_NS / (1.0 + reference_ppm * 1.0e-6);
         epoch = 32'(plus_int("fe_epoch", 0));
         start_time = plus_real("fe_start_ns", 0.0);
+        delay_base = plus_real("fe_delay_ns", 0.0);
+        delay_now = delay_base;
+        delay_target = delay_base;
+        slew = plus_real("fe_slew_ppm", 10.0) * 1.0e-6;
+        wander_ns = plus_real("fe_wander_ns", 0.0);
         fn = 16'(plus_int("fe_fn", 0));
         seed = int'(plus_int("fe_seed", 1));
         void'($urandom(seed));
@@ -233,20 +284,41 @@ module far_end (
         frame_index = 0;
         forever begin
             edge_at = start_time + real'(frame_index * LANE_FRAME_BITS) * unit_interval;
-            if (edge_at > $realtime) #(edge_at - $realtime);
+            wait_until(edge_at + leg_delay(edge_at));
             plan_frame(edge_at);
             for (int l = 0; l < LANES; l++) stream[l] = lane_stream(frame, l);
 
             // forwarded clock sends 1010, edge-aligned with the data
             for (int i = 0; i < LANE_FRAME_BITS; i++) begin
                 edge_at = start_time + real'(frame_index * LANE_FRAME_BITS + longint'(i)) * unit_interval;
-                if (edge_at > $realtime) #(edge_at - $realtime);
+                wait_until(edge_at + leg_delay(edge_at));
                 arx_clk = (i % 2) == 0;
                 for (int l = 0; l < LANES; l++) arx_data[l] = stream[l][LANE_FRAME_BITS - 1 - i];
             end
             frame_index++;
         end
     endtask
+
+    // wander of the leg delay around its base
+    initial begin : wander
+        realtime half_period;
+        half_period = plus_real("fe_wander_us", 100.0) * 500.0;
+        #(1.0);
+        if (wander_ns > 0.0) begin
+            if (delay_base < wander_ns) begin
+                delay_base = wander_ns;
+                delay_now = delay_base;
+            end
+            forever begin
+                wander_sign = 1.0;
+                delay_target = delay_base + wander_ns;
+                #(half_period);
+                wander_sign = -1.0;
+                delay_target = delay_base - wander_ns;
+                #(half_period);
+            end
+        end
+    end
 
     // idle unless the card faces the far end, which then owns the source logs
     initial begin

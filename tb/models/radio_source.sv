@@ -22,7 +22,6 @@ module radio_source #(
     realtime phase_ns;
     string   pattern;
     bit      edge_aligned;
-    bit      log_bits;
     bit      running = 1'b0;
     bit      stop_request = 1'b0;
     bit      start_request = 1'b0;
@@ -137,7 +136,6 @@ module radio_source #(
         phase_ns = plus_link_real("src_phase_ns", LINK, 0.0);
         edge_aligned = plus_link_int("src_edge_aligned", LINK, 0) != 0;
         pattern = plus_string($sformatf("src_pattern%0d", LINK), plus_string("src_pattern", "prbs"));
-        log_bits = plus_string("mode", "loopback") == "loopback";
         prbs = 31'h5A5A_0000 ^ (31'(LINK + 1) * 31'h0123_4567);
         if (prbs == 31'd0) prbs = 31'd1;
         sequence_state = prbs | 31'd1;
@@ -175,7 +173,7 @@ module radio_source #(
                 error_time.push_back($realtime);
             end
             data_out = b;
-            if (log_bits) source_log[LINK].push(b, $realtime);
+            radio_log[LINK].push(b, $realtime);
             bits_sent++;
             wait_until(edge_time);
             clk_out = ~clk_out;
