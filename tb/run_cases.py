@@ -50,6 +50,13 @@ EXPECTED_SECONDS = {
 }
 
 
+# Cases that are neither full-length nor in CI, because CI's wall time has
+# no room for them. make sim-extra runs them.
+NOT_IN_CI = {
+    "loop_modes": "every loopback change in turn, about 950 s",
+    "loop_resets": "receive, clk_ctx and board resets during loopback, about 1,150 s",
+}
+
 def read_case(name):
     path = os.path.join(CASE_DIR, name + ".args")
     with open(path) as handle:
@@ -197,7 +204,8 @@ def main():
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--build", default="build/sim")
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--ci", action="store_true", help="every case not marked full-length")
+    parser.add_argument("--ci", action="store_true", help="every case not marked full-length, less NOT_IN_CI")
+    parser.add_argument("--extra", action="store_true", help="the cases of NOT_IN_CI")
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds per case")
     parser.add_argument("--wrap-build", help="command that builds the wrap simulator, run beside the cases")
@@ -208,8 +216,10 @@ def main():
     if options.ci:
         for path in sorted(glob.glob(os.path.join(CASE_DIR, "*.args"))):
             name = os.path.basename(path)[:-5]
-            if not read_case(name)[1]:
+            if not read_case(name)[1] and name not in NOT_IN_CI:
                 cases.append(name)
+    if options.extra:
+        cases.extend(sorted(NOT_IN_CI))
     if not cases:
         print("no cases to run")
         return 1

@@ -42,7 +42,7 @@ SIM_COV_STAMP := $(SIM_DIR)/stamp-cov-$(SIM_HASH)
 SIM_FULL_HASH := $(shell cat $(wildcard $(SIM_SOURCES) $(SIM_INCLUDES)) tb/sim.mk tb/sim_full_opt.mk | sha256sum | cut -c1-16)
 SIM_FULL_STAMP := $(SIM_DIR)/stamp-full-$(SIM_FULL_HASH)
 
-.PHONY: sim-build sim-build-wrap sim-build-full sim sim-ci sim-full sim-lint coverage
+.PHONY: sim-build sim-build-wrap sim-build-full sim sim-ci sim-full sim-extra sim-lint coverage
 
 sim-check-sources:
 	@if [ -n "$(SIM_MISSING)" ]; then echo "sim: missing sources: $(SIM_MISSING)"; exit 1; fi
@@ -96,6 +96,10 @@ FULL_CASES := $(basename $(notdir $(shell grep -lx '# full-length' tests/cases/*
 FULL_JOBS ?= 9
 sim-full: $(SIM_FULL_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --full-build $(SIM_DIR)/obj_full --jobs $(FULL_JOBS) $(FULL_CASES)
+
+# Cases kept out of CI for its wall time (NOT_IN_CI in tb/run_cases.py)
+sim-extra: $(SIM_STAMP)
+	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --extra
 
 coverage: $(SIM_COV_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --ci --coverage

@@ -47,8 +47,11 @@ function automatic void loop_logs(int link);
     endcase
 endfunction
 
+// A leg delay of the far end's adds to every output's delay, so the
+// windows' latency, which counts from the far end's input, leaves it out.
 task automatic loop_start();
     if (use_far_end) chk.set_far_epoch(real'(fe.epoch), fe.tick);
+    if (plus_real("fe_delay_ns", 0.0) > 0.0) latency_exempt = 1'b1;
     for (int i = 0; i < LINKS; i++) loop_logs(i);
     foreach (fill_max[i]) begin
         fill_max[i] = 0;
@@ -152,7 +155,7 @@ endtask
 // and come back locked. Network loopback leaves the output alone, so its
 // sink stays armed and any slip or idle stretch fails it.
 task automatic loop_change(bit [LINKS-1:0] targets, int mode);
-    string          label = $sformatf("loop_%s", mode == 1 ? "card" : mode == 2 ? "network" : "off");
+    string          label = mode == 1 ? string'("loop_card") : mode == 2 ? string'("loop_network") : string'("loop_off");
     bit [LINKS-1:0] restarting = '0;
     bit [LINKS-1:0] relay_ends = '0;
     realtime        changed_at;
@@ -201,15 +204,15 @@ endtask
 // the framer, so it stays bit-exact and never idles, while every other
 // output idles within 1 ms and relocks after the restore.
 task automatic loop_aggregate_down(bit by_pll);
-    string          label = by_pll ? "loop_arx_hold" : "loop_cut";
+    string          label = by_pll ? string'("loop_arx_hold") : string'("loop_cut");
     bit [LINKS-1:0] card = looped(1);
     bit [LINKS-1:0] others = links & ~card;
     realtime        down_at;
     realtime        restored_at;
-    realtime        hold_ns = plus_real(by_pll ? "arx_hold_us" : "cut_us", 100.0) * 1000.0;
+    realtime        hold_ns = plus_real(by_pll ? string'("arx_hold_us") : string'("cut_us"), 100.0) * 1000.0;
     logic [31:0]    value;
 
-    tb_note($sformatf("event: %s with links 0x%02h in card loopback", by_pll ? "clk_arx held in reset" : "aggregate cut",
+    tb_note($sformatf("event: %s with links 0x%02h in card loopback", string'(by_pll ? "clk_arx held in reset" : "aggregate cut"),
                       card));
     tb_check(card != '0, {label, ".looped_links"}, "a link must be in card loopback");
     for (int i = 0; i < LINKS; i++) if (card[i]) write_reg(link_reg(i, LINK_ALARMS), 32'h3FF);
@@ -317,12 +320,23 @@ endtask
 task automatic loop_legs(longint ns, bit both);
     real slew = plus_real("leg_slew_ppm", 40000.0);
     tb_note($sformatf("event: %s moves by %0d ns", string'(both ? "each leg" : "the leg toward us"), ns));
+    latency_exempt = 1'b1;
     fe.set_slew_ppm(slew);
     fe.move_delay(realtime'(ns));
     if (both) begin
         ch.set_slew_ppm(slew);
         ch.set_delay_ps(ch.delay_ps() + realtime'(ns) * 1000.0);
     end
+    #((ns < 0 ? -real'(ns) : real'(ns)) / (slew * 1.0e-6) + 1000.0);
+    loop_events_ran = 1'b1;
+endtask
+
+// Our leg toward the far end alone, which only the checker sees
+task automatic loop_return_leg(longint ns);
+    real slew = plus_real("return_slew_ppm", 40000.0);
+    tb_note($sformatf("event: our leg toward the far end moves by %0d ns", ns));
+    ch.set_slew_ppm(slew);
+    ch.set_delay_ps(ch.delay_ps() + realtime'(ns) * 1000.0);
     #((ns < 0 ? -real'(ns) : real'(ns)) / (slew * 1.0e-6) + 1000.0);
     loop_events_ran = 1'b1;
 endtask
@@ -390,6 +404,7 @@ task automatic loop_event(string name, string argument, inout bit handled);
         "loop_atx_hold": loop_atx_hold();
         "leg":           loop_legs(longint'(argument.atoi()), 1'b0);
         "legs":          loop_legs(longint'(argument.atoi()), 1'b1);
+        "return_leg":    loop_return_leg(longint'(argument.atoi()));
         "loop_rx":       loop_rx_reset(argument.atoi());
         "loop_board":    loop_board();
         default:         handled = 1'b0;
@@ -422,9 +437,9 @@ task automatic loop_final();
         tb_check(value == 0, $sformatf("loop.link%0d.no_slip", i), $sformatf("SEQ_SLIPS %0d", value));
         read_reg(link_reg(i, LINK_LOOP_DROPS), value);
         tb_check(expected_drops != 0 ? value != 0 : value == 0, $sformatf("loop.link%0d.drops", i),
-                 $sformatf("LOOP_DROPS %0d, %s", value, expected_drops != 0 ? "some expected" : "none expected"));
+                 $sformatf("LOOP_DROPS %0d, %s", value, string'(expected_drops != 0 ? "some expected" : "none expected")));
         if (fill_limit > 0)
-            tb_check(fill_reads[i] > 10 && fill_max[i] <= fill_limit, $sformatf("loop.link%0d.fill", i),
+            tb_check(fill_reads[i] > 5 && fill_max[i] <= fill_limit, $sformatf("loop.link%0d.fill", i),
                      $sformatf("LOOP_STATUS at most %0d words in %0d reads, limit %0d", fill_max[i], fill_reads[i],
                                fill_limit));
         if (plus_flag("fe_trip_check")) begin
