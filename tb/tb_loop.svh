@@ -396,8 +396,8 @@ endtask
 task automatic loop_event(string name, string argument, inout bit handled);
     handled = 1'b1;
     case (name)
-        "card":          loop_change(link_digits(argument), 1);
-        "network":       loop_change(link_digits(argument), 2);
+        "card_loop":     loop_change(link_digits(argument), 1);
+        "network_loop":  loop_change(link_digits(argument), 2);
         "loop_off":      loop_change(link_digits(argument), 0);
         "loop_cut":      loop_aggregate_down(1'b0);
         "loop_arx_hold": loop_aggregate_down(1'b1);
