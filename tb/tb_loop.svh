@@ -260,8 +260,9 @@ endtask
 // in card loopback goes into holdover and idles, then restores once frames
 // resume. A link in network loopback keeps receiving while its FIFO cannot
 // drain, so the FIFO fills and drops words. Each drop is counted, so the
-// words missing from the relayed stream are LOOP_DROPS plus at most the 11
-// that the frame cut by the reset carried.
+// words missing from the relayed stream are LOOP_DROPS plus at most 11 for
+// every frame that the checker did not decode: the one cut by the reset
+// and those sent while its receiver locked again.
 task automatic loop_atx_hold();
     string          label = "loop_atx_hold";
     bit [LINKS-1:0] card = looped(1);
@@ -271,6 +272,8 @@ task automatic loop_atx_hold();
     logic [31:0]    value;
     realtime        held_at;
     realtime        resumed_at;
+    int             frames_before;
+    int             frames_missed = 0;
 
     tb_note($sformatf("event: clk_atx held in reset, card loopback 0x%02h, network loopback 0x%02h", card, network));
     for (int i = 0; i < LINKS; i++) if (card[i] || network[i]) begin
@@ -278,6 +281,7 @@ task automatic loop_atx_hold();
         read_reg(link_reg(i, LINK_LOOP_DROPS), drops_before[i]);
         skipped_before[i] = chk.words_skipped[i];
     end
+    frames_before = chk.sent_fn.size();
     sink_break = card | (use_far_end ? '0 : links);
     checker_outage(1'b1);
     fill_watch = 1'b0;
@@ -300,6 +304,8 @@ task automatic loop_atx_hold();
     for (int i = 0; i < LINKS; i++) if (card[i]) wait_relock(i, resumed_at, label);
     #(plus_real("loop_drain_us", 300.0) * 1000.0);
     checker_outage(1'b0);
+    for (int k = frames_before > 0 ? frames_before : 1; k < chk.sent_fn.size(); k++)
+        frames_missed += int'(16'(chk.sent_fn[k] - chk.sent_fn[k - 1] - 16'd1));
     for (int i = 0; i < LINKS; i++) if (card[i]) check_change_alarms(i, label, ALARM_HOLDOVER);
     for (int i = 0; i < LINKS; i++) if (network[i]) begin
         longint skipped = chk.words_skipped[i] - skipped_before[i];
@@ -307,8 +313,10 @@ task automatic loop_atx_hold();
         read_reg(link_reg(i, LINK_LOOP_DROPS), value);
         drops = longint'(32'(value - drops_before[i]));
         check_change_alarms(i, label, ALARM_LOOP_DROP);
-        tb_check(drops > 0 && skipped >= drops && skipped <= drops + 11, $sformatf("%s.link%0d.drops", label, i),
-                 $sformatf("LOOP_DROPS up by %0d, %0d words missing from the relayed stream", drops, skipped));
+        tb_check(drops > 0 && skipped >= drops && skipped <= drops + 11 * longint'(frames_missed),
+                 $sformatf("%s.link%0d.drops", label, i),
+                 $sformatf("LOOP_DROPS up by %0d, %0d words missing from the relayed stream, %0d frames not decoded",
+                           drops, skipped, frames_missed));
     end
     fill_watch = 1'b1;
     loop_events_ran = 1'b1;
@@ -390,6 +398,7 @@ task automatic loop_board();
     board_looped = looped(1) | looped(2);
     tb_note($sformatf("event: board reset with links 0x%02h looped", board_looped));
     domain_reset("board", 0);
+    for (int i = 0; i < LINKS; i++) if (link_on(i)) wait_relock(i, board_released_at, "loop_board");
     loop_events_ran = 1'b1;
 endtask
 
