@@ -259,10 +259,11 @@ endtask
 // clk_atx held in reset by a transmit PLL unlock for +atx_hold_us. A link
 // in card loopback goes into holdover and idles, then restores once frames
 // resume. A link in network loopback keeps receiving while its FIFO cannot
-// drain, so the FIFO fills and drops words. Each drop is counted, so the
-// words missing from the relayed stream are LOOP_DROPS plus at most 11 for
-// every frame that the checker did not decode: the one cut by the reset
-// and those sent while its receiver locked again.
+// drain, and a hold longer than the FIFO's 136 us makes it drop words.
+// Each drop is counted, so the words missing from the relayed stream are
+// LOOP_DROPS plus at most 11 for every frame that the checker did not
+// decode: the one cut by the reset and those sent while its receiver
+// locked again. A shorter hold drops nothing.
 task automatic loop_atx_hold();
     string          label = "loop_atx_hold";
     bit [LINKS-1:0] card = looped(1);
@@ -274,6 +275,7 @@ task automatic loop_atx_hold();
     realtime        resumed_at;
     int             frames_before;
     int             frames_missed = 0;
+    bit             overflow = plus_real("atx_hold_us", 200.0) > 140.0;
 
     tb_note($sformatf("event: clk_atx held in reset, card loopback 0x%02h, network loopback 0x%02h", card, network));
     for (int i = 0; i < LINKS; i++) if (card[i] || network[i]) begin
@@ -293,10 +295,15 @@ task automatic loop_atx_hold();
         tb_check(sink_idle_since(i) > held_at && sink_idle_since(i) - held_at < 1.0e6,
                  $sformatf("%s.link%0d.idle", label, i),
                  $sformatf("idle %.1f us after the hold", (sink_idle_since(i) - held_at) / 1000.0));
-    for (int i = 0; i < LINKS; i++) if (network[i]) begin
+    // The FIFO may stay full and drop each word, or empty itself on the word
+    // after a drop and fill again, so only the drops are judged here.
+    for (int i = 0; i < LINKS; i++) if (network[i] && overflow) begin
+        logic [31:0] drops;
         read_reg(link_reg(i, LINK_LOOP_STATUS), value);
-        tb_check(value[9:0] == 10'd512, $sformatf("%s.link%0d.fifo_full", label, i),
-                 $sformatf("LOOP_STATUS 0x%08h while no frame leaves", value));
+        read_reg(link_reg(i, LINK_LOOP_DROPS), drops);
+        tb_check(32'(drops - drops_before[i]) != 0 && value[9:0] <= 10'd512, $sformatf("%s.link%0d.overflow", label, i),
+                 $sformatf("LOOP_STATUS 0x%08h, LOOP_DROPS up by %0d while no frame leaves", value,
+                           32'(drops - drops_before[i])));
     end
     pll_unlock = 1'b0;
     pll_unlock_match = "";
@@ -312,8 +319,8 @@ task automatic loop_atx_hold();
         longint drops;
         read_reg(link_reg(i, LINK_LOOP_DROPS), value);
         drops = longint'(32'(value - drops_before[i]));
-        check_change_alarms(i, label, ALARM_LOOP_DROP);
-        tb_check(drops > 0 && skipped >= drops && skipped <= drops + 11 * longint'(frames_missed),
+        check_change_alarms(i, label, overflow ? ALARM_LOOP_DROP : 32'h0);
+        tb_check((drops > 0) == overflow && skipped >= drops && skipped <= drops + 11 * longint'(frames_missed),
                  $sformatf("%s.link%0d.drops", label, i),
                  $sformatf("LOOP_DROPS up by %0d, %0d words missing from the relayed stream, %0d frames not decoded",
                            drops, skipped, frames_missed));

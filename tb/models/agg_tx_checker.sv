@@ -80,6 +80,7 @@ module agg_tx_checker (
     real            far_epoch_value = 0.0;
     realtime        far_tick_ns = CORE_NS;
     longint         words_skipped[LINKS];
+    longint         next_bit[LINKS];
     longint         first_seq_errors[LINKS];
 
     // Round trip of a relayed link as the far end would see it: transit is
@@ -160,6 +161,7 @@ module agg_tx_checker (
         search_failures[link] = 0;
         steady_frames[link] = 0;
         trip_count[link] = 0;
+        next_bit[link] = -1;
         expect_restart(link);
     endfunction
 
@@ -213,6 +215,10 @@ module agg_tx_checker (
         search_failures[link] = 0;
         if (aligned[link]) realignments[link]++;
         trip_count[link] = 0;
+        if (next_bit[link] >= 0 && found > next_bit[link] && (found - next_bit[link]) % 64 == 0) begin
+            words_skipped[link] += (found - next_bit[link]) / 64;
+            tb_note($sformatf("atx link %0d skips %0d words", link, (found - next_bit[link]) / 64));
+        end
         aligned[link] = 1'b1;
         base_bit[link] = found - 64 * first;
         seq_known[link] = 1'b0;
@@ -224,7 +230,6 @@ module agg_tx_checker (
         bit [63:0] expected;
         real       latency;
         bit        was_aligned;
-        longint    expected_at;
 
         was_aligned = aligned[link];
         if (!aligned[link]) begin
@@ -251,13 +256,8 @@ module agg_tx_checker (
                                        link, word_count[link], word, expected));
                 word_errors[link]++;
             end
-            expected_at = first;
             word_count[link] = 0;
             align(link, 0, word, seen);
-            if (aligned[link] && base_bit[link] > expected_at && (base_bit[link] - expected_at) % 64 == 0) begin
-                words_skipped[link] += (base_bit[link] - expected_at) / 64;
-                tb_note($sformatf("atx link %0d skips %0d words", link, (base_bit[link] - expected_at) / 64));
-            end
             if (!aligned[link]) begin
                 if (was_aligned && !restart_allowed(link))
                     fail("word", $sformatf("link %0d lost: word %016h not in the source log", link, word));
@@ -267,6 +267,7 @@ module agg_tx_checker (
         end
 
         latency = seen - (tx_log[link].time_of(first + 63) + BIT_NS);
+        next_bit[link] = first + 64;
         words_checked[link]++;
         word_count[link]++;
 
@@ -543,6 +544,7 @@ module agg_tx_checker (
             tx_log[c] = source_log[c];
             far_time[c] = 1'b0;
             words_skipped[c] = 0;
+            next_bit[c] = -1;
             first_seq_errors[c] = 0;
             trip_count[c] = 0;
             trip_fills[c] = 0;
