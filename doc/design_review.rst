@@ -879,7 +879,9 @@ test or run has been run.
        framer ("transmit frames flowing") instead of the aggregate receive
        side.
      - ``loop_card_agg_cut`` (aggregate cut, then ``clk_arx`` held in reset)
-     - not yet run
+     - passes at e24d68c: link 2 stayed aligned and in tracking with no
+       alarm through a 100 µs cut and a 100 µs ``clk_arx`` hold, while the
+       other seven idled within 0.7 µs and tracked again within 192 µs
    * - 62
      - Records land in the wrong frame in a frame relay. Our transmit frame
        numbers are independent of the received ones, so a received frame
@@ -891,7 +893,12 @@ test or run has been run.
        recomputed for the words its frame carries.
      - ``loop_network_offset0`` to ``loop_network_offset7`` (every transmit
        to receive frame offset mod 8)
-     - not yet run
+     - the relay passes at every offset (offset 0 at e24d68c, the others at
+       d007ed2): about 3,700 words and
+       45 records per looped link, each ``first_seq`` the far end's own
+       number of its word, stamps within one tick of the far end's time and
+       a loop FIFO of at most 13 words. Every case still fails
+       ``capture.clean`` on the aggregate lanes (known issues)
    * - 63
      - A grouped link in loopback takes a ``D`` from another time base. A
        card-looped member would play its own stamps, which are in our time
@@ -900,7 +907,9 @@ test or run has been run.
      - A looped link leaves its group, centres its own ``D`` and ignores
        ``D_VALUE``. Network loopback needs the far-end link ungrouped.
      - ``loop_card_group`` (a master, then a member)
-     - not yet run
+     - passes at d007ed2: each looped link centred its own ``D`` (3.37 and
+       3.28 µs beyond the setpoint) with no alarm, and the members left
+       stayed within 0.500 UI of each other
    * - 64
      - A loop FIFO of a few frames cannot absorb aggregate wander. A 30 µs
        fall of the delay toward us brings 113 words at once, ten frames'
@@ -910,7 +919,11 @@ test or run has been run.
        that finds it full is dropped and counted.
      - ``loop_network_wander`` (wander and a 30 µs step, no slip),
        ``loop_network_overload`` (drops counted)
-     - not yet run
+     - at e24d68c ``loop_network_wander`` relayed with no slip and no drop
+       but failed ``capture.clean``. At d007ed2 ``loop_network_overload``
+       counted 513 drops and raised the alarm, but 639 words were missing
+       from the relayed stream, 5 more than the drops and the 11 frames the
+       checker did not decode can explain (known issues)
    * - 65
      - The round trip exceeds the far end's buffer. In network loopback the
        far end plays its own stream with the round trip as its delay, so it
@@ -921,8 +934,10 @@ test or run has been run.
        re-centering while each leg moves within about ±125 µs.
      - ``loop_network_legs`` (each leg 100 µs later, the far end's fill
        computed from the records it gets back), ``loop_network_legs_beyond``
-       (planted, 140 µs)
-     - not yet run
+       (planted, our leg 280 µs)
+     - at d007ed2 the far end's fill went from 1,024 to 275 words, no
+       re-centering, and the planted case's fill fell to -26 words, caught.
+       Both also failed ``capture.clean`` (known issues)
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries

@@ -28,7 +28,8 @@ FAIL_LINE = re.compile(r"\sFAIL\s+(\S+)")
 
 # Wall seconds of each CI case, measured at c0af05c with 15 cases side by
 # side, and for the cases added later, and smoke since it runs the pattern
-# generators, with one to four side by side. Cases
+# generators, with one to four side by side, and the loopback cases at
+# e24d68c and d007ed2 with five side by side. Cases
 # start longest first so the last wave is short, and a case not listed here
 # starts first. The cases on the wrap simulator start last, since that
 # simulator is built while the others run.
@@ -47,6 +48,11 @@ EXPECTED_SECONDS = {
     "boot_page": 162, "boot_page_buffer": 213,
     "lane_slip": 201, "snapshot_spacing": 16, "start_word_late": 77, "answer_foreign": 58,
     "start_restart": 56,
+    "loop_card": 738, "loop_card_agg_cut": 556, "loop_card_group": 597, "loop_network_wander": 606,
+    "loop_network_overload": 487, "loop_network_legs_beyond": 363, "loop_network_offset0": 190,
+    "loop_network_offset1": 172, "loop_network_offset2": 186, "loop_network_offset3": 186,
+    "loop_network_offset4": 186, "loop_network_offset5": 186, "loop_network_offset6": 186,
+    "loop_network_offset7": 186, "loop_card_own_d": 110,
 }
 
 
@@ -54,7 +60,8 @@ EXPECTED_SECONDS = {
 # no room for them. make sim-extra runs them.
 NOT_IN_CI = {
     "loop_modes": "every loopback change in turn, about 950 s",
-    "loop_resets": "receive, clk_ctx and board resets during loopback, about 1,150 s",
+    "loop_resets": "receive, clk_atx, clk_ctx and board resets during loopback, about 1,200 s",
+    "loop_network_legs": "each leg 100 us later at 4 %, 788 s; loop_network_legs_beyond runs its fill check in CI",
 }
 
 def read_case(name):
