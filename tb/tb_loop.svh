@@ -358,14 +358,20 @@ endtask
 
 // A receive reset of a looped link. In card loopback the looped stream
 // restarts at word 0 and the loop re-centers. In network loopback the
-// mapper side is already held, so nothing changes on either side.
+// receive domain is held in reset already, so the command changes nothing
+// on either side, and DOMAIN_RESET reads the domain in reset throughout.
 task automatic loop_rx_reset(int link);
-    string label = $sformatf("loop_rx%0d", link);
+    string       label = $sformatf("loop_rx%0d", link);
+    logic [31:0] value;
     tb_note($sformatf("event: receive reset of link %0d in loopback mode %0d", link, loop_mode_of[link]));
     write_reg(link_reg(link, LINK_ALARMS), 32'h3FF);
     if (loop_mode_of[link] == 2) begin
-        commanded_reset("rx", link);
+        read_reg(REG_DOMAIN_RESET, value);
+        tb_check(value[8 + link] == 1'b1, $sformatf("%s.held_before", label), $sformatf("DOMAIN_RESET 0x%08h", value));
+        write_domain_reset("rx", link);
         #(plus_real("loop_alarm_wait_us", 100.0) * 1000.0);
+        read_reg(REG_DOMAIN_RESET, value);
+        tb_check(value[8 + link] == 1'b1, $sformatf("%s.held_after", label), $sformatf("DOMAIN_RESET 0x%08h", value));
         check_change_alarms(link, label, 32'h0);
     end else begin
         domain_reset("rx", link);
@@ -392,8 +398,10 @@ task automatic loop_board_released();
                  $sformatf("loop_board.link%0d.mode0", i),
                  $sformatf("LINK_CTRL 0x%08h, LINK_STATUS 0x%08h, LOOP_DROPS %0d after the board reset", value, status,
                            drops));
+        // Loss of signal stands until the clock monitor has seen the
+        // forwarded clock again after the reset, so only bits 9 to 1 count.
         read_reg(link_reg(i, LINK_ALARMS), value);
-        tb_check(value == 0, $sformatf("loop_board.link%0d.alarms", i), $sformatf("ALARMS 0x%08h", value));
+        tb_check(value[9:1] == 0, $sformatf("loop_board.link%0d.alarms", i), $sformatf("ALARMS 0x%08h", value));
     end
     for (int i = 0; i < LINKS; i++) begin
         loop_mode_of[i] = 0;
