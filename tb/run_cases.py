@@ -50,9 +50,9 @@ EXPECTED_SECONDS = {
     "start_restart": 56,
     "loop_card": 738, "loop_card_agg_cut": 556, "loop_card_group": 597, "loop_network_wander": 606,
     "loop_network_overload": 487, "loop_network_legs_beyond": 363, "loop_network_offset0": 190,
-    "loop_network_offset1": 172, "loop_network_offset2": 186, "loop_network_offset3": 186,
-    "loop_network_offset4": 186, "loop_network_offset5": 186, "loop_network_offset6": 186,
-    "loop_network_offset7": 186, "loop_card_own_d": 110,
+    "loop_network_offset1": 172, "loop_network_offset2": 186, "loop_network_offset3": 190,
+    "loop_network_offset4": 173, "loop_network_offset5": 177, "loop_network_offset6": 180,
+    "loop_network_offset7": 186, "loop_card_own_d": 77,
 }
 
 
