@@ -8,7 +8,7 @@ SIM_RTL := $(shell cat rtl/files.f)
 SIM_PRIMS := $(sort $(wildcard tb/prims/*.sv)) tb/netlist/DP16KD.sv
 SIM_MODELS := tb/models/radio_source.sv tb/models/radio_sink.sv tb/models/qspi_host.sv tb/models/flash_model.sv \
               tb/models/frame_model.sv tb/models/agg_channel.sv tb/models/far_end.sv tb/models/agg_tx_checker.sv
-SIM_INCLUDES := tb/tb_monitor.svh tb/tb_monitor_rules.svh tb/tb_resets.svh tb/tb_outcomes.svh tb/tb_rules.svh tb/tb_group.svh tb/tb_image.svh tb/tb_pattern.svh tb/tb_fetch.svh
+SIM_INCLUDES := tb/tb_monitor.svh tb/tb_monitor_rules.svh tb/tb_resets.svh tb/tb_outcomes.svh tb/tb_rules.svh tb/tb_group.svh tb/tb_image.svh tb/tb_pattern.svh tb/tb_fetch.svh tb/tb_loop.svh
 SIM_SOURCES := $(SIM_RTL) tb/tb_pkg.sv $(SIM_PRIMS) $(SIM_MODELS) tb/tb_top.sv
 SIM_MISSING := $(filter-out $(wildcard $(SIM_SOURCES) $(SIM_INCLUDES)),$(SIM_SOURCES) $(SIM_INCLUDES))
 
@@ -42,7 +42,7 @@ SIM_COV_STAMP := $(SIM_DIR)/stamp-cov-$(SIM_HASH)
 SIM_FULL_HASH := $(shell cat $(wildcard $(SIM_SOURCES) $(SIM_INCLUDES)) tb/sim.mk tb/sim_full_opt.mk | sha256sum | cut -c1-16)
 SIM_FULL_STAMP := $(SIM_DIR)/stamp-full-$(SIM_FULL_HASH)
 
-.PHONY: sim-build sim-build-wrap sim-build-full sim sim-ci sim-full sim-lint coverage
+.PHONY: sim-build sim-build-wrap sim-build-full sim sim-ci sim-full sim-extra sim-lint coverage
 
 sim-check-sources:
 	@if [ -n "$(SIM_MISSING)" ]; then echo "sim: missing sources: $(SIM_MISSING)"; exit 1; fi
@@ -96,6 +96,10 @@ FULL_CASES := $(basename $(notdir $(shell grep -lx '# full-length' tests/cases/*
 FULL_JOBS ?= 9
 sim-full: $(SIM_FULL_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --full-build $(SIM_DIR)/obj_full --jobs $(FULL_JOBS) $(FULL_CASES)
+
+# Cases kept out of CI for its wall time (NOT_IN_CI in tb/run_cases.py)
+sim-extra: $(SIM_STAMP)
+	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --extra
 
 coverage: $(SIM_COV_STAMP)
 	python3 tb/run_cases.py --build $(SIM_DIR) --jobs $(SIM_JOBS) --ci --coverage
