@@ -1583,11 +1583,13 @@ side as a link enable does.
      - ``Cn`` 0 and no valid record for the link
      - none
    * - ``clk_rx[i]`` reset in card loopback
-     - the looped stream restarts at sequence number 0. The loop finds the
-       due word outside the buffer, re-centers and starts again
+     - idle while the mapper restarts, then the looped stream at sequence
+       number 0. Our time base runs on, so the renumbered records put the
+       due word inside the buffer and the loop restores with its kept ``D``
+       and ``F``
      - as for any ``clk_rx[i]`` reset
-     - re-center (and a sequence slip if a record arrives before the buffer
-       is realigned)
+     - holdover and sequence slip, and an underrun may be counted as the
+       output restores
    * - ``clk_rx[i]`` reset in network loopback
      - unchanged
      - unchanged, because the mapper side is already held
@@ -1602,13 +1604,20 @@ side as a link enable does.
      - the far end is unaffected
      - the aggregate alarms only. The looped link raises no holdover
    * - ``clk_atx`` reset in card loopback
-     - holdover and idle as on aggregate loss, restored when frames resume
+     - holdover and idle as on aggregate loss once the frames have stopped
+       for 512 cycles, restored when frames resume
      - as for any ``clk_atx`` reset
-     - holdover
+     - holdover, and an underrun may be counted as the output restores
+   * - ``clk_atx`` reset in network loopback
+     - unchanged
+     - the frame being built is dropped with its words, as for a mapper.
+       The loop FIFO fills meanwhile and drops words once full
+     - loop FIFO drop, if it filled
    * - board reset
      - every link restarts disabled with the mode 0
      - as after any board reset
-     - cleared
+     - cleared, except loss of signal, which is set until the clock monitor
+       has seen the radio's clock again
 
 Clock domains and resets
 ------------------------

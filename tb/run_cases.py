@@ -16,9 +16,12 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 SIM_TIME = re.compile(r"simulated (\d+(?:\.\d+)?) us")
 
 # A case whose file carries this line fails for a listed reason. It still
-# runs: a failure with its summary line is reported as a known failure, and
-# a pass, a crash or a time-out fails the run, so the list stays true.
+# runs: a failure with its summary line, in which only the checks named on
+# its known checks line fail, is reported as a known failure, and a pass,
+# any other failing check, a crash or a time-out fails the run, so the list
+# stays true.
 KNOWN_FAILURE = "# known failure:"
+KNOWN_CHECKS = "# known checks:"
 
 # A case whose file carries this line plants a fault that the named check
 # must catch. It passes only when that check fails and no other check or
@@ -74,6 +77,11 @@ def read_case(name):
     planted = [line.strip()[len(PLANTED_FAULT):].strip() for line in lines if line.strip().startswith(PLANTED_FAULT)]
     if known and planted:
         raise ValueError(f"{path}: a known failure cannot also be a planted fault")
+    checks = [line.strip()[len(KNOWN_CHECKS):].split() for line in lines if line.strip().startswith(KNOWN_CHECKS)]
+    if known and len(checks) != 1:
+        raise ValueError(f"{path}: a known failure needs one {KNOWN_CHECKS} line naming the checks that may fail")
+    if known:
+        known[0] = (known[0], set(checks[0]))
     args = []
     for line in lines:
         line = line.split("#", 1)[0].strip()
@@ -167,8 +175,14 @@ def run_case(name, build, coverage, timeout, wrap_build, full_build):
             return name, False, f"{detail}, and besides {planted}: {', '.join(extra)}", wall, simulated
         return name, True, f"{detail}, planted fault caught by {planted}", wall, simulated
     if reason is not None:
+        reason, allowed = reason
+        failing = set(match.group(1) for match in map(FAIL_LINE.search, text) if match)
+        errors = sum(1 for line in text if " ERROR " in line)
         if ok:
             return name, False, detail + ", but it is listed as a known failure", wall, simulated
+        if failing - allowed or errors:
+            extra = sorted(failing - allowed) + ([f"{errors} ERROR lines"] if errors else [])
+            return name, False, f"{detail}, and besides its known checks: {', '.join(extra)}", wall, simulated
         if failed > 0 and passed > 0:
             return name, "known", f"{detail}, known failure: {reason}", wall, simulated
     return name, ok, detail, wall, simulated

@@ -5,6 +5,7 @@ localparam logic [15:0] LINK_LOOP_DROPS  = 16'h3C;
 
 localparam logic [31:0] ALARM_HOLDOVER  = 32'h004;
 localparam logic [31:0] ALARM_RECENTER  = 32'h008;
+localparam logic [31:0] ALARM_UNDERRUN  = 32'h010;
 localparam logic [31:0] ALARM_SLIP      = 32'h020;
 localparam logic [31:0] ALARM_LOOP_DROP = 32'h200;
 
@@ -141,9 +142,9 @@ endtask
 // Alarms of a changed link, cleared just before the change: the expected
 // ones must be there, and no other but those the case allows a looped link
 // (+loop_allowed_alarms)
-task automatic check_change_alarms(int link, string label, logic [31:0] expected);
+task automatic check_change_alarms(int link, string label, logic [31:0] expected, logic [31:0] optional = '0);
     logic [31:0] value;
-    logic [31:0] allowed = 32'(plus_int("loop_allowed_alarms", 0));
+    logic [31:0] allowed = 32'(plus_int("loop_allowed_alarms", 0)) | optional;
     read_reg(link_reg(link, LINK_ALARMS), value);
     tb_check((value & ~allowed & ~expected) == 0 && (value & expected) == expected,
              $sformatf("%s.link%0d.alarms", label, link),
@@ -313,7 +314,7 @@ task automatic loop_atx_hold();
     checker_outage(1'b0);
     for (int k = frames_before > 0 ? frames_before : 1; k < chk.sent_fn.size(); k++)
         frames_missed += int'(16'(chk.sent_fn[k] - chk.sent_fn[k - 1] - 16'd1));
-    for (int i = 0; i < LINKS; i++) if (card[i]) check_change_alarms(i, label, ALARM_HOLDOVER);
+    for (int i = 0; i < LINKS; i++) if (card[i]) check_change_alarms(i, label, ALARM_HOLDOVER, ALARM_UNDERRUN);
     for (int i = 0; i < LINKS; i++) if (network[i]) begin
         longint skipped = chk.words_skipped[i] - skipped_before[i];
         longint drops;
@@ -357,7 +358,8 @@ task automatic loop_return_leg(longint ns);
 endtask
 
 // A receive reset of a looped link. In card loopback the looped stream
-// restarts at word 0 and the loop re-centers. In network loopback the
+// restarts at word 0, the loop holds over and restores on the renumbered
+// records with its kept D. In network loopback the
 // receive domain is held in reset already, so the command changes nothing
 // on either side, and DOMAIN_RESET reads the domain in reset throughout.
 task automatic loop_rx_reset(int link);
@@ -376,7 +378,8 @@ task automatic loop_rx_reset(int link);
     end else begin
         domain_reset("rx", link);
         wait_relock(link, reset_released_at, label);
-        check_change_alarms(link, label, loop_mode_of[link] == 1 ? ALARM_RECENTER : 32'h0);
+        if (loop_mode_of[link] == 1) check_change_alarms(link, label, ALARM_HOLDOVER | ALARM_SLIP, ALARM_UNDERRUN);
+        else                         check_change_alarms(link, label, 32'h0);
     end
     loop_events_ran = 1'b1;
 endtask
