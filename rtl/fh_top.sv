@@ -543,6 +543,31 @@ module fh_top #(
     logic [LINKS-1:0]                  loop_pop;
     logic [LINKS-1:0][63:0]            loop_data;
 
+    // Block source of each link, mapper or loop FIFO, in front of the
+    // framer, so the framer takes one source per link. The select changes
+    // only when the framer allows it, between frames.
+    logic                              switch_source;
+    logic [LINKS-1:0]                  source_loop;
+    logic [LINKS-1:0][3:0]             framer_cn;
+    record_t [LINKS-1:0]               framer_record;
+    logic [LINKS-1:0]                  framer_pop;
+    logic [LINKS-1:0][63:0]            framer_data;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)        source_loop <= '0;
+        else if (switch_source) source_loop <= network_on;
+    end
+
+    always_comb begin
+        for (int i = 0; i < LINKS; i++) begin
+            framer_cn[i]     = source_loop[i] ? loop_cn[i] : plan_cn[i];
+            framer_record[i] = source_loop[i] ? loop_record[i] : plan_record[i];
+            framer_data[i]   = source_loop[i] ? loop_data[i] : blk_data[i];
+            blk_pop[i]       = framer_pop[i] && !source_loop[i];
+            loop_pop[i]      = framer_pop[i] && source_loop[i];
+        end
+    end
+
     // Deframer broadcast bus
     logic                              frame_valid;
     logic                              frame_ok;
@@ -862,10 +887,8 @@ module fh_top #(
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .enable(agg_tx_enable),
         .frame_start(frame_start), .frame_number(),
-        .plan_cn(plan_cn), .plan_record(plan_record),
-        .blk_pop(blk_pop), .blk_data(blk_data),
-        .network_loop(network_on), .loop_cn(loop_cn), .loop_record(loop_record),
-        .loop_pop(loop_pop), .loop_data(loop_data),
+        .plan_cn(framer_cn), .plan_record(framer_record),
+        .blk_pop(framer_pop), .blk_data(framer_data), .switch_source(switch_source),
         .copy(copy), .frames_flowing(frames_flowing),
         .clk_atx(clk_atx), .rst_atx_n(rst_atx_n), .rst_atx_fifo_n(rst_atx_fifo_n),
         .lane_tx_bits(lane_tx_bits)
@@ -1055,7 +1078,7 @@ module fh_top #(
         .global_status(global_status),
         .link_status(link_status), .link_events(link_events),
         .crc_error(crc_error), .bip_error(bip_error), .agg_lost(agg_lost),
-        .frame_start(frame_start), .frame_cn(plan_cn),
+        .frame_start(frame_start), .frame_cn(framer_cn),
         .rx_frame_valid(frame_valid), .rx_frame_ok(frame_ok),
         .lane_block_lock(lane_block_lock_core), .agg_up(agg_up),
         .pll_lock({pll_lock_core[GEAR_CTX], pll_lock_core[GEAR_ARX], pll_lock_core[GEAR_ATX]}),

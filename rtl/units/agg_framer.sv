@@ -4,10 +4,9 @@
 // lane FIFO of k mod 5, stalling while that FIFO is full. In clk_atx the five
 // 66-to-4 gearboxes start in the same cycle once every lane FIFO holds two
 // blocks, and all stop together if any lane runs dry.
-// A link in network loopback takes its Cn, record and blocks from its loop
-// FIFO instead of its mapper, switched only at a frame start. For card
-// loopback we put out a copy of each frame's plan and data blocks in the
-// form of the deframer's bus.
+// For card loopback we put out a copy of each frame's plan and data blocks
+// in the form of the deframer's bus, and switch_source tells when a link's
+// block source may change for network loopback.
 module agg_framer
     import agg_frame_pkg::*;
 #(
@@ -23,11 +22,7 @@ module agg_framer
     output logic [7:0]              blk_pop,
     input  logic [7:0][63:0]        blk_data,
 
-    input  logic [7:0]              network_loop,
-    input  logic [7:0][3:0]         loop_cn,
-    input  fh_pkg::record_t [7:0]   loop_record,
-    output logic [7:0]              loop_pop,
-    input  logic [7:0][63:0]        loop_data,
+    output logic                    switch_source,
     output fh_pkg::frame_bus_t      copy,
     output logic                    frames_flowing,
 
@@ -116,25 +111,11 @@ module agg_framer
         oh_lane = oh_payload[lane];
     end
 
-    // source of each link's plan and blocks
-    // The select is taken live for the plan at a frame start and latched
-    // there for the frame's pops and blocks, so a link changes source only
-    // between frames.
-    logic [7:0]             loop_live;
-    logic [7:0]             loop_frame;
-    logic [7:0][3:0]        cn_sel;
-
-    assign loop_live = LOOPBACK ? network_loop : 8'd0;
-
-    always_comb begin
-        for (int c = 0; c < 8; c++) cn_sel[c] = loop_live[c] ? loop_cn[c] : plan_cn[c];
-    end
-
     // record of client FN mod 8, all zeros when not valid
     fh_pkg::record_t        rec_sel;
 
     always_comb begin
-        rec_sel = loop_live[fn[2:0]] ? loop_record[fn[2:0]] : plan_record[fn[2:0]];
+        rec_sel = plan_record[fn[2:0]];
         rec_sel.client = fn[2:0];
         if (!rec_sel.valid) rec_sel = '0;
     end
@@ -174,18 +155,20 @@ module agg_framer
     assign frame_start = (phase == PHASE_PLAN) && enable && atx_alive && !out_valid;
 
     always_comb begin
-        blk_pop  = '0;
-        loop_pop = '0;
-        if (take && kind == KIND_DATA) begin
-            if (loop_frame[client]) loop_pop[client] = 1'b1;
-            else                    blk_pop[client]  = 1'b1;
-        end
+        blk_pop = '0;
+        if (take && kind == KIND_DATA) blk_pop[client] = 1'b1;
     end
 
     // the word of a data block, unscrambled
     logic [63:0] take_word;
 
-    assign take_word = loop_frame[client] ? loop_data[client] : blk_data[client];
+    assign take_word = blk_data[client];
+
+    // A link's source may change after the last block of a frame is taken,
+    // because the next frame start is at least two cycles later, or while
+    // no frame is being built and none can start.
+    assign switch_source = LOOPBACK && ((take && k == 7'(fh_pkg::FRAME_BLOCKS - 1)) ||
+                                        (phase == PHASE_PLAN && !enable));
 
     logic [63:0] keystream;
 
@@ -196,7 +179,6 @@ module agg_framer
             phase     <= PHASE_PLAN;
             fn        <= '0;
             cn_frame  <= '0;
-            loop_frame <= '0;
             rec_frame <= '0;
             bip_prev  <= '0;
             crc       <= CRC16_INIT;
@@ -213,8 +195,7 @@ module agg_framer
             case (phase)
                 PHASE_PLAN: begin
                     if (frame_start) begin
-                        cn_frame   <= cn_sel;
-                        loop_frame <= loop_live;
+                        cn_frame   <= plan_cn;
                         rec_frame  <= rec_sel;
                         bip_prev  <= discard ? '0 : bip_acc;
                         discard   <= 1'b0;
