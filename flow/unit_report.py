@@ -221,6 +221,8 @@ def main():
     print(f"{'card and network loopback':50} {loop['LUT']:>7} {LOOP_BAR['LUT']:>6} {loop['FF']:>7}"
           f" {loop['RAM']:>4} {LOOP_BAR['RAM']:>4}")
     print("loopbacks: " + ("PASS" if not over else "FAIL, over the bar in " + " and ".join(over)))
+    print("loopbacks: not counted here, fh_top's block source selection in front of the framer and the two"
+          " copy stages, which sit in no unit (the card built with LOOPBACK=0 gives the whole difference)")
     return 0 if ok and not over else 1
 
 
