@@ -288,10 +288,14 @@ module far_end (
             plan_frame(edge_at);
             for (int l = 0; l < LANES; l++) stream[l] = lane_stream(frame, l);
 
-            // forwarded clock sends 1010, edge-aligned with the data
+            // Forwarded clock sends 1010, edge-aligned with the data. The
+            // first edge of a frame is not waited for again. The wait above
+            // can stop up to 1 fs short of it, a second wait then rounds to
+            // #0, and under Verilator an edge made after that #0 reached
+            // arx_pll only at some later time slot, up to hundreds of ps on.
             for (int i = 0; i < LANE_FRAME_BITS; i++) begin
                 edge_at = start_time + real'(frame_index * LANE_FRAME_BITS + longint'(i)) * unit_interval;
-                wait_until(edge_at + leg_delay(edge_at));
+                if (i != 0) wait_until(edge_at + leg_delay(edge_at));
                 arx_clk = (i % 2) == 0;
                 for (int l = 0; l < LANES; l++) arx_data[l] = stream[l][LANE_FRAME_BITS - 1 - i];
             end
