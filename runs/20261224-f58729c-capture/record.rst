@@ -71,7 +71,7 @@ Results
    * - ``phase_search``
      - not run here
      - passes, 30 checks, 274 s
-   * - ``loop_network_offset2`` to ``7``
+   * - ``loop_network_offset1`` to ``7``
      - known failure on ``capture.clean``
      - pass, 66 checks each, 184 to 213 s
 
