@@ -926,7 +926,11 @@ test or run has been run.
        but failed ``capture.clean``. At d007ed2 ``loop_network_overload``
        counted 513 drops and raised the alarm, but 639 words were missing
        from the relayed stream, 5 more than the drops and the 11 frames the
-       checker did not decode can explain (known issues)
+       checker did not decode can explain. A traced run at 4120f1b showed
+       that these 5 were the unsent end of the frame that was on the lanes
+       when the reset emptied the lane FIFOs, which the checker had decoded
+       from its first blocks and bits sent after the restart. The checker
+       now counts them, and the case fails only ``capture.clean``
    * - 65
      - The round trip exceeds the far end's buffer. In network loopback the
        far end plays its own stream with the round trip as its delay, so it

@@ -262,9 +262,12 @@ endtask
 // resume. A link in network loopback keeps receiving while its FIFO cannot
 // drain, and a hold longer than the FIFO's 136 us makes it drop words.
 // Each drop is counted, so the words missing from the relayed stream are
-// LOOP_DROPS plus at most 11 for every frame that the checker did not
-// decode: the one cut by the reset and those sent while its receiver
-// locked again. A shorter hold drops nothing.
+// LOOP_DROPS, at most 11 for every frame that the checker did not decode
+// (the one cut by the reset and those sent while its receiver locked
+// again), and the words of the frame that was on the lanes when the reset
+// emptied the lane FIFOs. The checker can still decode that frame, from its
+// first blocks and bits sent after the restart, and counts the words of its
+// Cn that it did not see (words_cut). A shorter hold drops nothing.
 task automatic loop_atx_hold();
     string          label = "loop_atx_hold";
     bit [LINKS-1:0] card = looped(1);
@@ -276,6 +279,7 @@ task automatic loop_atx_hold();
     realtime        resumed_at;
     int             frames_before;
     int             frames_missed = 0;
+    longint         cut_before[LINKS];
     bit             overflow = plus_real("atx_hold_us", 200.0) > 140.0;
 
     tb_note($sformatf("event: clk_atx held in reset, card loopback 0x%02h, network loopback 0x%02h", card, network));
@@ -283,6 +287,7 @@ task automatic loop_atx_hold();
         write_reg(link_reg(i, LINK_ALARMS), 32'h3FF);
         read_reg(link_reg(i, LINK_LOOP_DROPS), drops_before[i]);
         skipped_before[i] = chk.words_skipped[i];
+        cut_before[i] = chk.words_cut[i];
     end
     frames_before = chk.sent_fn.size();
     sink_break = card | (use_far_end ? '0 : links);
@@ -317,14 +322,16 @@ task automatic loop_atx_hold();
     for (int i = 0; i < LINKS; i++) if (card[i]) check_change_alarms(i, label, ALARM_HOLDOVER, ALARM_UNDERRUN);
     for (int i = 0; i < LINKS; i++) if (network[i]) begin
         longint skipped = chk.words_skipped[i] - skipped_before[i];
+        longint cut = chk.words_cut[i] - cut_before[i];
         longint drops;
         read_reg(link_reg(i, LINK_LOOP_DROPS), value);
         drops = longint'(32'(value - drops_before[i]));
         check_change_alarms(i, label, overflow ? ALARM_LOOP_DROP : 32'h0);
-        tb_check((drops > 0) == overflow && skipped >= drops && skipped <= drops + 11 * longint'(frames_missed),
+        tb_check((drops > 0) == overflow && skipped >= drops + cut &&
+                 skipped <= drops + cut + 11 * longint'(frames_missed),
                  $sformatf("%s.link%0d.drops", label, i),
-                 $sformatf("LOOP_DROPS up by %0d, %0d words missing from the relayed stream, %0d frames not decoded",
-                           drops, skipped, frames_missed));
+                 $sformatf("LOOP_DROPS up by %0d, %0d words missing from the relayed stream, %0d frames not decoded, %0d words of an interrupted frame not sent",
+                           drops, skipped, frames_missed, cut));
     end
     fill_watch = 1'b1;
     loop_events_ran = 1'b1;

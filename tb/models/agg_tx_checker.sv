@@ -102,6 +102,13 @@ module agg_tx_checker (
     bit [31:0] sent_cn[$];
     bit        sent_good[$];
 
+    // Frames whose blocks straddle a stop of the forwarded clock. The
+    // receiver keeps its lock while no edge comes, so it can complete such a
+    // frame with bits sent after the restart. Its words after the stop were
+    // lost with the lane FIFOs, and words_cut counts them by its Cn.
+    longint    frames_interrupted = 0;
+    longint    words_cut[LINKS];
+
     // error printing, throttled per kind
     int        kind_count[string];
     longint    suppressed = 0;
@@ -437,12 +444,37 @@ module agg_tx_checker (
         steady_frames[link] = 0;
     endfunction
 
+    function automatic realtime frame_span(decoded_frame frame);
+        realtime first;
+        realtime last;
+        first = frame.block_time[0];
+        last = frame.block_time[0];
+        foreach (frame.block_time[k]) begin
+            if (frame.block_time[k] < first) first = frame.block_time[k];
+            if (frame.block_time[k] > last) last = frame.block_time[k];
+        end
+        return last - first;
+    endfunction
+
+    // A frame's blocks normally arrive within one frame time
+    function automatic bit interrupted(decoded_frame frame);
+        return frame_span(frame) > 1.5 * FRAME_NS;
+    endfunction
+
     function automatic void check_frame(decoded_frame frame);
         longint first_of_frame[LINKS];
         bit     realigned[LINKS];
         longint realignments_before;
+        longint checked_before;
+        bit     cut;
 
         frames_checked++;
+        cut = interrupted(frame);
+        if (cut) begin
+            frames_interrupted++;
+            tb_note($sformatf("atx FN %0d interrupted: its blocks span %.1f us, %0d invalid sync headers",
+                              frame.fn, frame_span(frame) / 1000.0, frame.bad_headers));
+        end
         sent_fn.push_back(frame.fn);
         sent_good.push_back(frame.crc_ok && frame.overhead_ok);
         sent_cn.push_back('0);
@@ -489,7 +521,16 @@ module agg_tx_checker (
             if (!checked_links[c]) continue;
             realignments_before = realignments[c];
             first_of_frame[c] = aligned[c] ? word_count[c] : 0;
+            checked_before = words_checked[c];
             for (int i = 0; i < frame.word_total[c]; i++) check_word(c, frame.words[c][i], frame.word_time[c][i]);
+            if (cut) begin
+                longint sent = words_checked[c] - checked_before;
+                longint promised = frame.crc_ok ? longint'(frame.cn[c]) : longint'(SLOTS_PER_CLIENT);
+                if (promised > sent) words_cut[c] += promised - sent;
+                if (far_time[c])
+                    tb_note($sformatf("atx FN %0d link %0d: %0d of its %0d words sent before the stop",
+                                      frame.fn, c, sent, promised));
+            end
             realigned[c] = realignments[c] != realignments_before;
             if (realigned[c] && frame.word_total[c] != 0 && word_count[c] == longint'(frame.word_total[c])) begin
                 // realigned on the frame's first word
@@ -544,6 +585,7 @@ module agg_tx_checker (
             tx_log[c] = source_log[c];
             far_time[c] = 1'b0;
             words_skipped[c] = 0;
+            words_cut[c] = 0;
             next_bit[c] = -1;
             first_seq_errors[c] = 0;
             trip_count[c] = 0;
