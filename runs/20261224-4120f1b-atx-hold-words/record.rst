@@ -71,3 +71,14 @@ Not checked
 The specification's first-transfer row names only the frame being built
 as lost. The end of the frame in the lane FIFOs is lost as well, for mapped
 and relayed links alike, and no count shows it.
+
+Planted fault
+-------------
+
+A copy of the tree with ``network_loop`` counting one word fewer on every
+jump that empties the FIFO (``drop_words`` of ``emptied - 1``), built in
+the build folder and not committed, failed the new check as it should:
+
+.. code-block:: text
+
+   FAIL  loop_atx_hold.link5.drops LOOP_DROPS up by 512, 639 words missing from the relayed stream, 11 frames not decoded, 5 words of an interrupted frame not sent
