@@ -1492,7 +1492,7 @@ FIFO, and the words emptied are counted as drops. A word that finds the
 FIFO full is dropped and counted, and the word after it then no longer
 follows the newest one, so it empties the FIFO. Each drop raises the link's
 loop FIFO drop alarm, and ``LOOP_DROPS`` counts the words dropped, so a
-word is never lost silently. Words left in the FIFO when network loopback
+word is never lost silently while frames leave. Words left in the FIFO when network loopback
 is switched off are discarded and not counted, because the far end sees the
 link restart then anyway.
 
@@ -1610,8 +1610,11 @@ side as a link enable does.
      - holdover, and an underrun may be counted as the output restores
    * - ``clk_atx`` reset in network loopback
      - unchanged
-     - the frame being built is dropped with its words, as for a mapper.
-       The loop FIFO fills meanwhile and drops words once full
+     - the frame being built is dropped with its words, as for a mapper,
+       and the end of the frame then in the lane FIFOs is lost with them.
+       These words had already left the loop FIFO, so ``LOOP_DROPS`` does
+       not count them. The loop FIFO fills meanwhile and drops words once
+       full
      - loop FIFO drop, if it filled
    * - board reset
      - every link restarts disabled with the mode 0
@@ -1743,7 +1746,10 @@ its input rises (clock and reset plan, Release tree).
      - The framer sees the release at ``clk_core`` edge 3 after ``E``, with
        the lane FIFOs' write side. A frame that was being built when the
        reset asserted was dropped to its end (its client words are lost),
-       and no frame starts during the reset. The first frame after release
+       and the reset also empties the lane FIFOs, so the frame then on its
+       way to the lanes is cut short and its remaining blocks never leave.
+       The words of both frames are lost without a count. No
+       frame starts during the reset. The first frame after release
        starts with its overhead blocks, takes the frame number after that of
        the last frame begun before the reset, and carries zero BIP-8. It may
        start in the first cycle the framer sees the release. The gearboxes

@@ -2,6 +2,8 @@
 
 localparam logic [15:0] LINK_LOOP_STATUS = 16'h38;
 localparam logic [15:0] LINK_LOOP_DROPS  = 16'h3C;
+// SEQ_SLIPS again, because the netlist run leaves out the monitor cases that name it
+localparam logic [15:0] LINK_LOOP_SEQ_SLIPS = 16'h24;
 
 localparam logic [31:0] ALARM_HOLDOVER  = 32'h004;
 localparam logic [31:0] ALARM_RECENTER  = 32'h008;
@@ -467,7 +469,7 @@ task automatic loop_final();
                  $sformatf("loop.link%0d.relayed", i),
                  $sformatf("%0d words and %0d records relayed to the far end, %0d first_seq errors",
                            chk.words_checked[i], chk.records_checked[i], chk.first_seq_errors[i]));
-        read_reg(link_reg(i, LINK_SEQ_SLIPS), value);
+        read_reg(link_reg(i, LINK_LOOP_SEQ_SLIPS), value);
         tb_check(value == 0, $sformatf("loop.link%0d.no_slip", i), $sformatf("SEQ_SLIPS %0d", value));
         read_reg(link_reg(i, LINK_LOOP_DROPS), value);
         tb_check(expected_drops != 0 ? value != 0 : value == 0, $sformatf("loop.link%0d.drops", i),
