@@ -354,6 +354,10 @@ module agg_model_selftest;
         atx_check.set_core_epoch(0.0, real'(far.epoch), far.tick);
         atx_check.check_lane_alignment = 1'b0;
 
+        // Without +mode=farend the checker reads the radios' logs, but the
+        // sources here are the far end's, which log into far_log.
+        for (int i = 0; i < LINKS; i++) atx_check.tx_log[i] = far_log[i];
+
         // clean traffic with skew, wander and drifting sources
         #(run_ns);
         expect_true(tb_errors == 0, $sformatf("clean traffic, %0d errors", tb_errors));
