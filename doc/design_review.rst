@@ -945,6 +945,19 @@ test or run has been run.
      - at d007ed2 the far end's fill went from 1,024 to 275 words, no
        re-centering, and the planted case's fill fell to -26 words, caught.
        Both also failed ``capture.clean`` (known issues)
+   * - 66
+     - The framer chose each link's block source itself, so a second
+       8:1 multiplexer for the word and the record, fed from eight loop
+       FIFOs, converged on it, and the router spent 12 to 50 s per thousand
+       iterations there (1.5 s in release 1.5).
+     - high
+     - The choice sits in front of the framer, one 2:1 multiplexer per link
+       whose select changes only between frames, which the framer signals.
+     - ``loop_network_offset*``, ``loop_network_overload``, seed 4 routing
+       trial
+     - the start of routing 5.7 times faster, but seed 4 still unrouted
+       after 4,243 s and the placer's wirelength 790,000 against 489,376
+       (``runs/20261224-4120f1b-loopback-routing``, known issues)
 
 The loop model also found that the stamps at the far end's nominal rate are
 biased by up to ±0.2 UI. The specification's group skew budget now carries
