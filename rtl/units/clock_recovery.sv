@@ -1162,6 +1162,9 @@ module clock_recovery
 
             status.los     <= 1'b0;
             status.aligned <= 1'b0;
+            status.card_loop    <= 1'b0;
+            status.network_loop <= 1'b0;
+            status.loop_fill    <= '0;
             status.fill    <= fill;
             status.freq    <= freq;
             status.d       <= play_delay;
