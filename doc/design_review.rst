@@ -900,8 +900,9 @@ test or run has been run.
        d007ed2): about 3,700 words and
        45 records per looped link, each ``first_seq`` the far end's own
        number of its word, stamps within one tick of the far end's time and
-       a loop FIFO of at most 13 words. Every case still fails
-       ``capture.clean`` on the aggregate lanes (known issues)
+       a loop FIFO of at most 13 words. Every case also failed
+       ``capture.clean`` on the aggregate lanes, a far-end model fault
+       fixed in 5b0c312, after which every offset case passes in full
    * - 63
      - A grouped link in loopback takes a ``D`` from another time base. A
        card-looped member would play its own stamps, which are in our time
@@ -930,7 +931,8 @@ test or run has been run.
        that these 5 were the unsent end of the frame that was on the lanes
        when the reset emptied the lane FIFOs, which the checker had decoded
        from its first blocks and bits sent after the restart. The checker
-       now counts them, and the case fails only ``capture.clean``
+       now counts them. With the far-end model fixed both cases pass in
+       full at b1f09d6 (154 and 142 checks)
    * - 65
      - The round trip exceeds the far end's buffer. In network loopback the
        far end plays its own stream with the round trip as its delay, so it
@@ -944,7 +946,8 @@ test or run has been run.
        (planted, our leg 280 µs)
      - at d007ed2 the far end's fill went from 1,024 to 275 words, no
        re-centering, and the planted case's fill fell to -26 words, caught.
-       Both also failed ``capture.clean`` (known issues)
+       Both also failed ``capture.clean``, the far-end model fault fixed in
+       5b0c312
    * - 66
      - The framer chose each link's block source itself, so a second
        8:1 multiplexer for the word and the record, fed from eight loop
