@@ -91,6 +91,14 @@ reset releases are among the longest nets, up to 177 tiles), so the copy
 bus and the 16 loop FIFO RAMs, which ``flow/pre_place.py`` leaves to the
 placer, are the next suspects. Neither was changed before this record.
 
+``placement.png`` (4120f1b) and ``placement_17c68ee.png`` show, from those
+two placements, the cells of the framer, the mappers, the demappers' logic,
+the loops and the copy stages per tile (``flow/heatmap_png.py``, darker is
+more). In release 1.5 the framer and mappers sit together by the aggregate
+pins at the right edge. With the loopbacks they spread over most of the
+lower half of the die, between the framer and the demappers' fixed RAM
+rows, which is where the longer routes come from.
+
 Size
 ----
 
