@@ -97,7 +97,7 @@ the loops and the copy stages per tile (``flow/heatmap_png.py``, darker is
 more). In release 1.5 the framer and mappers sit together by the aggregate
 pins at the right edge. With the loopbacks they spread over most of the
 lower half of the die, between the framer and the demappers' fixed RAM
-rows, which is where the longer routes come from.
+rows, which fits the longer routes.
 
 Size
 ----
