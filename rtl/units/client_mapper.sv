@@ -84,7 +84,18 @@ module client_mapper
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign blk_data = head[63:0];
+    // A receive reset empties the FIFO. Blocks promised at a frame start
+    // before the reset ended are sent as zeros and take no word, so the
+    // restarted stream begins in the first frame whose Cn was worked out
+    // after the reset.
+    logic promise_void;
+
+    always_ff @(posedge clk_core or negedge core_link_rst_n) begin
+        if (!core_link_rst_n) promise_void <= 1'b1;
+        else if (frame_start) promise_void <= 1'b0;
+    end
+
+    assign blk_data = promise_void ? 64'd0 : head[63:0];
 
     // overflow toggle, clk_rx
     logic overflow_toggle;
@@ -147,7 +158,7 @@ module client_mapper
     logic take;
     logic pop_last;
 
-    assign take = blk_pop && head_valid;
+    assign take = blk_pop && head_valid && !promise_void;
 
     always_ff @(posedge clk_core or negedge core_link_rst_n) begin
         if (!core_link_rst_n) begin

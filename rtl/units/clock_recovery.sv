@@ -483,6 +483,7 @@ module clock_recovery
     logic                   center_take;
     logic                   center_busy;
     logic [15:0]            center_count;
+    logic [3:0]             center_log2;
     logic [15:0]            center_mask;
     logic                   center_live;
     logic                   center_cleared;
@@ -537,8 +538,13 @@ module clock_recovery
     endfunction
 
     always_ff @(posedge clk_core) begin
-        center_mask     <= (16'd1 << cfg.center_log2) - 16'd1;
-        center_one      <= cfg.center_log2 == '0;
+        // the window is taken once, as centering starts, so that the records
+        // summed and the divisor agree when the host changes it meanwhile
+        if (!center_live) begin
+            center_log2 <= cfg.center_log2;
+            center_mask <= (16'd1 << cfg.center_log2) - 16'd1;
+            center_one  <= cfg.center_log2 == '0;
+        end
         center_cleared  <= !center_live;
         center_at_zero  <= center_count == '0;
         center_at_mask  <= center_count == center_mask;
@@ -611,7 +617,7 @@ module clock_recovery
 
                     // D = first + sum / 2^k + 640 x setpoint
                     DO_END_LOAD: begin
-                        shift_left <= 5'(cfg.center_log2);
+                        shift_left <= 5'(center_log2);
                         op         <= op_next;
                     end
                     DO_HALVE: begin

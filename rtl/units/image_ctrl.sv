@@ -441,7 +441,7 @@ module image_ctrl #(
                                         end
                                     end
                                     CMD_CRC: begin
-                                        if (length_reg == 25'd0 || ({1'b0, address_reg} + length_reg) > 25'h100_0000) begin
+                                        if (length_reg == 25'd0 || ({2'b0, address_reg} + {1'b0, length_reg}) > 26'h100_0000) begin
                                             result <= RESULT_BAD_ARGUMENT;
                                         end else begin
                                             busy       <= 1'b1;
