@@ -155,7 +155,9 @@ For example, a search that started at position 0 and found positions 2 to
 in bits 19:8, bits 7 and 6 set and position 4 in bits 4:0.
 
 A search that finds no window returns the phase to where it started, sets
-``AGG_ALARMS`` bit 5 and tries again after the retry wait. ``STATUS`` bits
+``AGG_ALARMS`` bit 5 and tries again after the retry wait. If the aggregate
+comes up at that phase and is lost in the meantime, the next search starts
+as after any loss, which can be sooner. ``STATUS`` bits
 8:4 then show which lanes hold block lock at that phase, and a lane that
 never locks is the first suspect.
 

@@ -306,9 +306,11 @@ and ``clk_arx`` keeps running.
 Two groups of registers keep their state through the board reset on
 purpose. ``phase_search``'s position and step generator follow the receive
 PLL, which only configuration resets, and a step under way finishes. The two
-flops in front of ``host_port``'s select sample ``qspi_cs_n`` through the
-reset, so that a transaction that began before the release is ignored to its
-end while one whose select falls in the first cycle after it is served.
+flops in front of ``host_port``'s select and clock sample ``qspi_cs_n`` and
+``qspi_sck`` through the reset, so that a transaction under way at the
+release is either served or ignored to its end without driving, and one
+whose select falls in the first cycle after it is served. The
+specification's first-transfer table gives the limit from ``board_rst_n``.
 
 After a board reset the release order follows from the clocks:
 

@@ -455,7 +455,9 @@ test or run has been run.
        2,048 ``clk_core`` cycles (27 µs) without frame lock, and the lane
        drops its lock and slips on. A slipped lock then ends 27 µs after
        its frame lock, about 38 µs after the slip, and the lane relocks
-       within about 55 µs, inside the 64 µs shortest dwell.
+       within about 55 µs, inside the 64 µs shortest dwell. For a lane that
+       leads in deskew these times count from its slipped blocks' leaving
+       the deskew FIFO (specification, Receive lanes and deskew).
      - testbench ``phase_search_host`` (the host search, one link carrying
        traffic), CI case ``lane_slip`` (lane 4 one bit late, link 3 alone
        carrying traffic), planted fault M005 (request never raised)

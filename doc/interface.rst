@@ -442,7 +442,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - 0x0000_4000
      - 0 enable, 3:2 loopback (0 none, 1 card, 2 network, 3 acts as 0),
        5:4 group (0 not grouped), 8 ``D`` from ``D_VALUE``,
-       15:12 centering window, log2 of records
+       15:12 centering window, log2 of records, taken when a centering
+       average starts
    * - 0x04
      - ``SETPOINT``
      - RW
@@ -631,15 +632,17 @@ and answer even while ``clk_core`` is in reset. An offset in ``0x0800`` to
      - ``IMG_COMMAND``
      - RW
      - 0
-     - 3:0 command code, a write starts the command; reads the last accepted
-       code
+     - 3:0 command code, a write starts the command; reads the code of the
+       last command written while idle, whether it ran or was refused by
+       its checks
    * - 0x04
      - ``IMG_STATUS``
      - RO
      - 0
      - 0 busy, 1 update slot verified, 2 refused while busy, 3 golden slot
-       verified, 7:4 result of the last command, 11:8 last accepted command
-       code
+       verified, 7:4 result of the last command, 11:8 the code of the last
+       command written while idle, whether it ran or was refused by its
+       checks
    * - 0x08
      - ``IMG_ADDRESS``
      - RW
@@ -935,7 +938,7 @@ checks completes at once with its result and changes nothing.
        ``IMG_ADDRESS``
      - WRITE ENABLE, PAGE PROGRAM (0x02), READ STATUS until bit 0 clears
      - the address is not a multiple of 256 (result 2), or the page is
-       outside the update region (result 1)
+       outside the update region (result 1), checked in that order
    * - 4
      - CRC, CRC-32 of ``IMG_LENGTH`` bytes from ``IMG_ADDRESS`` into
        ``IMG_CRC``

@@ -129,7 +129,8 @@ At nominal rate a client offers 10.3125 words per frame, so ``Cn`` is 10 or
 the frame start are already in the FIFO, so the framer never waits for one.
 If the link's receive domain is reset during a frame, the FIFO is emptied and
 the data blocks still promised in that frame are sent as data blocks of
-zeros.
+zeros and take no word. The restarted stream leaves from its word 0 in the
+first frame whose ``Cn`` was worked out after the reset and is not 0.
 
 The record for a frame (below) carries the mapper's latest stamp and the
 sequence number of the first word the mapper will send in that frame
@@ -285,7 +286,11 @@ A lane that slips by one bit misses its next overhead blocks and loses frame
 lock within four frames (11 µs). If it keeps block lock, it is freed about
 38 µs after the slip. A lane whose bits arrive one bit late is back on its
 blocks after the one slip that comes with the drop, and has block lock again
-within about 55 µs of the slip.
+within about 55 µs of the slip. These times count from the slipped blocks'
+leaving the lane's deskew FIFO, where frame lock is judged. While deskew is
+aligned it reads every lane in step with the latest one, so for a lane that
+leads the others by up to the 400 blocks that the FIFOs absorb, that is up
+to 55 µs after the slip.
 
 Lane deskew in ``clk_core`` finds each lane's overhead blocks (header 10,
 marker 0xB5, lane number matching the lane). A lane has frame lock after two
@@ -658,8 +663,11 @@ D and the setpoint
 
 ``D`` is either written by the host or found by centering. Centering takes
 the mean transit over a window of 2^``k`` records (``k`` from the link's
-control register, 16 records by default). For each record, with ``w`` its
-``first_seq`` and ``t`` the ``core_time`` at the record's arrival, the
+control register, 16 records by default). ``k`` is taken as the average
+starts, so a change of ``LINK_CTRL`` bits 15:12 during centering applies
+from the next average, and an aggregate loss during centering starts the
+average again. For each record, with ``w`` its ``first_seq`` and ``t`` the
+``core_time`` at the record's arrival, the
 transit is ``t - (T - 20r + 640(w - n))``, which is how long ago word ``w``
 entered the far end. Then ``D`` is that mean plus the setpoint times 640
 tu, so the fill settles at the setpoint. The default setpoint is 1,024 words
@@ -699,7 +707,7 @@ about every 22 µs:
    integ <= integ + (e << KI)
    F     <= 0x8000_0000 + integ + (e << KP)
 
-``integ`` saturates at ±0.5 of full scale of ±400 ppm. After a start, the
+``integ`` saturates at ±859,000 (400 ppm of ``F``). After a start, the
 loop uses the acquisition shifts for a fixed number of updates, then the
 tracking shifts. The shifts and the update count are registers. Their values
 are derived by the loop model in ``model/loop_model.py`` and given under
@@ -744,7 +752,8 @@ Groups
 Links with the same non-zero group number in their control registers form a
 group, except that a link in card loopback counts as ungrouped, and as
 disabled during its 64-cycle restart. The lowest-numbered enabled link of a group is its master. Only the
-master centers. Members use the master's ``D`` and seed their ``F`` from the
+master centers. A member that becomes the master keeps its ``D`` and runs
+on. Members use the master's ``D`` and seed their ``F`` from the
 master's at start, then each member runs its own loop on its own stamps.
 Sources that arrive aligned therefore leave within the sum of two members'
 loop errors, which is the 2 UI group figure. That figure holds only for
@@ -895,8 +904,10 @@ and the result is judged by the two rules above. A search that finds no
 window steps back to its starting position, then sets the search-failed
 alarm and waits the retry wait of ``PHASE_TIMING`` before the next search.
 The retry wait is counted in µs from the end of the failed search, and a
-wait of 0 starts the next search at once. A repeat starts from the centre
-of the first map, and that centre is its starting position, so a repeat
+wait of 0 starts the next search at once. An aggregate loss in the meantime
+arms the restore trigger as any loss does, so the next search can come
+sooner. A repeat starts from the centre of the first map, and that centre
+is its starting position, so a repeat
 that finds no window steps back there, not to where the trigger found the
 PLL, and ``PHASE_STATUS`` reports the repeat's map.
 
@@ -928,9 +939,14 @@ asserts, as ``domain_in_reset`` shows it.
 
 The search's steps shift ``clk_arx`` by 0.174 ns at a time, which the lanes'
 FIFOs absorb. A search takes 15 settle and watch pairs, 7.7 ms at the reset
-dwell of 256 µs. The dwell is kept between 64 µs, because a lane needs up
-to about 55 µs to regain block lock after a slip, and 1,024 µs, where a search and its one repeat
-take 61 ms, so a restore still relocks within 100 ms. The dwell is taken
+dwell of 256 µs. The dwell is kept between 64 µs, because a lane without
+lead in deskew needs up to about 55 µs to regain block lock after a slip,
+and 1,024 µs, where a search and its one repeat take 61 ms, so a restore
+still relocks within 100 ms. A lane that leads the others shows the slip up
+to 55 µs later (Receive lanes and deskew). At a dwell below about 110 µs
+its drop of block lock can then fall in a watch, which fails that position,
+and one that falls after the search has ended loses the aggregate, which
+starts a restore search. The dwell is taken
 when a search starts and kept through its repeat, so a write during a search
 applies to the next one. The retry wait is read while it runs.
 
@@ -1082,8 +1098,9 @@ The sequence is held as a window of 31 bits, before inversion, that steps
 four bits at a time, and the line takes one to three bits a cycle from a
 three-bit output register behind it. On the clock edge at which the
 generator is switched on, the window is loaded with 30 zeros followed by a
-one, so the bits sent are 30 zeros, a one, and then the recurrence, inverted
-for PRBS-31. For PRBS-31 this is the sequence from its first bit on. For
+one, so PRBS-7 sends 30 zeros, a one and then its recurrence, and PRBS-31
+the inverse, 30 ones, a zero and then its recurrence. For PRBS-31 this is
+the sequence from its first bit on. For
 PRBS-7, the sequence begins after the first 24 zeros, from the state
 0000001. A radio that locks to PRBS-7 therefore sees it after at most 24
 bits more than for PRBS-31. While the generator is off its output register
@@ -1678,9 +1695,9 @@ one-sided reset.
    * - ``clk_rx[i]``
      - Link ``i``'s mapper FIFO is emptied, its ``Cn`` is 0 and its records
        are not valid. The far end's loop enters holdover and its output goes
-       idle. Sequence numbers restart at 0 after release, so the far end's
-       start finds the due word outside its buffer, re-centers and acquires
-       again.
+       idle. Sequence numbers restart at 0 after release. The far end's
+       demapper counts one sequence slip, and its loop restores with its
+       kept ``D`` and ``F``.
    * - ``clk_arx``
      - The aggregate is lost. Every loop enters holdover and every output
        goes idle at its held frequency.
@@ -1695,6 +1712,13 @@ one-sided reset.
      - A register access in progress is dropped, except that a write already
        handed to ``clk_core`` takes effect. Configuration registers in
        ``clk_core`` keep their values.
+
+Clearing ``CONTROL`` bit 0 stops the frames much as a ``clk_atx`` reset
+does, except that the framer finishes the frame under way, which leaves
+whole. No frame starts after it, and the lanes then send zeros. The mappers'
+numbering runs on, and each mapper FIFO keeps its words until it fills
+(about 136 µs) and then counts every word it refuses as an overflow. The
+first frame after the enable is whole and takes the next frame number.
 
 ``clk_core`` and ``clk_host`` are reset only by the board reset, so they are
 never reset alone. The board reset returns every register that has a reset to
@@ -1770,12 +1794,10 @@ its input rises (clock and reset plan, Release tree).
    * - ``clk_core`` and ``clk_host`` (board reset)
      - a QSPI chip select falling in the first ``clk_host`` cycle after
        ``rst_host_n`` rises
-     - The transaction is served. ``host_port`` ignores a transaction, until
-       ``qspi_cs_n`` rises and without driving, only if one of its
-       ``qspi_sck`` rising edges reached the pin before ``clk_host`` edge
-       ``E - 1`` (the second edge after ``board_rst_n`` rises). A select that
-       falls when ``board_rst_n`` rises or later is therefore always served,
-       because its first clock edge comes at least 50 ns after it. A served access to a
+     - The transaction is served. A transaction whose select falls one
+       ``clk_host`` cycle (20 ns) or more after ``board_rst_n`` rises is
+       always served. One whose select falls earlier is served or ignored
+       until ``qspi_cs_n`` rises, without driving. A served access to a
        ``clk_core`` register gives status 1 if it reaches ``host_regs``
        before the fifth ``clk_host`` edge after the later of ``rst_host_n``
        and the core reset's copy, which rises one ``clk_core`` edge after

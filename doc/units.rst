@@ -164,7 +164,8 @@ the synchronizer for ``stamp_toggle``.
      - out
      - 64
      - ``clk_core``
-     - head word of the FIFO
+     - head word of the FIFO, or zero for a block promised before a receive
+       reset ended
    * - ``fifo_fill``
      - out
      - 10

@@ -243,8 +243,8 @@ module agg_tx_checker (
             word_count[link] = 0;
             align(link, 0, word, seen);
             if (!aligned[link]) begin
-                // Words promised before a receive reset are sent from the
-                // emptied FIFO, so they need not be in the log.
+                // Blocks promised before a receive reset ended are sent as
+                // zeros, so they need not be in the log.
                 if (restart_allowed(link)) return;
                 fail("word", $sformatf("link %0d word %016h not found in the source log", link, word));
                 word_errors[link]++;
