@@ -238,21 +238,12 @@ logic, and with 0 they are tied off.
      - 8 x 64
      - ``clk_core``
      - from the mappers
-   * - ``network_loop``
-     - in
-     - 8
-     - ``clk_core``
-     - link takes its plan from its loop FIFO at the next frame start
-   * - ``loop_cn``, ``loop_record``, ``loop_data``
-     - in
-     - as the mapper ports
-     - ``clk_core``
-     - from each link's ``network_loop``
-   * - ``loop_pop``
+   * - ``switch_source``
      - out
-     - 8
+     - 1
      - ``clk_core``
-     - to each link's ``network_loop``
+     - a link's block source may change now: the last block of a frame
+       taken, or no frame under way while disabled
    * - ``copy``
      - out
      - ``frame_bus_t``
@@ -282,10 +273,11 @@ logic, and with 0 they are tied off.
      - to each lane's ODDRX2F, bit 3 to D0 (sent first)
 
 
-The source of each link is latched with ``Cn`` at the frame start and used
-for the frame's pops and blocks, while the plan itself follows the live
-``network_loop`` bit, so a link changes source only between frames. A link
-not in network loopback sees its ``blk_pop`` in the same cycle as before.
+Each link's blocks come from its mapper or, in network loopback, from its
+``network_loop``. The choice is a 2:1 multiplexer per link in ``fh_top`` in
+front of the framer, whose select is loaded only on ``switch_source``, so a
+link changes source only between frames and the framer sees one source per
+link.
 The copy's frame event leaves the cycle after the frame start and its
 blocks as they are taken, so an event always comes before its blocks.
 
