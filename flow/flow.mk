@@ -27,8 +27,11 @@ lint: | $(FLOW_RTL) $(CELLS_BB)
 # finish routing in twice the time the one without them took (runs/).
 # The elaborated registers are listed before synthesis renames them, for the
 # crossing check.
+# LOOPBACK=0 leaves the card and network loopbacks out of the image, whose
+# netlist with them has not routed yet (README, known issues).
 SYNTH_OPTS ?= -nowidelut
-SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py,$(SYNTH_OPTS) registers $(shell $(YOSYS) -V))
+LOOPBACK   ?= 1
+SYNTH_HASH := $(call flow_hash,$(FLOW_RTL) $(CELLS_BB) flow/reset_loads.py flow/reset_fanout.py,$(SYNTH_OPTS) registers loopback $(LOOPBACK) $(shell $(YOSYS) -V))
 SYNTH_DIR  := $(FLOW_DIR)/synth-$(SYNTH_HASH)
 NETLIST    := $(SYNTH_DIR)/fh_top.json
 
@@ -37,7 +40,7 @@ synth: $(NETLIST)
 
 $(NETLIST): | $(FLOW_RTL) $(CELLS_BB)
 	mkdir -p $(SYNTH_DIR)
-	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top fh_top; \
+	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -p "read_slang -v $(CELLS_BB) $(FLOW_RTL) --top fh_top -G LOOPBACK=$(LOOPBACK); \
 	    tee -q -o $(SYNTH_DIR)/registers.il dump c:\$$driver\$$*; \
 	    synth_ecp5 $(SYNTH_OPTS) -top fh_top -json $@.partial; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
 	$(PYTHON) flow/reset_loads.py --max-gates 0 $@.partial > $(SYNTH_DIR)/reset_loads.txt

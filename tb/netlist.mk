@@ -33,7 +33,8 @@ NETLIST_FLAGS := --binary --timing -O2 --top-module tb_top --timescale 1ns/1fs -
 NETLIST_CASE     ?= smoke
 NETLIST_OVERRIDE ?=
 
-NETLIST_SYNTH_HASH := $(shell cat $(wildcard $(NETLIST_RTL)) | sha256sum | cut -c1-16)
+# LOOPBACK as the image is built (flow/flow.mk)
+NETLIST_SYNTH_HASH := $(shell (cat $(wildcard $(NETLIST_RTL)); echo loopback $(LOOPBACK)) | sha256sum | cut -c1-16)
 NETLIST_SYNTH_STAMP := $(NETLIST_DIR)/synth-$(NETLIST_SYNTH_HASH)
 NETLIST_BUILD_HASH := $(shell cat $(wildcard $(NETLIST_SOURCES) $(SIM_INCLUDES)) tb/netlist.mk | sha256sum | cut -c1-16)
 NETLIST_BUILD_STAMP := $(NETLIST_DIR)/build-$(NETLIST_SYNTH_HASH)-$(NETLIST_BUILD_HASH)
@@ -62,7 +63,7 @@ $(NETLIST_SYNTH_STAMP):
 	mkdir -p $(NETLIST_DIR)
 	rm -f $(NETLIST_DIR)/synth-* $(NETLIST_DIR)/build-*
 	start=$$(date +%s); \
-	yosys -q -l $(NETLIST_DIR)/synth.log -p "read_slang -v $(NETLIST_DATDIR)/ecp5/cells_bb.v $(NETLIST_RTL) --top fh_top; \
+	yosys -q -l $(NETLIST_DIR)/synth.log -p "read_slang -v $(NETLIST_DATDIR)/ecp5/cells_bb.v $(NETLIST_RTL) --top fh_top -G LOOPBACK=$(LOOPBACK); \
 	    setattr -set keep 1 $(NETLIST_KEEP); synth_ecp5 -top fh_top; tee -q -o $(NETLIST_DIR)/utilization.txt stat; \
 	    techmap -map +/simcells.v t:\$$_TBUF_; write_verilog -noattr $(NETLIST_V)" && \
 	echo "netlist: synthesis took $$(( $$(date +%s) - start )) s"
