@@ -1,4 +1,5 @@
-// Image update with jump pages, an interrupted update and a disturbed slot
+// Image update with jump pages, an interrupted update, a disturbed slot and
+// CRC ranges at the top of the flash
 
 // Jump page as the interface gives it: padding, preamble, control register 0
 // cleared, then JUMP with the flash read opcode and the 24-bit target
@@ -378,8 +379,89 @@ task automatic boot_page_buffer_tests();
     buffer_kept("golden_during", page, "bytes 0xFF to 0x00 written during the command");
 endtask
 
+// CRC ranges at the top of the flash. IMG_LENGTH has 25 bits, so the end of
+// a range can reach 2^25 and wraps if the sum is kept to that width. A range
+// that passes 0xFFFFFF must read back as refused with result 2 at once, with
+// both flags, IMG_CRC and the flash left alone. A range that ends on
+// 0xFFFFFF itself must run. +crc_range_only=<label> tries that one range
+// alone, because an engine that takes a wrapping range stays busy for
+// seconds and turns every later command away.
+int unsigned flash_selects = 0;
+
+always @(negedge flash_cs_n) flash_selects++;
+
+task automatic crc_refused(string label, logic [23:0] address, logic [24:0] length, logic [31:0] crc_before);
+    logic [31:0] status;
+    logic [31:0] crc;
+    int unsigned selects_before;
+
+    if (plus_string("crc_range_only", label) != label) return;
+    selects_before = flash_selects;
+    write_reg(IMG_ADDRESS, {8'd0, address});
+    write_reg(IMG_LENGTH, {7'd0, length});
+    write_reg(IMG_COMMAND, 32'd4);
+    read_reg(IMG_STATUS, status);
+    read_reg(IMG_CRC, crc);
+    #(10000.0);
+    tb_check(!status[0] && status[7:4] == 4'd2 && status[1] && status[3] && crc == crc_before &&
+             flash_selects == selects_before, {"image_crc_range.", label},
+             $sformatf("0x%06h + 0x%07h ends at 0x%07h: IMG_STATUS 0x%08h, IMG_CRC 0x%08h, %0d flash selects",
+                       address, length, 26'(address) + 26'(length) - 26'd1, status, crc,
+                       flash_selects - selects_before));
+endtask
+
+task automatic image_crc_range_tests();
+    localparam logic [23:0] TOP_START = 24'hFF_FFF0;
+    logic [3:0]  result;
+    logic [31:0] status;
+    logic [31:0] crc;
+    logic [7:0]  bytes[$];
+    logic [31:0] blank_crc;
+    realtime     deadline;
+
+    // both slots verified first, so that a flag lost on the way shows
+    repeat (SLOT_CHECK_BYTES) bytes.push_back(8'hFF);
+    blank_crc = crc32(bytes);
+    slot_crc(GOLDEN_START, blank_crc, result);
+    slot_crc(UPDATE_START, blank_crc, result);
+    read_reg(IMG_STATUS, status);
+    tb_check(result == 4'd0 && status[1] && status[3], "image_crc_range.slots_verified",
+             $sformatf("IMG_STATUS 0x%08h", status));
+
+    // ends exactly at 2^25
+    crc_refused("wrap_8M", 24'h80_0000, 25'h180_0000, blank_crc);
+    crc_refused("wrap_16", 24'h00_0010, 25'h1FF_FFF0, blank_crc);
+    crc_refused("wrap_top", 24'hFF_FFFF, 25'h100_0001, blank_crc);
+    crc_refused("wrap_1", 24'h00_0001, 25'h1FF_FFFF, blank_crc);
+
+    // beyond 2^25, and one byte past 0xFFFFFF
+    crc_refused("wrap_beyond", 24'hFF_FFFF, 25'h1FF_FFFF, blank_crc);
+    crc_refused("over_top", 24'hFF_FFFF, 25'h2, blank_crc);
+    crc_refused("over_16M", 24'h00_0001, 25'h100_0000, blank_crc);
+
+    // the last 16 bytes of the flash, which must still run
+    bytes.delete();
+    for (int i = 0; i < 16; i++) begin
+        logic [31:0] word = page_word(50, i / 4);
+        flash.memory[{8'd0, TOP_START} + 32'(i)] = word[31 - 8 * (i % 4) -: 8];
+        bytes.push_back(word[31 - 8 * (i % 4) -: 8]);
+    end
+    write_reg(IMG_ADDRESS, {8'd0, TOP_START});
+    write_reg(IMG_LENGTH, 32'd16);
+    write_reg(IMG_EXPECTED_CRC, crc32(bytes));
+    write_reg(IMG_COMMAND, 32'd4);
+    deadline = $realtime + 100000.0;
+    do read_reg(IMG_STATUS, status); while (status[0] && $realtime < deadline);
+    read_reg(IMG_CRC, crc);
+    tb_check(!status[0] && status[7:4] == 4'd0 && crc == crc32(bytes) && status[1] && status[3],
+             "image_crc_range.top_end",
+             $sformatf("0x%06h + 16: IMG_STATUS 0x%08h, IMG_CRC 0x%08h, expected 0x%08h", TOP_START, status, crc,
+                       crc32(bytes)));
+endtask
+
 task automatic image_start();
     if (plus_flag("image_fallback_tests")) image_fallback_tests();
     if (plus_flag("boot_page_tests")) boot_page_tests();
     if (plus_flag("boot_page_buffer_tests")) boot_page_buffer_tests();
+    if (plus_flag("image_crc_range_tests")) image_crc_range_tests();
 endtask
