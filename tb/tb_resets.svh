@@ -1255,6 +1255,7 @@ longint  rx_records_at_release[LINKS];
 function automatic void rx_released(int link);
     rx_expected_first[link] = source_bit_at(link, rx_rise_before[link]);
     rx_records_at_release[link] = chk.records_checked[link];
+    chk.rx_reset_released(link, rx_expected_first[link]);
 endfunction
 
 // Word 0 after a receive reset is the 64 bits taken from E - 1 on. The
@@ -1494,6 +1495,66 @@ task automatic rx_each();
     for (int i = 0; i < LINKS; i++) if (link_on(i)) domain_reset("rx", i);
 endtask
 
+`ifndef NO_INCLUDES
+// Receive resets of one link spread over the frame. Hold n's write starts
+// n/N of a frame after a frame start, so the resets fall in every part of
+// the frame, and those early in it end while the frame is still being sent.
+// The aggregate transmit checker holds each reset to the rule for a reset
+// during a frame. The link leaves the measured set afterwards, because its
+// loop re-centres after every hold.
+realtime frame_starts[$];
+
+always @(posedge dut.frame_start) begin
+    frame_starts.push_back($realtime);
+    if (frame_starts.size() > 16) void'(frame_starts.pop_front());
+end
+
+task automatic rx_reset_frame(int link);
+    int      holds = int'(plus_int("rx_reset_holds", 10));
+    realtime frame_ns = 100.0 * 66.0 / 2.4;
+    int      in_frame = 0;
+
+    tb_note($sformatf("event: %0d receive resets of link %0d across the frame", holds, link));
+    sink_break[link] = 1'b1;
+    for (int n = 0; n < holds; n++) begin
+        realtime frame_at = 0.0;
+        realtime next_at = 0.0;
+        realtime deadline;
+        bit      ended_inside;
+
+        @(posedge dut.frame_start);
+        #(frame_ns * real'(n) / real'(holds));
+        checker_restart(link);
+        checker_watch_reset(link);
+        commanded_reset("rx", link);
+
+        // the frame that the reset fell in
+        while (frame_starts[frame_starts.size() - 1] < reset_asserted_at) #(100.0);
+        foreach (frame_starts[k])
+            if (frame_starts[k] <= reset_asserted_at) frame_at = frame_starts[k];
+            else if (next_at == 0.0) next_at = frame_starts[k];
+        ended_inside = reset_released_at < next_at;
+        if (ended_inside) in_frame++;
+
+        deadline = reset_asserted_at + 60000.0;
+        while (!chk.watch_restarted(link, 32) && $realtime < deadline) #(1000.0);
+        tb_check(chk.watch_faults[link] == 0 && chk.watch_restarted(link, 32),
+                 $sformatf("rx_reset_frame.hold%0d", n),
+                 $sformatf("reset %.0f cycles into the frame, released %s; FN %0d: %0d old words, %0d zeros, %0d restarted words; word 0 in FN %0d, %0d words since, %0d faults",
+                           (reset_asserted_at - frame_at) / CORE_NS, string'(ended_inside ? "inside it" : "after it"),
+                           chk.watch_cut_fn[link], chk.watch_old_words[link], chk.watch_zeros[link],
+                           chk.watch_early_words[link], chk.watch_new_fn[link], chk.watch_new_words[link],
+                           chk.watch_faults[link]));
+    end
+    tb_check(in_frame >= 3, "rx_reset_frame.released_inside",
+             $sformatf("%0d of %0d holds ended inside the frame they began in", in_frame, holds));
+    links[link] = 1'b0;
+endtask
+`else
+task automatic rx_reset_frame(int link);
+endtask
+`endif
+
 task automatic resets_start();
     phase_setup();
     if (plus_flag("image_pointer_tests")) image_pointer_tests();
@@ -1505,6 +1566,7 @@ task automatic resets_event(string name, string argument, inout bit handled);
     handled = 1'b1;
     case (name)
         "rx_each":            rx_each();
+        "rx_reset_frame":     rx_reset_frame(argument.atoi());
         "phase_host":         phase_host_event("phase.host");
         "phase_abort_reset":  phase_abort_event("phase.abort_reset", 1'b0, argument.len() > 0 ? argument.atoi() : 2);
         "phase_abort_pll":    phase_abort_event("phase.abort_pll", 1'b1, argument.len() > 0 ? argument.atoi() : 5);

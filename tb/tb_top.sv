@@ -137,6 +137,10 @@ module tb_top;
         chk.expect_restart(link);
     endtask
 
+    task automatic checker_watch_reset(int link);
+        chk.watch_rx_reset(link);
+    endtask
+
     task automatic checker_epoch(realtime when, real value);
         chk.set_core_epoch(when, value, CORE_NS / (1.0 + plus_real("core_ppm", 0.0) * 1.0e-6));
     endtask
@@ -630,6 +634,7 @@ module tb_top;
             "rx": begin
                 sink_break[link] = 1'b1;
                 checker_restart(link);
+                checker_watch_reset(link);
                 commanded_reset(domain, link);
                 rx_first_word(link);
             end

@@ -97,6 +97,31 @@ module agg_tx_checker (
     real     trip_transit_last[LINKS];
     longint  trip_fills[LINKS];
 
+    // Receive reset of a link. From the DOMAIN_RESET write on, the link's
+    // words run on from the old stream, turn to data blocks of zeros for the
+    // rest of the frame whose FIFO was emptied, and the restarted stream
+    // begins with its word 0 as the first word of a later frame and sends
+    // every word once. Zeros or a frame with Cn 0 end the old stream.
+    localparam int WATCH_OLD   = 0;
+    localparam int WATCH_ZEROS = 1;
+    localparam int WATCH_GAP   = 2;
+    localparam int WATCH_NEW   = 3;
+    localparam int WATCH_WORDS = 256;
+
+    bit        watching[LINKS];
+    int        watch_stage[LINKS];
+    longint    watch_first_bit[LINKS];
+    int        watch_old_words[LINKS];
+    int        watch_zeros[LINKS];
+    bit [15:0] watch_cut_fn[LINKS];
+    bit [15:0] watch_new_fn[LINKS];
+    longint    watch_new_words[LINKS];
+    int        watch_early_words[LINKS];
+    int        watch_faults[LINKS];
+    int        watch_holds[LINKS];
+    int        watch_restarts[LINKS];
+    int        watch_fault_total[LINKS];
+
     // frames as sent, for the performance monitor's Cn counts
     bit [15:0] sent_fn[$];
     bit [31:0] sent_cn[$];
@@ -155,6 +180,29 @@ module agg_tx_checker (
     // the link's receive side is about to restart its words and sequence
     function automatic void expect_restart(int link, realtime window_ns = 100000.0);
         restart_until[link] = $realtime + window_ns;
+    endfunction
+
+    // Armed before a receive reset of the link is written. A relayed link
+    // keeps sending the far end's words, so it is not watched.
+    function automatic void watch_rx_reset(int link);
+        watching[link] = checked_links[link] && !far_time[link];
+        watch_stage[link] = WATCH_OLD;
+        watch_first_bit[link] = -1;
+        watch_old_words[link] = 0;
+        watch_zeros[link] = 0;
+        watch_new_words[link] = 0;
+        watch_early_words[link] = 0;
+        watch_faults[link] = 0;
+        if (watching[link]) watch_holds[link]++;
+    endfunction
+
+    // source bit of word 0, known from the release on
+    function automatic void rx_reset_released(int link, longint first_bit);
+        watch_first_bit[link] = first_bit;
+    endfunction
+
+    function automatic bit watch_restarted(int link, int words);
+        return watch_stage[link] == WATCH_NEW && watch_new_words[link] >= longint'(words);
     endfunction
 
     // Link checked from its next word on, against the given log and, for a
@@ -235,7 +283,6 @@ module agg_tx_checker (
     function automatic void check_word(int link, bit [63:0] word, realtime seen);
         longint    first;
         bit [63:0] expected;
-        real       latency;
         bit        was_aligned;
 
         was_aligned = aligned[link];
@@ -273,6 +320,12 @@ module agg_tx_checker (
             first = base_bit[link];
         end
 
+        count_word(link, first, seen);
+    endfunction
+
+    // word at source bit first taken as the next one of the link
+    function automatic void count_word(int link, longint first, realtime seen);
+        real latency;
         latency = seen - (tx_log[link].time_of(first + 63) + BIT_NS);
         next_bit[link] = first + 64;
         words_checked[link]++;
@@ -291,6 +344,115 @@ module agg_tx_checker (
         if (latency < 0.0 || latency > latency_limit_ns)
             fail("latency", $sformatf("link %0d word %0d left %.1f ns after its last bit arrived",
                                       link, word_count[link] - 1, latency));
+    endfunction
+
+    function automatic void watch_fault(int link, string text);
+        watch_faults[link]++;
+        watch_fault_total[link]++;
+        word_errors[link]++;
+        fail("reset", $sformatf("link %0d: %s", link, text));
+    endfunction
+
+    // The restarted stream must begin with word 0 as the first word of a frame
+    function automatic void watch_start(int link, decoded_frame frame, int slot, bit [63:0] word, realtime seen);
+        longint found;
+        if (watch_stage[link] == WATCH_OLD) watch_cut_fn[link] = frame.fn;
+        watch_stage[link] = WATCH_NEW;
+        watch_new_fn[link] = frame.fn;
+        watch_restarts[link]++;
+        if (slot != 0) watch_early_words[link]++;
+        if (slot != 0)
+            watch_fault(link, $sformatf("FN %0d slot %0d carries a word of the restarted stream after %0d old words and %0d zeros",
+                                        frame.fn, slot, watch_old_words[link], watch_zeros[link]));
+        if (watch_first_bit[link] >= 0 && word == source_word(link, watch_first_bit[link])) begin
+            found = watch_first_bit[link];
+        end else begin
+            found = find_word(link, word, seen);
+            watch_fault(link, $sformatf("FN %0d slot %0d: the restarted stream begins at source bit %0d, word 0 is at %0d",
+                                        frame.fn, slot, found, watch_first_bit[link]));
+        end
+        aligned[link] = found >= 0;
+        base_bit[link] = found;
+        word_count[link] = 0;
+        seq_known[link] = 1'b0;
+        realignments[link]++;
+        if (aligned[link]) begin
+            watch_new_words[link]++;
+            count_word(link, found, seen);
+        end
+    endfunction
+
+    function automatic void watch_words(int link, decoded_frame frame);
+        for (int i = 0; i < frame.word_total[link]; i++) begin
+            bit [63:0] word = frame.words[link][i];
+            realtime   seen = frame.word_time[link][i];
+            longint    first = base_bit[link] + 64 * word_count[link];
+            bit        next = aligned[link] && tx_log[link].holds(first + 63) && source_word(link, first) == word;
+            longint    found;
+            case (watch_stage[link])
+                WATCH_OLD: begin
+                    if (next) begin
+                        count_word(link, first, seen);
+                        continue;
+                    end
+                    if (word == '0) begin
+                        watch_stage[link] = WATCH_ZEROS;
+                        watch_cut_fn[link] = frame.fn;
+                        watch_old_words[link] = i;
+                        watch_zeros[link] = 1;
+                        aligned[link] = 1'b0;
+                        continue;
+                    end
+                    found = find_word(link, word, seen);
+                    if (found >= 0 && (watch_first_bit[link] < 0 || found < watch_first_bit[link])) begin
+                        if (aligned[link]) realignments[link]++;
+                        aligned[link] = 1'b1;
+                        base_bit[link] = found;
+                        word_count[link] = 0;
+                        seq_known[link] = 1'b0;
+                        count_word(link, found, seen);
+                        continue;
+                    end
+                    watch_start(link, frame, i, word, seen);
+                end
+                WATCH_ZEROS: begin
+                    if (word == '0) watch_zeros[link]++;
+                    else watch_start(link, frame, i, word, seen);
+                end
+                WATCH_GAP: begin
+                    if (word == '0)
+                        watch_fault(link, $sformatf("FN %0d slot %0d is a block of zeros, after FN %0d took the reset",
+                                                    frame.fn, i, watch_cut_fn[link]));
+                    else watch_start(link, frame, i, word, seen);
+                end
+                default: begin
+                    if (frame.fn == watch_cut_fn[link]) watch_early_words[link]++;
+                    if (next) begin
+                        watch_new_words[link]++;
+                        count_word(link, first, seen);
+                        continue;
+                    end
+                    found = find_word(link, word, seen);
+                    watch_fault(link, $sformatf("FN %0d slot %0d carries restarted word %0d where word %0d is due",
+                                                frame.fn, i, found < 0 || !aligned[link] ? -1 : (found - base_bit[link]) / 64,
+                                                word_count[link]));
+                    aligned[link] = found >= 0;
+                    if (found >= 0) begin
+                        base_bit[link] += found - first;
+                        count_word(link, found, seen);
+                    end
+                end
+            endcase
+        end
+
+        // the old stream ends with the frame that took the reset, or with Cn 0
+        if (watch_stage[link] == WATCH_ZEROS ||
+            (watch_stage[link] == WATCH_OLD && frame.crc_ok && frame.cn[link] == 4'd0)) begin
+            if (watch_stage[link] == WATCH_OLD) watch_cut_fn[link] = frame.fn;
+            watch_stage[link] = WATCH_GAP;
+            aligned[link] = 1'b0;
+        end
+        if (watch_stage[link] == WATCH_NEW && watch_new_words[link] >= longint'(WATCH_WORDS)) watching[link] = 1'b0;
     endfunction
 
     function automatic real wrap_difference(real difference);
@@ -522,7 +684,9 @@ module agg_tx_checker (
             realignments_before = realignments[c];
             first_of_frame[c] = aligned[c] ? word_count[c] : 0;
             checked_before = words_checked[c];
-            for (int i = 0; i < frame.word_total[c]; i++) check_word(c, frame.words[c][i], frame.word_time[c][i]);
+            if (watching[c] && disturbed()) watching[c] = 1'b0;
+            if (watching[c]) watch_words(c, frame);
+            else for (int i = 0; i < frame.word_total[c]; i++) check_word(c, frame.words[c][i], frame.word_time[c][i]);
             if (cut) begin
                 longint sent = words_checked[c] - checked_before;
                 longint promised = frame.crc_ok ? longint'(frame.cn[c]) : longint'(SLOTS_PER_CLIENT);
@@ -594,6 +758,11 @@ module agg_tx_checker (
             trip_fill_max[c] = 0.0;
             trip_transit_last[c] = 0.0;
             trip_center_sum[c] = 0.0;
+            watching[c] = 1'b0;
+            watch_stage[c] = WATCH_OLD;
+            watch_holds[c] = 0;
+            watch_restarts[c] = 0;
+            watch_fault_total[c] = 0;
         end
         trip_window = int'(plus_int("fe_center_records", 16));
         trip_setpoint = int'(plus_int("fe_setpoint", 1024));
@@ -648,6 +817,10 @@ module agg_tx_checker (
                      $sformatf("%0d words, %0d mismatches, %0d realignments, Cn 10/11 %0d/%0d",
                                words_checked[c], word_errors[c], realignments[c],
                                cn_histogram[c][10], cn_histogram[c][11]));
+            if (watch_holds[c] > 0)
+                tb_check(watch_fault_total[c] == 0, $sformatf("atx link %0d receive resets", c),
+                         $sformatf("%0d resets, %0d restarts seen, %0d faults", watch_holds[c], watch_restarts[c],
+                                   watch_fault_total[c]));
             tb_note($sformatf("atx link %0d latency from last bit to lane min %.1f mean %.1f max %.1f ns",
                               c, latency_min[c], latency_sum[c] / real'(latency_count[c] > 0 ? latency_count[c] : 1),
                               latency_max[c]));
