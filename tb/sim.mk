@@ -8,7 +8,7 @@ SIM_RTL := $(shell cat rtl/files.f)
 SIM_PRIMS := $(sort $(wildcard tb/prims/*.sv)) tb/netlist/DP16KD.sv
 SIM_MODELS := tb/models/radio_source.sv tb/models/radio_sink.sv tb/models/qspi_host.sv tb/models/flash_model.sv \
               tb/models/frame_model.sv tb/models/agg_channel.sv tb/models/far_end.sv tb/models/agg_tx_checker.sv
-SIM_INCLUDES := tb/tb_monitor.svh tb/tb_monitor_rules.svh tb/tb_resets.svh tb/tb_outcomes.svh tb/tb_rules.svh tb/tb_group.svh tb/tb_image.svh tb/tb_pattern.svh tb/tb_fetch.svh tb/tb_loop.svh
+SIM_INCLUDES := tb/tb_monitor.svh tb/tb_monitor_rules.svh tb/tb_resets.svh tb/tb_outcomes.svh tb/tb_rules.svh tb/tb_group.svh tb/tb_image.svh tb/tb_pattern.svh tb/tb_fetch.svh tb/tb_loop.svh tb/tb_center.svh
 SIM_SOURCES := $(SIM_RTL) tb/tb_pkg.sv $(SIM_PRIMS) $(SIM_MODELS) tb/tb_top.sv
 SIM_MISSING := $(filter-out $(wildcard $(SIM_SOURCES) $(SIM_INCLUDES)),$(SIM_SOURCES) $(SIM_INCLUDES))
 

@@ -24,7 +24,7 @@ endfunction
 
 function automatic logic [31:0] link_control(int link, bit enable);
     return 32'(enable) | (32'(loop_mode_of[link]) << 2) | (32'(group_of[link]) << 4) | (32'(d_value >= 0) << 8) |
-           (32'(center_log2) << 12);
+           (32'(center_log2_of[link]) << 12);
 endfunction
 
 task automatic group_start();

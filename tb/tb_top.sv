@@ -195,6 +195,7 @@ module tb_top;
     logic [7:0]  links;
     int          setpoint;
     int          center_log2;
+    int          center_log2_of[LINKS];
     longint      d_value;
     realtime     settle_ns;
     realtime     start_settle_ns;
@@ -247,7 +248,7 @@ module tb_top;
         #(plus_real("link_enable_delay_us", 20.0) * 1000.0);
         for (int i = 0; i < LINKS; i++) begin
             value = 32'(link_on(i)) | (32'(loop_mode_of[i]) << 2) | (32'(group_of[i]) << 4) |
-                    (32'(d_value >= 0) << 8) | (32'(center_log2) << 12);
+                    (32'(d_value >= 0) << 8) | (32'(center_log2_of[i]) << 12);
             write_reg(link_reg(i, LINK_CTRL), value);
         end
         read_reg(link_reg(0, LINK_SETPOINT), value);
@@ -1168,6 +1169,7 @@ module tb_top;
     `include "tb_pattern.svh"
     `include "tb_fetch.svh"
     `include "tb_loop.svh"
+    `include "tb_center.svh"
 
     // Test sequence
 
@@ -1182,6 +1184,7 @@ module tb_top;
         links = 8'(plus_int("links", 255));
         setpoint = int'(plus_int("setpoint", 1024));
         center_log2 = int'(plus_int("center_log2", 4));
+        for (int i = 0; i < LINKS; i++) center_log2_of[i] = int'(plus_int($sformatf("center_log2_%0d", i), longint'(center_log2)));
         d_value = plus_int("d_value", -1);
         settle_ns = plus_real("settle_us", 300.0) * 1000.0;
         start_settle_ns = plus_real("start_settle_us", settle_ns / 1000.0) * 1000.0;
@@ -1222,6 +1225,7 @@ module tb_top;
         image_start();
         pattern_start();
         loop_start();
+        center_start();
         #(2000.0);
         sink_runs = links;
 
@@ -1248,6 +1252,7 @@ module tb_top;
         pattern_final();
         fetch_final();
         loop_final();
+        center_final();
         tb_check(access_failures == 0 && host.unknown_samples == 0, "host.accesses",
                  $sformatf("%0d failed, %0d unknown samples, %0d transactions",
                            access_failures, host.unknown_samples, host.transactions));
