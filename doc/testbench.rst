@@ -91,6 +91,17 @@ a cut update and a flipped bit. ``boot_page`` and ``boot_page_buffer``
 check the jump page that the engine builds itself. The device's own
 fallback is not simulated (``doc/interface.rst``, Booting).
 
+``image_crc_range`` gives the CRC command ranges that pass 0xFFFFFF at the
+top of the flash. ``IMG_LENGTH`` has 25 bits, so the end of a range can
+reach 2^25, and the case tries four ranges that end exactly there
+(0x80_0000 with 0x180_0000, 0x00_0010 with 0x1FF_FFF0, 0xFF_FFFF with
+0x100_0001 and 0x00_0001 with 0x1FF_FFFF), one that ends beyond it and two
+that pass 0xFFFFFF by one byte. With both slot flags set, each must read
+back refused with result 2 and busy clear, and leave the flags, ``IMG_CRC``
+and the flash alone. A CRC of the last 16 bytes of the flash must still
+run. An engine that takes a wrapping range stays busy for seconds and turns
+every later command away, so ``+crc_range_only`` tries one range alone.
+
 Performance monitor
 ~~~~~~~~~~~~~~~~~~~
 
@@ -266,6 +277,32 @@ Resets
 link, ``clk_arx``, ``clk_atx``, ``clk_ctx`` (through ``DOMAIN_RESET``) and
 the board reset, and make a transfer in the first cycle after each release,
 each against the specification's first-transfer table.
+
+The aggregate transmit checker watches every commanded receive reset.
+From the ``DOMAIN_RESET`` write on, the link's words must run on from the
+old stream and then turn to data blocks of zeros for the rest of the frame
+whose FIFO was emptied, or stop with a frame of ``Cn`` 0. The restarted
+stream must begin with word 0 as the first word of a later frame and send
+its first 256 words once each and in order. ``rx_reset_frame`` resets link 3
+ten times, each hold written a tenth of a frame later after a frame start
+than the one before, so the resets fall all over the frame and the early
+ones end while their frame is still being sent. At least three holds must
+end inside their frame. Link 3 is measured no more after the resets,
+because its loop re-centres after each of them, and the other seven links
+must stay bit-exact and settle within 2 UI.
+
+Centering window
+~~~~~~~~~~~~~~~~
+
+``center_shrink`` lowers the centering window of four links while they
+centre, with each link still enabled: from 8 records to 1 and to 2, and from
+4 to 2, two or three records into centering. A link may keep the window it
+started with or take the new one, so the case allows both. It must leave
+centering within its old window and two records more, and ``D_ACTIVE`` must
+be 640 times the setpoint plus the mean transit of the records that reached
+the loop while it centred, to within 2 tu. The transits are computed from
+the records at the loop's input through internal names. The output must
+then play bit-exact within 2 UI.
 
 Netlist and four-state runs
 ---------------------------

@@ -32,7 +32,8 @@ FAIL_LINE = re.compile(r"\sFAIL\s+(\S+)")
 # Wall seconds of each CI case, measured at c0af05c with 15 cases side by
 # side, and for the cases added later, and smoke since it runs the pattern
 # generators, with one to four side by side, and the loopback cases at
-# e24d68c and d007ed2 with five side by side, and farend_long with three. Cases
+# e24d68c and d007ed2 with five side by side, farend_long with three, and
+# rx_reset_frame, center_shrink and image_crc_range with two. Cases
 # start longest first so the last wave is short, and a case not listed here
 # starts first. The cases on the wrap simulator start last, since that
 # simulator is built while the others run.
@@ -56,6 +57,7 @@ EXPECTED_SECONDS = {
     "loop_network_offset1": 172, "loop_network_offset2": 186, "loop_network_offset3": 190,
     "loop_network_offset4": 173, "loop_network_offset5": 177, "loop_network_offset6": 180,
     "loop_network_offset7": 186, "loop_card_own_d": 77, "farend_long": 222,
+    "rx_reset_frame": 335, "center_shrink": 197, "image_crc_range": 72,
 }
 
 
