@@ -137,6 +137,10 @@ module tb_top;
         chk.expect_restart(link);
     endtask
 
+    task automatic checker_watch_reset(int link);
+        chk.watch_rx_reset(link);
+    endtask
+
     task automatic checker_epoch(realtime when, real value);
         chk.set_core_epoch(when, value, CORE_NS / (1.0 + plus_real("core_ppm", 0.0) * 1.0e-6));
     endtask
@@ -191,6 +195,7 @@ module tb_top;
     logic [7:0]  links;
     int          setpoint;
     int          center_log2;
+    int          center_log2_of[LINKS];
     longint      d_value;
     realtime     settle_ns;
     realtime     start_settle_ns;
@@ -243,7 +248,7 @@ module tb_top;
         #(plus_real("link_enable_delay_us", 20.0) * 1000.0);
         for (int i = 0; i < LINKS; i++) begin
             value = 32'(link_on(i)) | (32'(loop_mode_of[i]) << 2) | (32'(group_of[i]) << 4) |
-                    (32'(d_value >= 0) << 8) | (32'(center_log2) << 12);
+                    (32'(d_value >= 0) << 8) | (32'(center_log2_of[i]) << 12);
             write_reg(link_reg(i, LINK_CTRL), value);
         end
         read_reg(link_reg(0, LINK_SETPOINT), value);
@@ -630,6 +635,7 @@ module tb_top;
             "rx": begin
                 sink_break[link] = 1'b1;
                 checker_restart(link);
+                checker_watch_reset(link);
                 commanded_reset(domain, link);
                 rx_first_word(link);
             end
@@ -1163,6 +1169,7 @@ module tb_top;
     `include "tb_pattern.svh"
     `include "tb_fetch.svh"
     `include "tb_loop.svh"
+    `include "tb_center.svh"
 
     // Test sequence
 
@@ -1177,6 +1184,7 @@ module tb_top;
         links = 8'(plus_int("links", 255));
         setpoint = int'(plus_int("setpoint", 1024));
         center_log2 = int'(plus_int("center_log2", 4));
+        for (int i = 0; i < LINKS; i++) center_log2_of[i] = int'(plus_int($sformatf("center_log2_%0d", i), longint'(center_log2)));
         d_value = plus_int("d_value", -1);
         settle_ns = plus_real("settle_us", 300.0) * 1000.0;
         start_settle_ns = plus_real("start_settle_us", settle_ns / 1000.0) * 1000.0;
@@ -1217,6 +1225,7 @@ module tb_top;
         image_start();
         pattern_start();
         loop_start();
+        center_start();
         #(2000.0);
         sink_runs = links;
 
@@ -1243,6 +1252,7 @@ module tb_top;
         pattern_final();
         fetch_final();
         loop_final();
+        center_final();
         tb_check(access_failures == 0 && host.unknown_samples == 0, "host.accesses",
                  $sformatf("%0d failed, %0d unknown samples, %0d transactions",
                            access_failures, host.unknown_samples, host.transactions));
