@@ -68,9 +68,10 @@ crossings: $(CROSSINGS)
 # status in the folder, so a seed that fails timing is still reported.
 # nextpnr-ecp5 0.11.1 checks hold on every routed run and counts clock
 # routing in both setup and hold, with no switch needed.
-# Seed 4 from release 1.5: at 17c68ee seed 1 missed clk_rx[0] by 0.5 %
-# and seeds 3 and 4 met every clock (runs/20261224-17c68ee)
-COMMITTED_SEED := 4
+# Seed 2 since the image built with LOOPBACK=0 at 358a3b0, where seeds 1
+# and 2 met every clock and seed 4 missed clk_rx[0] by 0.2 %
+# (runs/20261225-358a3b0-noloop)
+COMMITTED_SEED := 2
 SEED       ?= $(COMMITTED_SEED)
 FULL_SEEDS := $(COMMITTED_SEED) $(filter-out $(COMMITTED_SEED),1 2 3 4)
 PNR_SPEED  := 7
