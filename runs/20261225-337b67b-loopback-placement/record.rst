@@ -80,6 +80,12 @@ Routing trials
   from 98,574 to 23,140 in eight iterations and then rose again (24,714 at
   iteration 10). On the placement with the loop FIFOs in row 46 the same
   happened (24,357 at 8, 26,426 at 11). Both were stopped.
+- router1, as the flow uses it, on the placement with the loop FIFOs in
+  row 46: 102,978 arcs were left after 383,000 iterations and 3,202 s, where
+  the 4120f1b netlist had 127,594 left after 400,000 iterations and 3,251 s
+  (``runs/20261224-4120f1b-loopback-routing``). The same RTL with
+  ``LOOPBACK`` 0 finished all seeds in 1,654 to 2,150 s beside it
+  (``runs/20261225-358a3b0-noloop``). The trial was stopped.
 - The HeAP placer stopped on a demapper write-port flip-flop beside the
   fixed buffer RAMs that it could not legalise in 10,000 attempts, on seeds
   1 and 4, and with no attempt limit had not finished its first
@@ -89,8 +95,7 @@ Not done
 --------
 
 No placement of the loopback netlist came near release 1.5's wirelength,
-so no seed was routed with router1 here beyond the trial below, and no
-change to the RTL was tried. The long buses that the loopbacks add (the
+no seed of it routed, and no change to the RTL was tried. The long buses that the loopbacks add (the
 demapper taps and records into the loop FIFOs, the loop FIFOs' words,
 records and counts into the source multiplexers, and the card loopback
 copy to every demapper) are the next candidates: the taps and records can
