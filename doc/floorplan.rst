@@ -352,8 +352,8 @@ from its RAMs, and its write side took ``clk_core`` to 70.48 MHz
 two others met every clock (``runs/20261224-ed063d5``). In the release
 run of 17c68ee seeds 3 and 4 met every clock, seed 1 missed ``clk_rx[0]``
 by 0.5 % on the pattern checker and seed 2 ``clk_ctx`` on ``line_tx``'s
-clear of ``next_word`` (``runs/20261224-17c68ee``), and the flow commits
-seed 4 since.
+clear of ``next_word`` (``runs/20261224-17c68ee``), and the flow committed
+seed 4 until the image without the loopbacks (Loopbacks and the image).
 
 The sites are chosen from the pin rows and the deframer's place, not from a
 timing model. The register stages do not hold ``line_tx`` at its pin. At
@@ -410,6 +410,33 @@ register and the demapper's write port, moved other paths over on two seeds
 of the release run. Two fixes were not tried: a register stage on the
 checker's reports instead of its input, and ``next_word`` loaded without a
 clear.
+
+Loopbacks and the image
+-----------------------
+
+The netlist with the card and network loopbacks does not route in the
+time the others take. Its placer wirelength is about 750,000 against
+464,000 for the same RTL built with ``LOOPBACK`` 0, although the loopbacks
+add only 8 % of the cells. Most of the growth comes when the static placer
+legalises the logic, which adds 331,000 with the loopbacks and 157,000
+without them, and it is spread over every unit, not gathered in one area
+(mean wire demand per tile 87 against 61). Fixing the loop and mapper FIFO
+RAMs on sites by the framer kept the framer and the mappers at the right
+edge but cut the wirelength by 4 % at most. router2 stopped converging at
+about 23,000 overused wires, HeAP could not legalise a demapper flip-flop
+beside the buffer RAMs, and router1 had 102,978 arcs left after 3,202 s
+(``runs/20261225-337b67b-loopback-placement``). The long buses that the
+loopbacks add, from the demappers into the loop FIFOs, from the loop FIFOs
+into the framer's source multiplexers, and the card loopback copy to every
+demapper, are the next to narrow.
+
+Until then the image is built with ``make full LOOPBACK=0``. In its run at
+358a3b0 every seed routed in 1,654 to 2,150 s of router time, seeds 1 and 2
+met every clock, seed 3 missed ``clk_ctx`` on a ``line_tx`` register placed
+51 columns from its unit, and seed 4, committed until then, missed
+``clk_rx[0]`` by 0.019 ns on the pattern checker's block sum adder, drawn
+57 columns toward the count engine. The flow commits seed 2 since
+(``runs/20261225-358a3b0-noloop``).
 
 Time bus copies
 ---------------
