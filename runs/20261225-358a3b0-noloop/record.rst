@@ -70,6 +70,10 @@ keeps at least 11.07 ns of setup slack, and the time bus spread is 0 ns in
 nextpnr's model. The packed card uses 55,787 of 83,640 logic cells, 45,101
 flip-flops and 98 of 208 block RAMs.
 
+Seed 2 was placed and routed again in a second clean clone of 358a3b0
+(``make pnr SEED=2 LOOPBACK=0``, then ``make pack``), and its bitstream is
+the same bit for bit (SHA-256 75f06202...5c9f, 1,462,393 bytes).
+
 ``make flash LOOPBACK=0 COMMITTED_SEED=2`` and ``make flash-layout-check``
 in the same clone passed (``flash_layout.txt``), usercode 0x0001_0005.
 
