@@ -13,6 +13,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -169,8 +170,9 @@ def run(args):
         # at a lower priority than the landing's own checks, so the changed
         # copies take the cores those leave idle
         command = f"nice -n 10 make --no-print-directory {row['check']} BUILD={tree}/build"
+        # a group of its own, so that a time-out stops the compiles under it too
         process = subprocess.Popen(command, shell=True, cwd=tree, stdout=log,
-                                   stderr=subprocess.STDOUT)
+                                   stderr=subprocess.STDOUT, start_new_session=True)
         jobs.append((row, process, log))
 
     caught = escaped = broken = 0
@@ -182,7 +184,8 @@ def run(args):
         try:
             code = process.wait(timeout=max(1, deadline - time.time()))
         except subprocess.TimeoutExpired:
-            process.kill()
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             code = None
         log.close()
         if code is None:
