@@ -302,7 +302,9 @@ Link loopbacks
 Each link can be looped toward its radio or toward the far end, one link
 at a time while the other links carry traffic. Both are set in
 ``LINK_CTRL`` bits 3:2 of the link, which must be enabled, and both leave
-the aggregate running. The specification's loopback section gives what each
+the aggregate running. An image built with ``LOOPBACK=0`` has neither: its
+``LINK_CTRL`` bits 3:2 read 0 whatever is written, so a loopback that
+reads back as 0 is not available in the loaded image. The specification's loopback section gives what each
 side sees and what every mode change does.
 
 Card loopback (1) sends the radio its own stream back on ``tx_data[i]``,

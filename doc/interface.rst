@@ -440,7 +440,8 @@ derives (acquisition KP 12 and KI 6 for 255 updates, tracking KP 8 and KI 0).
      - ``LINK_CTRL``
      - RW
      - 0x0000_4000
-     - 0 enable, 3:2 loopback (0 none, 1 card, 2 network, 3 acts as 0),
+     - 0 enable, 3:2 loopback (0 none, 1 card, 2 network, 3 acts as 0,
+       always 0 in an image built without the loopbacks),
        5:4 group (0 not grouped), 8 ``D`` from ``D_VALUE``,
        15:12 centering window, log2 of records, taken when a centering
        average starts
