@@ -73,11 +73,14 @@ Other checks
    * - ``make coverage`` (90df01d)
      - stopped after seven cases, at about 1,500 s a case beside the other
        runs, to give CI the machine
+   * - ``make sim-ci SIM_JOBS=3`` at 72eb470 (RTL of 95bede3)
+     - all 74 CI cases passed, 0 known failures, in 143.5 min
    * - ``.ci/run``, clean clone of a17f7d2, empty ``HOME``
-     - every check and all 77 CI cases passed but the planted faults, five
-       of which timed out at 3,600 s at a load of up to 80 on 15 cores
-       (M003 caught). Their compiles ran on after the time-out, which
-       6a1b55c stops
+     - every check passed but the planted faults, five of which timed out at
+       3,600 s at a load of up to 80 on 15 cores (M003 caught). Their
+       compiles ran on after the time-out, which 6a1b55c stops. Of its 74
+       cases, 73 had passed and ``time_wrap`` was still running when this
+       was written
 
 Not done
 --------
