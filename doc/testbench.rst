@@ -331,9 +331,11 @@ proof of the pattern count engine (``make formal``) and the planted faults
 of ``tests/mutants.csv``.
 
 CI takes longer than the 20-minute aim. It took 29 min 57 s at 5865b53, with
-53 cases, beside two full-length cases and a place and route run, and 24 min
-19 s at a1fff8d. ``smoke`` (913 s alone at 091bf34) runs every link's
-pattern generator and sets the length of the simulation stage. The planted
+53 cases, beside two full-length cases and a place and route run, and
+2,202 s at the landing of 337b67b with 71 cases. It now has 74. The
+loopback cases (10 to 12 minutes each beside the others) and ``smoke``
+(913 s alone at 091bf34), which runs every link's pattern generator, set
+the length of the simulation stage. The planted
 faults of ``tests/mutants.csv`` rebuild the testbench for each of their five
 simulation rows at a lower priority, so they finish only after the cases.
 The cases were not shortened.
