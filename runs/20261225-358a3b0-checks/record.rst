@@ -78,9 +78,8 @@ Other checks
    * - ``.ci/run``, clean clone of a17f7d2, empty ``HOME``
      - every check passed but the planted faults, five of which timed out at
        3,600 s at a load of up to 80 on 15 cores (M003 caught). Their
-       compiles ran on after the time-out, which 6a1b55c stops. Of its 74
-       cases, 73 had passed and ``time_wrap`` was still running when this
-       was written
+       compiles ran on after the time-out, which 6a1b55c stops. 13 of 14
+       checks passed, the 74 cases among them, in 4,709 s
 
 Not done
 --------
