@@ -80,6 +80,10 @@ Other checks
        3,600 s at a load of up to 80 on 15 cores (M003 caught). Their
        compiles ran on after the time-out, which 6a1b55c stops. 13 of 14
        checks passed, the 74 cases among them, in 4,709 s
+   * - ``make mutants`` in the same clone at 6a1b55c
+     - all six planted faults caught (M001 ``farend``, M002 ``agg_loss``,
+       M003 ``pins-check``, M004 ``pattern_checker``, M005 ``lane_slip``,
+       M006 ``start_due_early``)
 
 Not done
 --------
