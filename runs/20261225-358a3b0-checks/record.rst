@@ -66,10 +66,11 @@ Other checks
    * - ``make netlist-smoke LOOPBACK=0``
      - 237 passed, on the netlist the image is built from
    * - ``make sim-full``
-     - seven of ten passed (``full_cases.txt``): the five phase cases,
-       ``agg_loss_full`` (idle 0.5 µs after the cut, relock 139 to 363 µs)
-       and ``phase_relock_full`` (8,041 to 8,049 µs). ``smoke_full``,
-       ``group_full`` and ``loop_card_full`` had not finished after 2.7 h
+     - eight of ten passed (``full_cases.txt``): the five phase cases,
+       ``agg_loss_full`` (idle 0.5 µs after the cut, relock 139 to 363 µs),
+       ``phase_relock_full`` (8,041 to 8,049 µs) and ``group_full`` (both
+       groups 0.500 UI apart, 11,578 s). ``smoke_full`` and
+       ``loop_card_full`` had not finished after 3.2 h
    * - ``make coverage`` (90df01d)
      - stopped after seven cases, at about 1,500 s a case beside the other
        runs, to give CI the machine
@@ -88,5 +89,5 @@ Other checks
 Not done
 --------
 
-Coverage with the new cases, the three longest full-length cases, and the
+Coverage with the new cases, the two longest full-length cases, and the
 smoke case on the loopback netlist.
